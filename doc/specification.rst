@@ -1,0 +1,556 @@
+==========================
+Coupar-TPG specification
+==========================
+
+Coupar-TPG is the charge-and-TDC pulse combiner of the hadron calorimeter
+trigger-primitive ASIC. It takes eight front-end links, one per lane
+partition, and turns the 192 channels that they carry in every bunch
+crossing into eight 12-bit tower words per core cycle slot. The ASIC holds
+two copies of the block. This document is the plan that the RTL, the
+reference model (``model/coupar_model.py``) and the testbench are written
+from. Ports and registers are listed in the interface document
+(Coupar-TPG interface), and the review findings are kept in the design review
+document.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Overview
+========
+
+The block has two levels.
+
+=================  ==============  =====================  =========================
+level              module          instances              cells (estimate, placed)
+=================  ==============  =====================  =========================
+top                ``coupar_tpg``  1                      14,000 and 8 SRAMs
+lane partition     ``tpg_lane``    ``u_lane0``..``u_lane7``  26,000 each
+=================  ==============  =====================  =========================
+
+The lane is hardened once and placed eight times, with no parameter override,
+so every lane has the same layout. Its one parameter is ``BUFFER_DEPTH``, the
+elastic buffer depth in 64-bit words (accepted range 16 to 30).
+
+Each lane receives a link on its own recovered clock ``rx_clk[i]``
+(320.63 MHz), finds and checks frames, and writes them into a dual-clock
+buffer. On the core side (``core_clk``, 1.002 GHz, 25 times the bunch clock)
+it loads whole frames into a double-buffered frame register and, when the top
+releases a crossing, issues one channel per core cycle into the channel
+pipeline. The top aligns the crossing count to ``bc_zero``, holds the APB
+registers and one template SRAM per lane, and sums and compresses the towers.
+
+Clocks and modes
+================
+
+=================  ==============  =============  ================  ======
+SDC clock          port            period (SDC)   uncertainty       mode
+                                                  setup / hold
+=================  ==============  =============  ================  ======
+``core_clk``       ``core_clk``    998 ps         30 / 10 ps        func
+``rx_clk0``..7     ``rx_clk[7:0]`` 3118 ps        95 / 10 ps        func
+``apb_clk``        ``apb_clk``     10 ns          300 / 10 ps       func
+``scan_clk``       ``scan_clk``    10 ns          300 / 10 ps       shift
+=================  ==============  =============  ================  ======
+
+The core and link clocks are frequency locked with unknown phase. A crossing
+lasts 24,950 ps, which is 25 core cycles of 998 ps or 8 link words of
+3118.75 ps. The SDC uses 3118 ps for the link clock, 0.75 ps short of the true
+period. The testbench must keep the two rates matched exactly, or the buffer
+drifts by one word every few hundred crossings. It runs at 1 fs precision, or
+repeats a pattern of ten 1559 ps and six 1560 ps half periods every eight
+words.
+
+Every ``rx_clk[i]`` is asynchronous to ``core_clk``, to ``apb_clk`` and to the
+other link clocks. ``apb_clk`` (100 MHz) is asynchronous to all others.
+
+In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and every register
+is clocked by ``scan_clk``. A ``tpg_clock_mux`` at each clock root selects it:
+the core and APB muxes sit at the top beside their pins, and each link mux sits
+at the top between the ``rx_clk[i]`` pin and lane i. Inside a lane, the shift
+SDC defines ``scan_clk`` on both lane clock ports.
+
+Frame format
+============
+
+A frame is eight 64-bit words, sent in order word 0 to word 7, one word per
+``rx_clk`` rising edge. Numbering the frame's 512 bits F[511:0] with word w in
+F[511-64w : 448-64w], the fields are:
+
+===================  ============================  =====================
+field                bits of F                     notes
+===================  ============================  =====================
+sync pattern         F[511:504] (word 0 [63:56])   always ``8'hBC``
+crossing tag         F[503:496] (word 0 [55:48])   crossing count mod 256
+channel c, c = 0..23 F[495-20c : 476-20c]          20 bits each
+CRC-16               F[15:0] (word 7 [15:0])       over F[511:16]
+===================  ============================  =====================
+
+Each channel field holds, from its most significant bit:
+
+=============  ======  ================================================
+part           bits    meaning
+=============  ======  ================================================
+charge code    [19:12] nonlinear charge code (below)
+rising TDC     [11:6]  rising-edge time in 0.5 ns steps; 63 means no edge
+falling TDC    [5:0]   falling-edge time; 63 means the pulse had not ended
+=============  ======  ================================================
+
+The CRC is CRC-16/CCITT: polynomial ``0x1021``, initial value ``0xFFFF``, no
+reflection and no final XOR, taken over the 496 bits F[511:16] with F[511]
+first. For example the 496 bits of an all-zero frame body after a header of
+``0xBC00`` give the check value of the case ``tests/cases/crc_zero.json``.
+
+Link side of a lane
+===================
+
+Capture
+-------
+
+The PHY may change ``rx_data`` at its own clock edge. The lane therefore
+captures ``rx_data`` on the falling edge of ``rx_clk`` and retimes it on the
+next rising edge. At the pin this leaves about 400 ps of setup and over 1 ns of
+hold, and the receive strip needs no delay cells.
+
+Frame lock
+----------
+
+``tpg_lane_align`` looks for the sync pattern in bits [63:56] of the retimed
+word and keeps a word position (0 to 7) once it has a candidate.
+
+==========  ==================================================  ==============
+state       on a word at position 0                             next
+==========  ==================================================  ==============
+hunt        sync pattern: position counting starts at 1         verify (1 good)
+verify      sync pattern: one more good header                  lock at 3 good
+verify      anything else                                       hunt
+lock        sync pattern: bad count cleared, frame written      lock
+lock        anything else: bad count + 1, frame not written     hunt at 3 bad
+==========  ==================================================  ==============
+
+In hunt every word is a candidate. The third consecutive good header is the
+first frame written. ``status_lock`` is the lock state, passed to the core
+through ``tpg_sync``.
+
+CRC and status bits
+-------------------
+
+The CRC runs over each frame as it arrives. Each word is written into the
+buffer with two status bits: ``first`` (set on word 0) and ``error`` (set on
+word 7 when the received CRC differs from the computed one). A buffer word is
+therefore 66 bits.
+
+Write rule
+----------
+
+A frame starts only at a good header in the lock state. Each word of it is
+written if the buffer has room for that word, as the write side sees the read
+pointer. Once a word finds the buffer full, the rest of that frame is not
+written, and writing resumes at the next good header. A frame that finds the
+buffer full at its header is dropped whole. The reader discards the truncated
+head at the next ``first`` bit (see below). This per-word rule replaces the
+planned "eight words free at the header" rule, which dropped good frames at
+depths that are not a multiple of eight.
+
+Elastic buffer
+==============
+
+``tpg_lane_buffer`` is a dual-clock FIFO of ``BUFFER_DEPTH`` words of 66 bits.
+The storage is plain registers without reset. The write pointer lives in the
+link domain and the read pointer in the core domain. Each pointer counts
+modulo 2 x ``BUFFER_DEPTH`` through the middle of the 6-bit reflected Gray
+code: the binary value runs from 32 - D to 31 + D (D = ``BUFFER_DEPTH``) and
+wraps back to 32 - D. Codes for binary 32 - k and 31 + k differ only in bit 5,
+so every step, the wrap included, changes exactly one bit, for every depth from
+16 to 30. At D = 24 the binary value runs 8 to 55, and the wrap from 55
+(Gray ``101100``) to 8 (Gray ``001100``) changes bit 5 only.
+
+The word address is (binary - (32 - D)) mod D. The buffer is empty when the
+two binary values are equal and full when they differ by D modulo 2D. Each
+pointer crosses in Gray code through a two-stage ``tpg_sync`` and is turned
+back to binary on the far side. The Gray buses are bounded at 800 ps of
+datapath delay with at most 150 ps of bit-to-bit skew at both corners.
+
+Occupancy and skew
+------------------
+
+Time is counted in link words here. Say lane A is the earliest lane and the
+latest lane B receives the same frame S words later. Lane B's frame T is
+whole in its buffer at S + 8, is seen by the core side about one word later,
+and is loaded into the idle half of the frame register during the following
+eight core cycles (2.6 words). The release of T therefore comes no earlier
+than about S + 11.6, and the release delay register (below) sets it there
+with a margin of a word or so.
+
+Lane A loaded T into its idle half long before and can load frame T + 1 only
+after T is released. Until then its buffer collects everything from T + 1 on,
+which started at word 8. At the release, about S + 12.6, it holds S + 4.6
+words, and the write side sees the read pointer move about one word later. The
+peak occupancy is therefore about S + 5.6 words. With S = D - 8 that is
+D - 2.4, so the buffer absorbs ``BUFFER_DEPTH`` minus 8 words of lane skew
+with about two words to spare. The eight words of the idle half are what make
+this possible, and the depth does not change the throughput.
+
+Core side of a lane
+===================
+
+Reader
+------
+
+``tpg_lane_reader`` keeps two frame banks of 24 channel fields and a tag. One
+is active and feeds the slots, and the other is idle and is loaded from the
+buffer. The reader reads a word in every core cycle in which the buffer is not
+empty and the idle bank is not yet full. It stores word w of a frame into the
+idle bank.
+
+* A word with ``first`` set always starts a frame at w = 0. If a load was in
+  progress, its partial frame is discarded and counted as a partial frame.
+* A word without ``first`` at w = 0 is discarded.
+* When word 7 is stored, the frame is complete. With ``error`` set it is
+  discarded and counted as a CRC error. Otherwise the idle bank becomes valid
+  with the frame's tag.
+* While the core side sees its link side in reset, no word is read, a load in
+  progress is discarded, and the pointers are held at zero.
+
+On each release with tag R (``rel_valid`` and ``rel_tag``) the reader
+compares the idle bank's tag I with R modulo 256. I is older than R when
+(R - I) mod 256 lies in 1 to 127, and newer when (I - R) mod 256 lies in
+1 to 128.
+
+==============================  =============================================
+idle bank at the release        outcome for the crossing
+==============================  =============================================
+valid, I = R                    banks swap, the crossing issues that frame
+valid, I older                  idle bank discarded (stale frame), zero energy
+valid, I newer                  idle bank kept, zero energy
+not valid (empty or loading)    zero energy
+==============================  =============================================
+
+Every zero-energy crossing counts one missing frame. The release sets the
+last released tag L. From the first release after a core reset, the reader
+also discards at once, between releases, a valid idle frame whose tag is not
+newer than L, counts it as stale, and loads the next one. A lane that
+falls one frame behind (for example after a frame that finished loading one
+cycle too late) therefore recovers at the next crossing.
+
+Before the first release after a core reset, the idle bank keeps the first
+frame that it loads and the buffer fills, so the write side drops frames. The
+first release discards what is stale and the lane recovers within two
+crossings.
+
+Slots
+-----
+
+``tpg_lane_slots`` runs a cycle counter 0 to 24 from each release. Channel c
+is loaded into the slot-issue register in cycle c of the crossing, cycles 0 to
+23, together with its calibration word, its number and a frame-valid bit.
+Cycle 24 is idle. In a zero-energy crossing every channel is issued with the
+frame-valid bit low. Before the first release after a core reset nothing is
+issued.
+
+Calibration
+-----------
+
+``tpg_lane_calib`` holds one 32-bit word per channel.
+
+========  =========  ===========================================
+bits      field      use
+========  =========  ===========================================
+[7:0]     pedestal   subtracted from the decoded charge
+[19:8]    gain       unsigned, 6 fraction bits (64 is a gain of 1)
+[21:20]   depth      depth class, high bits of the template address
+[31]      enable     0 issues the channel as a no-hit channel
+========  =========  ===========================================
+
+The time window (``window_lo``, ``window_hi``, six bits each) is per lane.
+
+Channel algorithm
+=================
+
+All arithmetic is on unsigned integers, and ``>>`` truncates.
+
+1. Charge decode. With e = q[7:6] and m = q[5:0], the decoded charge is
+   Q = m for e = 0, 2(m + 32) for e = 1, 4(m + 48) for e = 2 and
+   8(m + 56) for e = 3. Q runs from 0 to 952 with no gaps in its ranges.
+2. Pedestal: P = Q - pedestal if Q > pedestal, else 0.
+3. Gain: E = (P x gain) >> 6. E fits 16 bits (at most 60,913).
+4. Template read at address {depth, rising}. The word holds three 10-bit
+   ratios with 9 fraction bits: r0 in [9:0], r1 in [19:10], r2 in [29:20].
+   r0 scales the in-time sample to the pulse's energy, and r1 and r2 give the
+   part of the pulse that falls into the next two crossings, both relative to
+   the in-time sample.
+5. State read. The per-channel state holds s1 (spill due in this crossing)
+   and s2 (spill due in the next one), 16 bits each.
+6. Spill subtraction: C = E - s1 if E > s1, else 0.
+7. Window decision: the hit is in time when the frame is valid, enable is 1
+   and window_lo <= rising <= window_hi.
+8. In time: credit = (C x r0) >> 9, spill1 = (C x r1) >> 9,
+   spill2 = (C x r2) >> 9. Not in time: credit, spill1 and spill2 are 0
+   (an out-of-time hit is rejected).
+9. State write: s1 = min(s2 + spill1, 65535) and s2 = min(spill2, 65535).
+10. Flag: set when the hit is in time and the falling code is 63 (the pulse
+    runs into the next crossing).
+
+The credit is at most 130,942 and goes out on ``energy_value[17:0]`` with the
+flag on ``energy_flags``.
+
+The state entry of a channel is read at edge 5 of its pipeline and written at
+edge 8. A channel comes back every 25 cycles, so no read can see an entry
+whose write is still pending. An assertion in ``tpg_lane_state`` holds that a
+channel is never read again within three cycles of its read.
+
+Tower summation and compression
+===============================
+
+Channel 4t + d of a lane is depth d of the lane's tower t (t = 0 to 5). The
+top sums the four credits of each tower into S (20 bits) and compresses it:
+the code is S for S < 256, and otherwise 128e + (S >> e) with
+e = floor(log2 S) - 7. The code is continuous and at most 1791. The tower
+word is {feature, code[10:0]}, where the feature bit is the OR of the four
+flags. Lane k's tower word goes out on ``tp_data[12k+11:12k]``, and all eight
+lanes put out tower t of the same crossing in the same cycle with ``tp_valid``
+high. Each crossing gives six tower words per lane.
+
+Bunch-count alignment and release
+=================================
+
+``tpg_bx_align`` keeps the crossing phase (0 to 24) and the crossing tag
+(8 bits). Call B the core edge at which the ``bc_zero`` input register
+captures a 1 and RD the release delay register (12 bits, in core cycles). Then:
+
+* the crossing with tag 0 is released to all lanes at edge B + RD + 2, the
+  tag then counts up by one every 25 cycles, modulo 256;
+* a later ``bc_zero`` realigns the count in the same way; one that agrees with
+  the running count changes nothing;
+* before the first ``bc_zero`` after a core reset nothing is released and
+  ``tp_valid`` stays low.
+
+``bc_zero`` marks crossing 0, the crossing that the front end tags 0. RD must
+be set so that the slowest lane has loaded the frame before its release. With
+the latest frame 0 whole at the lane's buffer input at time A after ``bc_zero``
+was sampled, RD is the smallest value with B + RD + 2 >= A + 15 cycles
+(one word of pointer synchronization and eight cycles of load, with margin).
+The testbench and the integration notes use this rule. It spans link latencies
+up to 4,095 cycles.
+
+Pipeline and latency
+====================
+
+The lane receives ``rel_valid`` at edge B + RD + 3 (its input register),
+swaps banks at B + RD + 4, and loads channel 0 into the slot-issue register at
+B + RD + 5. Edges are counted from that edge (edge 0) to the edge that loads
+``tp_data`` for the first depth channel of a tower.
+
+=====  ===========  ==========================================================
+edge   where        loads
+=====  ===========  ==========================================================
+0      lane         slot issue: channel field and calibration word
+1      lane         decoded charge, template address at the lane port
+2      top, lane    SRAM captures the address, pedestal subtracted
+3      lane         ratios at the lane port, gain multiply first half
+4      lane         gain multiply second half
+5      lane         state read, spill subtracted, window decision
+6, 7   lane         ratio multiplies
+8      lane         credit at the lane energy port, state written
+9      top          strip register in the lane's own branch of the north strip
+10-13  top          tower accumulator, depth 3 joins at edge 13
+14     top          compression
+15     top          ``tp_data``
+=====  ===========  ==========================================================
+
+The tower word of tower t of the crossing released at edge B + RD + 2 + 25n
+therefore leaves at edge B + RD + 20 + 25n + 4t. The latency is 15 cycles
+against a budget of 16. A stage added later must be paid for elsewhere.
+
+Throughput: each lane issues 24 channels in every 25 cycles, so the block
+handles 192 channels per crossing.
+
+Template SRAM access
+====================
+
+Each lane has its own 256 x 32 template SRAM at the top, behind
+``tpg_template_port``. The lane's read has priority: in a cycle with
+``tpl_valid`` high the SRAM reads the lane's address. An APB access to the
+template waits for a cycle with ``tpl_valid`` low (cycle 24 of each crossing,
+or any cycle when the lane does not issue) and is done in that cycle. A
+template write is seen by every lane read issued after the SRAM edge that
+wrote it. During the APB transfer a crossing may use the old or the new word,
+channel by channel.
+
+The SRAM model is typical-only, so every timing figure on its paths is an
+estimate.
+
+Configuration access
+====================
+
+``tpg_apb_regs`` is an APB slave in the ``apb_clk`` domain. Every register
+lives in the core domain, so each transfer crosses by a four-phase handshake:
+
+1. the APB side holds address, data and direction and raises ``req``;
+2. the core side sees ``req`` through ``tpg_sync``, does the access (a top
+   register, a lane's configuration bus, or the template port), holds the read
+   data and raises ``ack``;
+3. the APB side sees ``ack`` through ``tpg_sync`` and two more register stages,
+   ends the transfer with ``apb_pready`` and drops ``req``;
+4. the core side sees ``req`` low and drops ``ack``. The APB side starts no new
+   request until it sees ``ack`` low.
+
+A core access takes at most 40 core cycles (25 for a template slot and the
+lane's configuration latency). A write of a calibration word takes effect from
+the first slot issued after the core edge that writes it; during the transfer
+a crossing may use the old or the new word.
+
+Resets
+======
+
+Each domain has its own reset input and ``tpg_reset_sync``. A reset is
+asserted at once and released on its local clock, and clears only its own
+domain. Control registers have a synchronous reset from their domain's reset
+synchronizer, because the kit's scan flops have no asynchronous reset. The
+reset synchronizers are the only asynchronous flops. They stay off the scan
+chains, and ``test_mode`` holds their outputs inactive. Buffer words and frame
+banks carry no reset.
+
+Minimum lengths
+---------------
+
+==============  =======  ====================================================
+reset           minimum  what it must cover
+==============  =======  ====================================================
+``core_rst_n``  40 ns    three ``apb_clk`` cycles for the APB side to see it,
+                         three core cycles, and two link cycles for the link
+                         side to hold its pointer
+``apb_rst_n``   30 ns    three ``apb_clk`` cycles
+``rx_rst_n[i]`` 16 ns    three link cycles, and three core cycles for the core
+                         side to see it
+==============  =======  ====================================================
+
+Core reset alone
+----------------
+
+The core domain clears its pipelines, frame banks' valid bits, counters,
+calibration words (to 0), window (to 0 and 49), release delay (to 0) and
+alignment. The link side of each lane sees the core reset through its own
+``tpg_reset_sync`` and holds its write pointer at zero, so the buffer starts
+empty on both sides. It resumes writing at the next good header after the
+core side is out of reset. Nothing is released until the next ``bc_zero``.
+
+An APB transfer pending when the core reset arrives ends with ``apb_pslverr``,
+and a transfer that starts while the core is in reset ends at once with
+``apb_pslverr``. The APB side learns of the core reset from a
+``tpg_reset_sync`` on ``apb_clk`` fed by ``core_rst_n`` followed by two plain
+``apb_clk`` registers. The acknowledge passes through two synchronizer stages
+and two more register stages, so the reset flag always reaches the APB state
+machine first. ``apb_pready`` with ``apb_pslverr`` low is given only for an
+access that the core has done. A transfer whose access the core completed
+just before its reset may end either way. The core's request handling resets
+to "request seen", so the core acts only on a request that rises after its
+reset ends.
+
+APB reset alone
+---------------
+
+The APB domain clears its state machine and drops ``req``. ``apb_pready`` and
+``apb_pslverr`` are low during the reset. An access that the core had already
+taken is completed in the core, and its answer is not given on the bus. After
+its reset the APB side starts no request until it sees ``ack`` low (its
+acknowledge stages reset to "acknowledge seen").
+
+Link reset alone
+----------------
+
+``rx_rst_n[i]`` clears lane i's link domain: capture, lock (back to hunt) and
+write pointer. The core side of the lane sees it through its own
+``tpg_reset_sync``, holds its read pointer at zero, discards a load in
+progress and reports no frames while the link side is in reset. A frame whose
+load overlapped the link reset is discarded. Frames already whole in the idle
+bank are kept. After the link relocks, the lane returns to the same latency,
+because releases come from the core's crossing count and frames are matched by
+tag.
+
+No port completes a transfer while the logic behind it is in reset: the link
+writes nothing, the APB answers with ``apb_pslverr`` during a core reset, and
+the lane issues nothing before its first release.
+
+Scan
+====
+
+Sixteen top chains. Chain j runs through lane j/2's chain j mod 2 and then
+through top registers near that lane. A lane chain shifts its link-domain
+registers first and its core registers after a lockup latch. The APB registers
+sit on one top segment behind a lockup latch of their own. No chain ends on a
+synchronizer's first stage, and the reset synchronizers are off the chains.
+
+Floorplan
+=========
+
+The die is 2:1 with the long side south. Lanes stand as columns along the
+south edge, lane 0 at the west, with 4 um plain channels between them. A 5 um
+strip along the south edge holds the port buffers and the link clock muxes. A
+north strip of 52 um holds each lane's SRAM right above it, the strip and
+template registers, and the APB and bunch-count logic in the middle under their
+pins. An east column of 36 um holds the tower summation and the ``tp_data``
+registers next to their pins. Inside a lane, data flows north from the link
+logic at the south edge, through the buffer, to the channel pipeline at the
+north edge.
+
+First sizing: a lane holds about 5,300 scan flops (0.36 um2) and 20,700
+other cells (0.08 um2), 3,550 um2 of cells. At 58% that is 6,100 um2, drawn as
+43 x 145 um. The core is then about 412 x 206 um. These figures are redone
+from the first synthesis, and the outline is frozen with the RTL.
+
+=================  ===============================  ==================================
+layer use          lane                             top
+=================  ===============================  ==================================
+signal routing     M1 to M6                         M1 to M7, over the lanes on M7
+power              rails, M5 and M6 straps,         M1 and M2 rails with M5 and M6
+                   pins on M6                       straps in the top's rows, M5 over
+                                                    each SRAM, M7 down to lane M6,
+                                                    M8 and M9 mesh
+=================  ===============================  ==================================
+
+Power comes from the chip's bumps on M9, each rail on a 50 um grid with the two
+rails offset by 25 um. Static drop is shared as 1.0% of the supply inside a
+lane and 2.0% at the top, assuming 2 mW for each template SRAM.
+
+Clock trees
+===========
+
+=======  ===================================================  ===========  =====
+tree     path                                                 insertion    skew
+=======  ===================================================  ===========  =====
+core     north pin, mux, trunk in the north strip, lane pin   600 ps max   100 ps
+         at each lane's north edge, lane tree                 (aim 450)    flat
+rx i     south pin, mux in the south strip, lane pin, lane    350 ps       80 ps
+         link tree
+=======  ===================================================  ===========  =====
+
+We aim the core tree at about 450 ps (200 ps top, 250 ps lane) and 25 ps of
+skew at each level, because 5% OCV on the unshared branches takes 40 to 50 ps
+of the 100 ps at SS. Each lane's strip registers, template port and SRAM hang
+on that lane's own branch of the trunk. SLVT cells stay at or under 25% of
+cells at each level.
+
+Lane port budgets
+=================
+
+The lane's port budgets come from the top's. Every lane port is registered
+inside the lane, so each budget is the share of the 998 ps core period that
+the top keeps for its own register, wire and SRAM.
+
+=======================  ===========  ==========================================
+lane port                budget       derivation
+=======================  ===========  ==========================================
+``rel_*``, ``cfg_*`` in  400 ps in    top register clock-to-output and up to
+                                      400 um of buffered wire
+``tpl_frac`` in          550 ps in    SRAM clock-to-output (218 ps typical,
+                                      10% derate) and the wire into the lane
+``tpl_valid``,           500 ps out   arbitration mux, wire and the SRAM's
+``tpl_addr`` out                      50 ps setup
+``energy_*``, ``cfg_*``  400 ps out   wire to the strip register and its setup
+out, ``status_*``
+``rx_data``              1,350 ps in  1,250 ps at the top pin and 100 ps of
+                         after the    wire, less nothing for the clock, since
+                         lane pin     the top's link mux and buffers only
+                                      make it later
+=======================  ===========  ==========================================

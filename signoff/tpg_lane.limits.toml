@@ -1,0 +1,30 @@
+# Lane partition tpg_lane: the specification's limits at this level.
+# Port budgets of the partition are derived from the top's and stand in the project's own files.
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.998
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 3.118
+uncertainty_ns = [0.010, 0.095]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
