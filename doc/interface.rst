@@ -115,12 +115,13 @@ a        name            access  reset     fields
 34       CRC_ERRORS      RO/WC   0         [15:0] frames discarded for CRC, saturating
 35       PARTIAL_FRAMES  RO/WC   0         [15:0] truncated frames discarded, saturating
 36       MISSING_FRAMES  RO/WC   0         [15:0] zero-energy crossings, saturating
-37       STALE_FRAMES    RO/WC   0         [15:0] frames discarded as older, saturating
+37       STALE_FRAMES    RO/WC   0         [15:0] frames discarded as older or equal, saturating
 =======  ==============  ======  ========  ================================================
 
-A write of any value to a counter clears it. The lane error bit is set when
-any of CRC_ERRORS, PARTIAL_FRAMES or MISSING_FRAMES counts while the lane is
-locked, and is also the lane's ``status_error`` output.
+A write of any value to a counter clears it. The lane error bit is set by
+each CRC error, partial frame or missing frame while the lane is locked, even
+when its counter is saturated, and is also the lane's ``status_error``
+output.
 
 Template SRAMs
 --------------
@@ -158,7 +159,10 @@ two APB transfers                          in order; one at a time
 Lane partition ports
 ====================
 
-Every port is registered inside the lane.
+Every port is registered inside the lane. ``cfg_ready`` comes exactly two
+core cycles after ``cfg_valid``, and a new request is accepted every cycle.
+``cfg_rdata`` is 0 for a write. ``energy_*`` and ``tpl_addr`` hold their last
+value while their valid bit is low.
 
 =================  =====  =====  =========  =============================================
 port               dir    width  edge       function

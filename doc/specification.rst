@@ -210,7 +210,8 @@ idle bank.
   discarded and counted as a CRC error. Otherwise the idle bank becomes valid
   with the frame's tag.
 * While the core side sees its link side in reset, no word is read, a load in
-  progress is discarded, and the pointers are held at zero.
+  progress is discarded without being counted, and the pointers are held at
+  zero.
 
 On each release with tag R (``rel_valid`` and ``rel_tag``) the reader
 compares the idle bank's tag I with R modulo 256. I is older than R when
@@ -229,7 +230,7 @@ not valid (empty or loading)    zero energy
 Every zero-energy crossing counts one missing frame. The release sets the
 last released tag L. From the first release after a core reset, the reader
 also discards at once, between releases, a valid idle frame whose tag is not
-newer than L, counts it as stale, and loads the next one. A lane that
+newer than L (older or equal), counts it as stale, and loads the next one. A lane that
 falls one frame behind (for example after a frame that finished loading one
 cycle too late) therefore recovers at the next crossing.
 
@@ -291,8 +292,10 @@ All arithmetic is on unsigned integers, and ``>>`` truncates.
 10. Flag: set when the hit is in time and the falling code is 63 (the pulse
     runs into the next crossing).
 
-The credit is at most 130,942 and goes out on ``energy_value[17:0]`` with the
-flag on ``energy_flags``.
+C is at most 60,913, so the credit is at most 121,707 and a tower sum stays
+below 2^19. The credit goes out on ``energy_value[17:0]`` with the flag on
+``energy_flags``. Note that an in-time hit whose spill subtraction leaves
+nothing still sets the flag, which gives a tower word of ``0x800``.
 
 The state entry of a channel is read at edge 5 of its pipeline and written at
 edge 8. A channel comes back every 25 cycles, so no read can see an entry
@@ -328,8 +331,9 @@ captures a 1 and RD the release delay register (12 bits, in core cycles). Then:
 ``bc_zero`` marks crossing 0, the crossing that the front end tags 0. RD must
 be set so that the slowest lane has loaded the frame before its release. With
 the latest frame 0 whole at the lane's buffer input at time A after ``bc_zero``
-was sampled, RD is the smallest value with B + RD + 2 >= A + 15 cycles
-(one word of pointer synchronization and eight cycles of load, with margin).
+counted as the core edge A at which its word 7 is written, RD is the
+smallest value with B + RD + 2 >= A + 15 (one word of pointer synchronization
+and eight cycles of load, with margin).
 The testbench and the integration notes use this rule. It spans link latencies
 up to 4,095 cycles.
 
@@ -429,8 +433,8 @@ Core reset alone
 ----------------
 
 The core domain clears its pipelines, frame banks' valid bits, counters,
-calibration words (to 0), window (to 0 and 49), release delay (to 0) and
-alignment. The link side of each lane sees the core reset through its own
+state file (to 0), calibration words (to 0), window (to 0 and 49), release
+delay (to 0) and alignment. The link side of each lane sees the core reset through its own
 ``tpg_reset_sync`` and holds its write pointer at zero, so the buffer starts
 empty on both sides. It resumes writing at the next good header after the
 core side is out of reset. Nothing is released until the next ``bc_zero``.

@@ -1,0 +1,152 @@
+========================
+Coupar-TPG design review
+========================
+
+The plan was reviewed against the requirements before design work began. The
+reviewers had no part in the plan and worked concrete cases through it: area
+and pins against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Only faults that
+could be shown with a failing case were kept. R1 to R11 come from the first
+review and R12 to R15 from a second review of the revised plan. Every fix is
+now part of the Coupar-TPG specification, and each row names the bench run
+(``test=NAME``) or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lane that relocks one crossing ahead reads the oldest frame at each
+       release, so it stays a crossing early and its latency drops by 25
+       cycles.
+     - high
+     - Each release compares the idle frame's tag with ``rel_tag`` modulo 256.
+       An older frame is dropped, an equal one is issued and a newer one is
+       kept while the lane issues zero energy.
+     - ``test=relock`` (20 relocks, a leading lane among them, all lanes on
+       the same crossing)
+   * - R2
+     - The first latency table counted 17 register edges from slot issue to
+       ``tp_data``, over the budget of 16.
+     - high
+     - Edges are counted from the slot-issue register, and the pipeline uses
+       15 of them.
+     - ``FIGURE latency_cycles`` in ``test=workload``, held to 16 by the
+       sign-off limits
+   * - R3
+     - If a frame is read only at its release, a lane at the full skew of
+       ``BUFFER_DEPTH`` minus 8 words overflows every crossing (1 to 3 words
+       lost at depth 24).
+     - high
+     - The reader prefetches the next whole frame into the idle bank, which
+       adds eight words of storage.
+     - ``test=skew8`` and ``test=skewmax``, with an assertion that no word is
+       dropped
+   * - R4
+     - Plain binary-to-Gray over 48 states wraps from 111000 to 000000, so a
+       synchronized pointer can be off by up to 16 words. No depth from 17 to
+       30 works with the plain code.
+     - high
+     - Pointers run through the middle 2 x ``BUFFER_DEPTH`` codes of the
+       6-bit reflected Gray code, so every step changes one bit.
+     - Gray pointer assertion in ``tpg_lane_buffer``, run at depths 16, 24, 25
+       and 30 by ``scripts/buffer_depths``, and the Gray-bus timing report
+   * - R5
+     - A core reset during an APB transfer could end it with ``apb_pready``
+       and zero data, and a request pending across a short core reset could
+       still execute after the master saw ``apb_pslverr``.
+     - high
+     - A pending transfer ends with ``apb_pslverr``, the core's request edge
+       resets to "request seen", the APB side waits for the acknowledge low
+       after its own reset, and the minimum core reset covers the handshake.
+     - ``test=apb_reset`` (a reset in each cycle of the handshake) and
+       ``test=resets``
+   * - R6
+     - After a core reset alone the link side resumed mid-frame, so every
+       group of eight words read later straddled two frames and the lane never
+       recovered. A link reset during a load could clear words that were then
+       issued.
+     - high
+     - Buffer words carry a first-word bit, the link side holds its pointer
+       at zero and restarts at a good header, storage has no reset, and the
+       reader drops a load that overlapped a link reset.
+     - ``test=resets`` (each reset alone and together, in mid-traffic, at
+       minimum length)
+   * - R7
+     - In shift mode the APB registers had no scan clock, so they stalled or
+       left their chain.
+     - medium
+     - A ``tpg_clock_mux`` is placed at the ``apb_clk`` root and a lockup
+       latch ahead of the APB segment.
+     - Scan shift simulation through every chain, and sign-off timing in mode
+       ``shift``
+   * - R8
+     - With 5% OCV on about 490 ps of unshared core tree, derated skew alone
+       takes about 49 ps of the 100 ps limit.
+     - medium
+     - The core tree aims at 450 ps (200 ps top, 250 ps lane) with 25 ps of
+       skew per level, and each lane's port registers, template port and SRAM
+       hang on that lane's own trunk branch.
+     - The insertion and skew script on the flat netlists at SS with derates,
+       and sign-off timing
+   * - R9
+     - The top grid had no rails or straps in the top's own rows and nothing
+       over the SRAM pins on M4, so placement found unconnected supplies.
+     - medium
+     - M1 and M2 rails with M5 and M6 straps are added in the top rows, and
+       M5 straps over each SRAM are tied up to M6 and M7.
+     - The flow check in CI for unconnected supplies, and the sign-off grid
+       and IR checks
+   * - R10
+     - Timing ``rx_data`` against the pin with a PHY that may change data at
+       its clock edge turns 350 ps of link tree insertion into a hold deficit
+       on 512 inputs, or about 2,600 delay cells.
+     - medium
+     - ``rx_data`` is captured on the falling edge of ``rx_clk`` and retimed
+       on the rising edge.
+     - Sign-off timing (hold at FF on the ``rx_data*`` ports) and the
+       insertion and skew script for the link trees
+   * - R11
+     - At 1 ps resolution the testbench rounds the 3118.75 ps link period, so
+       the buffer drifts a word every 520 crossings or the late lanes miss
+       their release.
+     - medium
+     - The testbench runs at 1 fs, or repeats ten 1559 ps and six 1560 ps
+       half periods every eight words.
+     - ``test=workload``, run long enough to show no drift
+   * - R12
+     - A lane that falls one frame behind, for example when a frame finishes
+       loading a cycle too late, keeps a stale frame in the idle bank and
+       never recovers.
+     - high
+     - Between releases the reader discards at once a frame whose tag is not
+       newer than the last released tag, and loads the next one.
+     - ``test=recover``
+   * - R13
+     - The core reset flag changed asynchronously inside running APB logic
+       and could upset its state machine.
+     - high
+     - The flag passes through the reset synchronizer and two plain
+       ``apb_clk`` registers, and the acknowledge gets two more stages after
+       its synchronizer, so the flag always arrives first.
+     - ``test=apb_reset``
+   * - R14
+     - The eight-words-free rule drops good frames within the specified skew
+       at depths that are not a multiple of eight (depth 30 with 22 words of
+       skew).
+     - high
+     - Each word is written if the buffer has room for it, and the reader
+       discards a truncated frame at the next first-word bit.
+     - ``test=skewmax`` and ``test=link_errors``
+   * - R15
+     - Nothing set the release time relative to ``bc_zero`` and frame
+       arrival, so the slowest lane could miss every release.
+     - high
+     - A 12-bit release delay register sets the release edge, with a written
+       rule for choosing its value from the latest frame's arrival.
+     - ``test=recover`` and ``test=workload``
