@@ -60,7 +60,8 @@ Trigger-primitive output
 fourth cycle. In that cycle ``tp_data[12k+11:12k]`` holds lane k's tower word
 {feature, code[10:0]} for the tower t given by the cycle's position: tower t
 of the crossing released at edge R leaves at edge R + 18 + 4t. When
-``tp_valid`` is low, ``tp_data`` holds its last value. A zero-energy crossing
+``tp_valid`` is low, ``tp_data`` holds its last value, and a core reset clears
+it to 0. A zero-energy crossing
 gives tower words of 0 with ``tp_valid`` high.
 
 Bunch count and release

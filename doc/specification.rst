@@ -236,8 +236,9 @@ cycle too late) therefore recovers at the next crossing.
 
 Before the first release after a core reset, the idle bank keeps the first
 frame that it loads and the buffer fills, so the write side drops frames. The
-first release discards what is stale and the lane recovers within two
-crossings.
+first release discards what is stale. Frames that met the full buffer are
+lost, so the first release is followed by two to five zero-energy crossings
+(more for a larger release delay), after which every crossing is issued.
 
 Slots
 -----
@@ -324,16 +325,24 @@ captures a 1 and RD the release delay register (12 bits, in core cycles). Then:
 * the crossing with tag 0 is released to all lanes at edge B + RD + 2, the
   tag then counts up by one every 25 cycles, modulo 256;
 * a later ``bc_zero`` realigns the count in the same way; one that agrees with
-  the running count changes nothing;
+  the running count changes nothing; a running release that would come fewer
+  than 25 cycles before the realigning release is withheld, so releases are
+  always at least 25 cycles apart and no lane issues a channel twice within a
+  crossing;
+* a ``bc_zero`` that arrives while an earlier one is still counting down
+  restarts the countdown, so the latest one wins;
 * before the first ``bc_zero`` after a core reset nothing is released and
   ``tp_valid`` stays low.
 
 ``bc_zero`` marks crossing 0, the crossing that the front end tags 0. RD must
 be set so that the slowest lane has loaded the frame before its release. With
 the latest frame 0 whole at the lane's buffer input at time A after ``bc_zero``
-counted as the core edge A at which its word 7 is written, RD is the
-smallest value with B + RD + 2 >= A + 15 (one word of pointer synchronization
-and eight cycles of load, with margin).
+counted as the first core edge A after its word 7 is at the ``rx_data`` pins,
+RD is the
+smallest value with B + RD + 2 >= A + 15 (capture and staging, one word of pointer
+synchronization and the load take at least 11 cycles, so 15 leaves 4 cycles
+of margin). The release may come up to about 60 cycles later than that at
+``BUFFER_DEPTH`` 24 before the earliest lane's buffer overflows.
 The testbench and the integration notes use this rule. It spans link latencies
 up to 4,095 cycles.
 
@@ -455,7 +464,7 @@ APB reset alone
 ---------------
 
 The APB domain clears its state machine and drops ``req``. ``apb_pready`` and
-``apb_pslverr`` are low during the reset. An access that the core had already
+``apb_pslverr`` are low from the first ``apb_clk`` edge of the reset. An access that the core had already
 taken is completed in the core, and its answer is not given on the bus. After
 its reset the APB side starts no request until it sees ``ack`` low (its
 acknowledge stages reset to "acknowledge seen").
