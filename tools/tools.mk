@@ -1,0 +1,40 @@
+# Tool commands and the synthesis and equivalence rules, included by the root Makefile
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+TCLSH ?= tclsh
+export SYNTH EQUIV
+
+SYNTH_BLOCKS := tpg_lane coupar_tpg
+RTL_SOURCES := $(wildcard rtl/*.sv)
+SYNTH_SCRIPTS := tools/synth.tcl tools/libraries.tcl
+
+# synthesis
+.PHONY: synth $(addprefix synth-,$(SYNTH_BLOCKS))
+synth: $(addprefix synth-,$(SYNTH_BLOCKS))
+
+define synth_rule
+synth-$(1): build/$(1)/synth/$(1).v
+
+build/$(1)/synth/$(1).v: $(SYNTH_SCRIPTS) constraints/$(1).func.sdc $(RTL_SOURCES)
+	mkdir -p build/$(1)/synth
+	rm -rf build/$(1)/synth/stages
+	$(SYNTH) tools/synth.tcl $(1) > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
+	cat build/$(1)/synth/summary.txt
+endef
+$(foreach block,$(SYNTH_BLOCKS),$(eval $(call synth_rule,$(block))))
+
+# equivalence
+# EQUIV_NETLIST_<block> names a later netlist of the same RTL, such as the placed one.
+.PHONY: equiv $(addprefix equiv-,$(SYNTH_BLOCKS))
+equiv: $(addprefix equiv-,$(SYNTH_BLOCKS))
+
+define equiv_rule
+EQUIV_NETLIST_$(1) ?= build/$(1)/synth/$(1).v
+equiv-$(1): build/$(1)/synth/$(1).v
+	$(TCLSH) tools/equiv.tcl $(1) $$(EQUIV_NETLIST_$(1)) build/$(1)/synth/stages > build/$(1)/equiv.log 2>&1; \
+	status=$$$$?; grep -E 'Verdict|^equivalence' build/$(1)/equiv.log; exit $$$$status
+endef
+$(foreach block,$(SYNTH_BLOCKS),$(eval $(call equiv_rule,$(block))))
