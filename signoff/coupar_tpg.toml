@@ -33,3 +33,16 @@ reason = "scan flops, chains and lockup latches are added in layout"
 
 [power]
 macro_mw.fakeram7_256x32 = 2.0
+
+# scan ports, which the specification's port budgets leave to the project
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

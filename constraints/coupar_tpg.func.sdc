@@ -1,0 +1,126 @@
+# coupar_tpg, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 998 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# rx_clk0 to rx_clk7
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name rx_clk$lane -period 3118 [get_ports "rx_clk\[$lane\]"]
+  set_clock_uncertainty -setup 95 [get_clocks rx_clk$lane]
+  set_clock_uncertainty -hold 10 [get_clocks rx_clk$lane]
+}
+
+# apb_clk
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [get_clocks apb_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+# Functional mode: test controls low, and the scan clock is held low by the chip.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The template SRAM has a typical view only, so it gets 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# port drivers and loads
+# The timing views are written with ::skip_port_drivers set, because the driving cell
+# would otherwise be counted into every arc of a view.
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# link ports
+# rx_data counts from rx_clk at the pin, not from the tree.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay -clock rx_clk$lane -max 1250 [get_ports rx_data$lane*]
+  set_input_delay -clock rx_clk$lane -min 0 [get_ports rx_data$lane*]
+}
+
+# bunch count and trigger primitives
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 550 [get_ports bc_zero]
+set_input_delay {*}$core -min 0 [get_ports bc_zero]
+set_output_delay {*}$core -max 450 [get_ports tp_*]
+set_output_delay {*}$core -min 0 [get_ports tp_*]
+
+# APB
+set apb [at_mean_arrival apb_clk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan ports
+# Chain j starts on link registers of lane j/2 and ends on core registers beside it.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set lane [expr {$chain / 2}]
+  set_input_delay -clock rx_clk$lane -max 400 [get_ports "scan_in\[$chain\]"]
+  set_input_delay -clock rx_clk$lane -min 0 [get_ports "scan_in\[$chain\]"]
+}
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# resets
+# The three reset inputs are raw and asynchronous. Each is bound to one period of the
+# fastest clock whose reset synchronizer it reaches, so every domain leaves reset within
+# one cycle: core_rst_n and rx_rst_n reach core-clock synchronizers, apb_rst_n only the
+# APB one.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay 998 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay -clock rx_clk$lane 0 [get_ports "rx_rst_n\[$lane\]"]
+}
+set_max_delay 998 -ignore_clock_latency -from [get_ports rx_rst_n*]
+set_false_path -hold -from [get_ports rx_rst_n*]
+
+# APB request and acknowledge
+# Single-bit levels of the four-phase handshake, each bound to one core period so that
+# it reaches its first synchronizer stage within one cycle of the faster clock.
+set request [get_pins u_apb_regs.req\$*/CLK]
+set request_sync [get_pins u_apb_regs.u_req_sync.stage1*/D]
+set_max_delay 998 -ignore_clock_latency -from $request -to $request_sync
+set_false_path -hold -from $request -to $request_sync
+set acknowledge [get_pins u_apb_regs.ack\$*/CLK]
+set acknowledge_sync [get_pins u_apb_regs.u_ack_sync.stage1*/D]
+set_max_delay 998 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+set_false_path -hold -from $acknowledge -to $acknowledge_sync
+
+# APB held fields
+# Address, data and direction are held from the setup phase, one APB cycle before req
+# rises. The core loads them two core edges after req reaches its first stage at the
+# earliest, so they get two core periods.
+set held_fields [get_pins u_apb_regs.hold_*/CLK]
+set command_fields [get_pins u_apb_regs.command_*/D]
+set_max_delay 1996 -ignore_clock_latency -from $held_fields -to $command_fields
+set_false_path -hold -from $held_fields -to $command_fields
+
+# APB read data
+# core_rdata is held from the edge that raises ack, and the APB side loads it four APB
+# edges after ack reaches its first stage. We keep it to the same two core periods as
+# the other held buses.
+set read_data [get_pins u_apb_regs.core_rdata*/CLK]
+set read_data_apb [get_pins u_apb_regs.apb_prdata*/D]
+set_max_delay 1996 -ignore_clock_latency -from $read_data -to $read_data_apb
+set_false_path -hold -from $read_data -to $read_data_apb

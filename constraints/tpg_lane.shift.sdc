@@ -1,0 +1,50 @@
+# tpg_lane, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# scan_clk
+# The top's clock muxes put scan_clk on both lane clock ports.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+# Shift mode: the tester holds both test controls high.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port drivers and loads
+# The timing views of a partition are written with ::skip_port_drivers set, because
+# the driving cell would otherwise be counted into every arc of the view.
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ports
+# The tester drives and strobes every pin within 2 ns of the scan clock at the registers.
+set shift [at_mean_arrival scan_clk]
+set shift_inputs [get_ports {rx_data* core_rst_n rel_* tpl_frac* cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in*}]
+set_input_delay {*}$shift -max 2000 $shift_inputs
+set_input_delay {*}$shift -min 0 $shift_inputs
+set_output_delay {*}$shift -max 2000 [all_outputs]
+set_output_delay {*}$shift -min 0 [all_outputs]
+
+# resets
+# The raw link reset and the core reset's path into the link side's synchronizer stay
+# asynchronous in shift, with the same bounds as in functional mode.
+set_input_delay {*}$shift 0 [get_ports rx_rst_n]
+set_max_delay 998 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
+set core_reset_link [get_pins u_rx_core_reset_sync.stages*/RESETN]
+set_max_delay 3118 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_link
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_link
