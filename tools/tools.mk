@@ -5,7 +5,9 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 TCLSH ?= tclsh
-export SYNTH EQUIV
+# four-state runs from X: no initial-value options here
+SIM_RUN ?= sim --threads 4 --build-threads 4
+export SYNTH EQUIV SIM SIM_RUN
 
 SYNTH_BLOCKS := tpg_lane coupar_tpg
 RTL_SOURCES := $(wildcard rtl/*.sv)
