@@ -1,0 +1,127 @@
+# Coupar-TPG build. Tool commands and the synthesis rules are in tools/.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+OPENROAD ?= openroad
+PYTHON ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LANE := tpg_lane
+TOP := coupar_tpg
+BLOCKS := $(LANE) $(TOP)
+
+# Inputs of each block; NETLIST_<block> and SDC_<block> may be overridden
+NETLIST_$(LANE) ?= build/$(LANE)/synth/$(LANE).v
+NETLIST_$(TOP) ?= build/$(TOP)/synth/$(TOP).v
+SDC_$(LANE) ?= constraints/$(LANE).func.sdc
+SDC_$(TOP) ?= constraints/$(TOP).func.sdc
+
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/checks.tcl
+FLOW_BLOCK = flow/$(1)/setup.tcl
+
+# The top reads the placed lane's abstract and timing views.
+LANE_VIEWS := build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE)_ss.lib \
+	build/$(LANE)/views/$(LANE)_ff.lib
+BLOCK_VIEWS_$(LANE) :=
+BLOCK_VIEWS_$(TOP) := $(LANE_VIEWS)
+MACRO_LEFS_$(LANE) :=
+MACRO_LEFS_$(TOP) := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef build/$(LANE)/views/$(LANE).lef
+IMAGE_GROUPS_$(LANE) := u_align* u_buffer* u_reader* u_slots* u_calib* u_linear* u_timing* \
+	u_state* u_config*
+IMAGE_GROUPS_$(TOP) := u_lane* u_template* u_apb_regs* u_bx_align* u_tower* \
+	u_*clock_mux* u_*reset_sync*
+
+# Stage keys
+# A key holds the hashes of a stage's inputs and settings, and is rewritten
+# only when they change, so a stage is redone when the content of an input
+# changes and not when only its date does.
+write_key = mkdir -p $(dir $(1)) && \
+	{ sha256sum $(2); echo "$(3)"; } > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# One run of the layout tool on a stage script
+run_stage = mkdir -p build/$(1)/logs && \
+	BLOCK=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
+	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	$(PNR) -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
+	2>&1 | tee build/$(1)/logs/$(2).log > /dev/null || \
+	{ grep -E '^(Error|\[ERROR)' build/$(1)/logs/$(2).log; exit 1; }
+
+.PHONY: FORCE all floorplan place views images check $(addprefix floorplan-,$(BLOCKS)) \
+	$(addprefix place-,$(BLOCKS)) $(addprefix image-,$(BLOCKS)) $(addprefix check-,$(BLOCKS))
+FORCE:
+
+all: place images check
+
+define block_rules
+floorplan-$(1): build/$(1)/2_floorplan.odb
+place-$(1): build/$(1)/3_place.odb
+image-$(1): build/$(1)/3_place.png
+check-$(1): build/$(1)/3_place.check
+
+# stage 2: floorplan, grid, pins, macros, scan flops
+build/$(1)/2_floorplan.key: FORCE $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_COMMON) \
+		flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/geometry.tcl \
+		$(call FLOW_BLOCK,$(1)) flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) platform=$(PLATFORM_DIR))
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
+	$$(call run_stage,$(1),floorplan)
+	@grep -E '^(floorplan|scan):|Design area' build/$(1)/logs/floorplan.log
+
+# stage 3: global placement, scan chains, legal sites
+build/$(1)/3_place.key: FORCE build/$(1)/2_floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) \
+		flow/lib/place.tcl flow/lib/scan.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+
+build/$(1)/3_place.odb: build/$(1)/3_place.key
+	$$(call run_stage,$(1),place)
+	@grep -E '^(scan|timing):|Design area' build/$(1)/logs/place.log
+
+build/$(1)/3_place.def: build/$(1)/3_place.odb
+
+# picture of the placed block
+build/$(1)/3_place.png: build/$(1)/3_place.def flow/lib/image.tcl
+	DEF=$$< IMAGE=$$@ IMAGE_RESOLUTION=$(if $(filter $(TOP),$(1)),0.4,0.1) \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE_GROUPS="$(IMAGE_GROUPS_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/image.tcl \
+	> build/$(1)/logs/image.log 2>&1
+	@test -s $$@
+
+# floorplan and scan targets against the placed design
+build/$(1)/3_place.check: build/$(1)/3_place.def scripts/check_floorplan.py \
+		$(call FLOW_BLOCK,$(1)) flow/lib/geometry.tcl
+	$(PYTHON) scripts/check_floorplan.py $(1) build/$(1)/3_place.def > $$@.new
+	@cat $$@.new
+	@mv $$@.new $$@
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+floorplan: $(addprefix floorplan-,$(BLOCKS))
+place: $(addprefix place-,$(BLOCKS))
+images: $(addprefix image-,$(BLOCKS))
+check: $(addprefix check-,$(BLOCKS))
+
+# lane abstract and timing views, one session for each corner
+views: $(LANE_VIEWS)
+
+build/$(LANE)/views/$(LANE).key: FORCE build/$(LANE)/3_place.odb $(SDC_$(LANE)) \
+		$(FLOW_COMMON) flow/lib/views.tcl $(call FLOW_BLOCK,$(LANE))
+	@$(call write_key,$@,$(filter-out FORCE,$^),threads=$(THREADS))
+
+build/$(LANE)/views/$(LANE)_%.lib: build/$(LANE)/views/$(LANE).key
+	mkdir -p build/$(LANE)/logs && CORNER=$* BLOCK=$(LANE) OUT_DIR=build/$(LANE) \
+	THREADS=$(THREADS) SDC=$(SDC_$(LANE)) \
+	$(PNR) -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
+	2>&1 | tee build/$(LANE)/logs/views_$*.log > /dev/null
+
+# the abstract is written in the slow corner's session
+build/$(LANE)/views/$(LANE).lef: build/$(LANE)/views/$(LANE)_ss.lib
+
+# Continuous integration: the lane through global placement, with its checks
+.PHONY: ci-layout
+ci-layout: place-$(LANE) check-$(LANE)

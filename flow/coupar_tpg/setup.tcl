@@ -1,0 +1,37 @@
+# Top-level settings
+
+set design coupar_tpg
+set lane_views [file join [file dirname $out_dir] tpg_lane views]
+set sram_lib $platform/lib/NLDM/fakeram7_256x32.lib
+set macro_lefs [list $platform/lef/fakeram7_256x32.lef $lane_views/tpg_lane.lef]
+set macro_libs [dict create \
+  ss [list $sram_lib $lane_views/tpg_lane_ss.lib] \
+  ff [list $sram_lib $lane_views/tpg_lane_ff.lib]]
+
+# floorplan
+set pin_layer M5
+set tap_distance 25
+set place_density 0.6
+set sram_margin 2.0
+
+# routing: M7 is the top's own, over the lanes
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# scan
+# Top chain j continues lane j/2's chain j mod 2 through top registers near
+# that lane. The APB registers form one segment of chain 7, next to the
+# middle of the north strip, behind a lockup latch of their own.
+set scan_chains 16
+set scan_domains [dict create \
+  u_core_clock_mux.clk_out {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} \
+  u_apb_clock_mux.clk_out {7}]
+set scan_out_port {scan_out[%d]}
+set scan_enable_port scan_en
+set sync_first_stage {*_sync?stage1*}
+
+proc scan_source {chain} {
+  set lane [[ord::get_db_block] findInst u_lane[expr {$chain / 2}]]
+  return [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+}

@@ -1,0 +1,120 @@
+# Checks that stop the flow: constraints, supplies and macros
+
+# Read the SDC and stop on any command that matched nothing
+proc read_sdc_checked {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set text [utl::teeStringEnd]
+  set misses [regexp -all -line -inline {^.*(not found|does nothing).*$} $text]
+  if {[llength $misses] > 0} {
+    error "constraints: [llength $misses] commands in $file match nothing"
+  }
+}
+
+# Every endpoint timed, every register clocked, no loops
+proc check_constraints {report} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set text [utl::teeStringEnd]
+  set file [open $report w]
+  puts $file $text
+  close $file
+  set warnings [regexp -all -line -inline {^Warning: .*$} $text]
+  if {[llength $warnings] > 0} {
+    error "constraints: [join $warnings {; }] (see $report)"
+  }
+}
+
+# Every supply pin on its net, and each supply net one connected grid
+proc check_supplies {nets} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "supplies: $open supply pins are on no net"
+  }
+  foreach net $nets {
+    check_power_grid -net $net
+  }
+}
+
+# Macros fixed, inside the core, on the manufacturing grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [expr {[llength $boxes] / 2}] placed legally"
+}
+
+# Setup slack per clock at the loaded corner, and the worst paths
+proc report_clock_slack {stage} {
+  global out_dir
+  set file [open $out_dir/reports/${stage}_slack.rpt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path_end [find_timing_paths -path_delay max -path_group $name \
+                        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      set slack [get_property $path_end slack]
+      if {$worst eq ""} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      } else {
+        break
+      }
+    }
+    if {$worst eq ""} {
+      set line [format "%-10s no timed paths" $name]
+    } else {
+      set line [format "%-10s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $name $worst $total $failing]
+    }
+    puts "timing: $line"
+    puts $file $line
+  }
+  close $file
+  set paths $out_dir/reports/${stage}_paths.rpt
+  file delete $paths
+  foreach clock [all_clocks] {
+    report_checks -path_delay max -path_group [get_name $clock] -group_path_count 3 \
+      -fields {slew cap fanout} -format full_clock_expanded >> $paths
+  }
+}

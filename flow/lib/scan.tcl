@@ -1,0 +1,261 @@
+# Scan insertion by odb: flop swap after the floorplan, stitching after placement
+
+# The kit's scan twin of a plain flop, or "" when there is none. Flops with an
+# asynchronous reset (the reset synchronizers) have no twin and stay off the chains.
+proc scan_twin {master} {
+  if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge size suffix]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster "SDF${edge}x${size}_$suffix"]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+}
+
+# Swap every plain flop for its scan twin. The new cell keeps the name,
+# place and connections of the old one, and its SE pin joins scan_enable.
+proc scan_swap {scan_enable} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [$inst getMaster]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable_net
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $scan setOrient $orient
+      $scan setLocation {*}$location
+      $scan setPlacementStatus $status
+    }
+    incr count
+  }
+  puts "scan: $count flops swapped for scan flops"
+  return $count
+}
+
+# Clock root of a flop: the net reached back through buffers and inverters,
+# which is the clock port's net in a lane and a clock mux output at the top
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1 || [[$driver getMaster] isSequential]} {
+      return [$net getName]
+    }
+    set net [lindex $inputs 0]
+  }
+  return [$net getName]
+}
+
+# Serpentine order: bands of band_height um from south to north, west to east
+# in even bands and back in odd ones.
+proc serpentine {insts band_height} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int([microns $y] / $band_height)}]
+    set along [expr {$band % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Link the flops of one chain, each QN to the next SI
+proc link_flops {flops} {
+  set previous ""
+  foreach flop $flops {
+    if {$previous ne ""} {
+      [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+    }
+    set previous $flop
+  }
+}
+
+# Drive a scan output port from a net through a buffer of its own. The
+# port's old driver (the RTL ties it low) is removed once it drives nothing.
+proc drive_scan_output {port net} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set old_driver [$iterm getInst]
+    $iterm disconnect
+    set loads 0
+    foreach other [$old_driver getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $old_driver
+    }
+  }
+  set name [string map {[ _ ] ""} $port]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  return $buffer
+}
+
+# Move flops that must not end a chain away from its end
+proc keep_off_end {flops pattern} {
+  set index [expr {[llength $flops] - 1}]
+  while {$index >= 0 && [string match $pattern [[lindex $flops $index] getName]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "scan: every flop of a segment matches $pattern"
+  }
+  set tail [lrange $flops $index+1 end]
+  return [concat [lrange $flops 0 $index-1] $tail [list [lindex $flops $index]]]
+}
+
+# Stitch the scan flops into chains by location. Each chain takes its share
+# of every clock domain in the order of domains, with a lockup latch between
+# domains. Negative-edge flops lead their domain so that no bit is lost.
+#   chains: count; domains: dict of clock root net to the chains it joins,
+#   in chain order; scan_out: port name pattern with %d for the chain index;
+#   avoid_last: instance name pattern that must not end a chain.
+# The block's own scan_source proc gives each chain's input net.
+proc scan_stitch {chains domains scan_out avoid_last} {
+  set block [ord::get_db_block]
+  set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+  set band_height [expr {4 * 0.27}]
+
+  # flops by domain, split into chains from west to east
+  set segments {}
+  set stitched 0
+  dict for {domain domain_chains} $domains {
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {[is_scan_flop $inst] && [clock_root $inst] eq $domain} {
+        lappend flops [list [lindex [$inst getLocation] 0] $inst]
+      }
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set total [llength $flops]
+    puts "scan: $total flops on $domain"
+    incr stitched $total
+    set shares [llength $domain_chains]
+    for {set share 0} {$share < $shares} {incr share} {
+      set chain [lindex $domain_chains $share]
+      set first [expr {$share * $total / $shares}]
+      set last [expr {($share + 1) * $total / $shares - 1}]
+      set falling {}
+      set rising {}
+      foreach item [lrange $flops $first $last] {
+        set inst [lindex $item 1]
+        if {[string match SDFL* [[$inst getMaster] getName]]} {
+          lappend falling $inst
+        } else {
+          lappend rising $inst
+        }
+      }
+      dict set segments $chain $domain [concat \
+        [serpentine $falling $band_height] [serpentine $rising $band_height]]
+    }
+  }
+
+  set all_scan 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      incr all_scan
+    }
+  }
+  if {$all_scan != $stitched} {
+    error "scan: [expr {$all_scan - $stitched}] scan flops are on no listed clock"
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set source_net [scan_source $chain]
+
+    # At the top the chain's source (a lane's scan output) also carries the
+    # top's scan output port, which moves to a net of its own.
+    set out_port [$block findBTerm [format $scan_out $chain]]
+    if {[$out_port getNet] eq $source_net} {
+      $out_port connect [odb::dbNet_create $block "[string map {[ _ ] ""} [$out_port getName]]_net"]
+    }
+    set previous_domain ""
+    set length 0
+    set last_flop ""
+    set chain_domains {}
+    foreach domain [dict keys $domains] {
+      if {[dict exists $segments $chain $domain] && [llength [dict get $segments $chain $domain]] > 0} {
+        lappend chain_domains $domain
+      }
+    }
+    foreach domain $chain_domains {
+      set flops [dict get $segments $chain $domain]
+      if {$previous_domain ne ""} {
+        # lockup latch, open while the launching clock is low
+        set latch_name [string map {. _ / _} "scan_lockup_${chain}_$domain"]
+        set latch [odb::dbInst_create $block $latch_master $latch_name]
+        [$latch findITerm D] connect $source_net
+        [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+        set latch_net [odb::dbNet_create $block "${latch_name}_q"]
+        [$latch findITerm Q] connect $latch_net
+        $latch setLocation {*}[$last_flop getLocation]
+        $latch setPlacementStatus PLACED
+        set source_net $latch_net
+      }
+      if {$domain eq [lindex $chain_domains end]} {
+        set flops [keep_off_end $flops $avoid_last]
+      }
+      [[lindex $flops 0] findITerm SI] connect $source_net
+      link_flops $flops
+      set last_flop [lindex $flops end]
+      set source_net [[$last_flop findITerm QN] getNet]
+      set previous_domain $domain
+      incr length [llength $flops]
+    }
+    set buffer [drive_scan_output [format $scan_out $chain] $source_net]
+    if {$last_flop ne ""} {
+      $buffer setLocation {*}[$last_flop getLocation]
+    }
+    $buffer setPlacementStatus PLACED
+    puts "scan: chain $chain holds $length flops"
+  }
+}

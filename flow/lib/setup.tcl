@@ -1,0 +1,80 @@
+# Design and platform set-up shared by every stage
+
+set block $::env(BLOCK)
+set out_dir $::env(OUT_DIR)
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+file mkdir $out_dir/reports
+
+set_thread_count $::env(THREADS)
+
+source $flow_dir/lib/procs.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/$block/setup.tcl
+
+# Corners
+# Stages time at SS alone until the clock tree is built. Later stages pass
+# "ss ff" so that hold is repaired at the fast corner.
+proc read_libraries {corners} {
+  global lib_dir macro_libs
+  set corner_tag [dict create ss SS ff FF]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set tag [dict get $corner_tag $corner]
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA}_${vt}_${tag}_nldm_2*.lib.gz]
+      lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    if {[dict exists $macro_libs $corner]} {
+      lappend files {*}[dict get $macro_libs $corner]
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+proc read_physical {} {
+  global platform macro_lefs
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Timing set-up after the design is loaded
+# The 5% OCV derate is set ahead of the SDC, so that a derate in the SDC wins.
+proc read_constraints {} {
+  global platform
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  read_sdc_checked $::env(SDC)
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+}
+
+proc load_stage {stage corners} {
+  global out_dir
+  read_libraries $corners
+  read_db $out_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb
+  write_def $out_dir/$stage.def
+  write_verilog $out_dir/$stage.v
+}

@@ -1,0 +1,29 @@
+# Lane partition settings
+
+set design tpg_lane
+set macro_lefs {}
+set macro_libs {}
+
+# floorplan
+set utilization 0.58
+set pin_layer M5
+set tap_distance 25
+set place_density 0.65
+
+# routing: M1 carries the cell pins and rails, so signals start on M2
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# scan
+# Each chain shifts its link registers first, then core registers after a
+# lockup latch.
+set scan_chains 2
+set scan_domains {rx_clk {0 1} core_clk {0 1}}
+set scan_out_port {scan_out[%d]}
+set scan_enable_port scan_en
+set sync_first_stage {*_sync?stage1*}
+
+proc scan_source {chain} {
+  return [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+}
