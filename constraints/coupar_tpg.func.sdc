@@ -75,8 +75,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_input_delay -clock rx_clk$lane -max 400 [get_ports "scan_in\[$chain\]"]
   set_input_delay -clock rx_clk$lane -min 0 [get_ports "scan_in\[$chain\]"]
 }
-set_output_delay {*}$core -max 400 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 7 ends on the APB segment behind its own lockup latch, so its output counts from
+# apb_clk.
+set core_scan_outputs [get_ports -regexp {scan_out\[([0-689]|1[0-5])\]}]
+set_output_delay {*}$core -max 400 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$apb -max 400 [get_ports "scan_out\[7\]"]
+set_output_delay {*}$apb -min 0 [get_ports "scan_out\[7\]"]
 
 # resets
 # The three reset inputs are raw and asynchronous. Each is bound to one period of the
@@ -124,3 +129,22 @@ set read_data [get_pins u_apb_regs.core_rdata*/CLK]
 set read_data_apb [get_pins u_apb_regs.apb_prdata*/D]
 set_max_delay 1996 -ignore_clock_latency -from $read_data -to $read_data_apb
 set_false_path -hold -from $read_data -to $read_data_apb
+
+# scan lockup latches
+# The latches between clock domains of a chain only pass scan data, and scan_en is 0
+# in this mode, so their arcs are cut here. They exist only once the chains are
+# stitched, hence the quiet query.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_disable_timing $lockup_latches
+}
+
+# lane link-side reset synchronizers
+# Each lane's core_rst_n also clears that lane's link-side reset synchronizer at once.
+# The lane's timing view keeps this as a recovery check against its link clock, without
+# the lane's own bound, so we bound it here to one link period.
+set lane_core_resets [get_pins -quiet u_lane*/core_rst_n]
+if {[llength $lane_core_resets] > 0} {
+  set_max_delay 3118 -ignore_clock_latency -from [get_clocks core_clk] -through $lane_core_resets -to [get_clocks rx_clk*]
+  set_false_path -hold -from [get_clocks core_clk] -through $lane_core_resets -to [get_clocks rx_clk*]
+}

@@ -101,3 +101,12 @@ set buffer_words [get_pins u_buffer.storage*/CLK]
 set reader_inputs [get_pins u_reader.*/D]
 set_max_delay 1996 -ignore_clock_latency -from $buffer_words -to $reader_inputs
 set_false_path -hold -from $buffer_words -to $reader_inputs
+
+# scan lockup latches
+# The latches between clock domains of a chain only pass scan data, and scan_en is 0
+# in this mode, so their arcs are cut here. They exist only once the chains are
+# stitched, hence the quiet query.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_disable_timing $lockup_latches
+}
