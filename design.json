@@ -131,8 +131,8 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
-  "timescale": "1ps/1fs",
+  "seconds": 18,
+  "timescale": "1ps/1ps",
   "plusargs": [
    "+test=workload",
    "+test=skew8",
@@ -142,7 +142,10 @@
    "+test=apb_reset",
    "+test=config",
    "+test=link_errors",
-   "+test=recover"
+   "+test=recover",
+   "+test=workload +seed=2",
+   "+test=relock +seed=3",
+   "+test=skewmax +seed=4"
   ]
  },
  "spec": "doc/specification.rst",

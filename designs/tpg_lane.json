@@ -54,8 +54,8 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
-  "timescale": "1ps/1fs",
+  "seconds": 18,
+  "timescale": "1ps/1ps",
   "instance": "dut.u_lane0",
   "plusargs": [
    "+test=workload",
@@ -66,7 +66,10 @@
    "+test=apb_reset",
    "+test=config",
    "+test=link_errors",
-   "+test=recover"
+   "+test=recover",
+   "+test=workload +seed=2",
+   "+test=relock +seed=3",
+   "+test=skewmax +seed=4"
   ]
  },
  "spec": "doc/specification.rst",

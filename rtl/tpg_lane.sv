@@ -1,7 +1,7 @@
 // Lane partition: link capture, elastic buffer, frame reader and channel pipeline
 
 module tpg_lane #(
-  parameter int BUFFER_DEPTH = 24
+  parameter int BUFFER_DEPTH = 30
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,

@@ -5,7 +5,7 @@
 // side is in reset, so both come out of any reset with the buffer empty.
 
 module tpg_lane_buffer #(
-  parameter int BUFFER_DEPTH = 24
+  parameter int BUFFER_DEPTH = 30
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,

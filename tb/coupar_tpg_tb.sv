@@ -1,0 +1,1341 @@
+// Self-checking top-level testbench of coupar_tpg
+
+`timescale 1ps / 1ps
+
+module coupar_tpg_tb;
+
+  import tpg_bench_pkg::*;
+
+  // Must follow the default of BUFFER_DEPTH in tpg_lane.
+  localparam int BUFFER_DEPTH = 30;
+
+  localparam longint APB_PERIOD = 10000;
+  localparam longint CORE_RESET_MIN = 40000;
+  localparam longint APB_RESET_MIN = 30000;
+  localparam longint LINK_RESET_MIN = 16000;
+  localparam bit [31:0] ID_VALUE = 32'h5450_4731;
+  localparam bit [31:0] CALIB_MASK = 32'h803F_FFFF;
+  localparam bit [31:0] WINDOW_MASK = 32'h0000_3F3F;
+  localparam int REG_WINDOW = 32;
+  localparam int REG_STATUS = 33;
+  localparam int REG_CRC_ERRORS = 34;
+  localparam int REG_PARTIAL = 35;
+  localparam int REG_MISSING = 36;
+  localparam int REG_STALE = 37;
+  localparam int MAX_MESSAGES = 40;
+
+  // ports
+  logic [7:0] rx_rst_n;
+  logic [7:0] rx_clk;
+  logic [63:0] rx_word[LANES];
+  logic tp_valid;
+  logic [95:0] tp_data;
+  logic core_clk;
+  logic core_rst_n;
+  logic bc_zero;
+  logic apb_clk;
+  logic apb_rst_n;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  coupar_tpg dut (
+    .rx_rst_n    (rx_rst_n),
+    .rx_clk      (rx_clk),
+    .rx_data0    (rx_word[0]),
+    .rx_data1    (rx_word[1]),
+    .rx_data2    (rx_word[2]),
+    .rx_data3    (rx_word[3]),
+    .rx_data4    (rx_word[4]),
+    .rx_data5    (rx_word[5]),
+    .rx_data6    (rx_word[6]),
+    .rx_data7    (rx_word[7]),
+    .tp_valid    (tp_valid),
+    .tp_data     (tp_data),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .bc_zero     (bc_zero),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_clk    (scan_clk),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run options
+  string test_name;
+  longint unsigned seed;
+  real period_ns;
+  longint core_period;
+  longint crossing_ps;
+  longint link_word_ps;
+  int errors;
+  int messages;
+  longint unsigned random_state;
+
+  TpgModel model;
+  TpgLinkStream stream[LANES];
+
+  function automatic int unsigned random32();
+    random_state = random_state + 1;
+    return mix64(random_state ^ (seed << 32))[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic longint floor_div(longint value, longint divisor);
+    longint quotient;
+    quotient = value / divisor;
+    if (value % divisor != 0 && ((value < 0) != (divisor < 0)))
+      quotient = quotient - 1;
+    return quotient;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (messages < MAX_MESSAGES)
+      $display("BENCH FAIL t=%0t edge %0d: %s", $time, cycle, message);
+    messages++;
+  endfunction
+
+  // clocks
+  longint cycle;
+  longint edge_time;
+
+  initial begin
+    core_clk = 1'b0;
+    wait (core_period > 0);
+    forever begin
+      #(core_period - core_period / 2) core_clk = 1'b1;
+      #(core_period / 2) core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    edge_time = $time;
+  end
+
+  function automatic longint time_of_edge(longint edge_number);
+    return edge_time + (edge_number - cycle) * core_period;
+  endfunction
+
+  initial begin
+    apb_clk = 1'b0;
+    #3217;
+    forever begin
+      #(APB_PERIOD / 2) apb_clk = 1'b1;
+      #(APB_PERIOD / 2) apb_clk = 1'b0;
+    end
+  end
+
+  // Link clocks. Edge h of lane i is at link_origin[i] + floor(h * crossing_ps / 16),
+  // so 16 half periods make exactly one crossing at any time step. Word k is
+  // driven at rising edge 2k and belongs to crossing floor(k / 8).
+  longint link_origin[LANES];
+  longint link_skew_words[LANES];
+  longint link_phase[LANES];
+  longint stream_first[LANES];
+  bit link_run[LANES];
+  bit link_running[LANES];
+  longint excursion_half[LANES];
+  longint excursion_step[LANES];
+
+  function automatic longint link_edge_time(int lane, longint half);
+    return link_origin[lane] + floor_div(half * crossing_ps, 16);
+  endfunction
+
+  function automatic longint link_crossing_at(int lane, longint at);
+    return floor_div(at - link_origin[lane], crossing_ps);
+  endfunction
+
+  task automatic link_process(int lane);
+    longint half;
+    longint edge_number;
+    longint word_index;
+    longint crossing;
+    forever begin
+      link_running[lane] = 1'b0;
+      wait (link_run[lane]);
+      link_running[lane] = 1'b1;
+      half = floor_div(($time - link_origin[lane]) * 16, crossing_ps) + 1;
+      while (link_edge_time(lane, half) <= $time + 100)
+        half++;
+      if (half % 2 != 0)
+        half++;
+      while (half % 2 != 0 || link_run[lane]) begin
+        // phase excursion: slower for one frame, then faster for the next
+        if (half >= excursion_half[lane] && half < excursion_half[lane] + 16)
+          link_origin[lane] += excursion_step[lane];
+        else if (half >= excursion_half[lane] + 16 && half < excursion_half[lane] + 32)
+          link_origin[lane] -= excursion_step[lane];
+        edge_number = link_edge_time(lane, half);
+        if (edge_number > $time)
+          #(edge_number - $time);
+        if (half % 2 == 0) begin
+          word_index = half / 2;
+          crossing = floor_div(word_index, 8);
+          rx_clk[lane] = 1'b1;
+          if (crossing < stream_first[lane])
+            rx_word[lane] = 64'h0;
+          else
+            rx_word[lane] = stream[lane].word(crossing, int'(word_index - 8 * crossing));
+        end else begin
+          rx_clk[lane] = 1'b0;
+        end
+        half++;
+      end
+    end
+  endtask
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_link
+    initial begin
+      rx_clk[lane] = 1'b0;
+      rx_word[lane] = 64'h0;
+      link_run[lane] = 1'b0;
+      excursion_half[lane] = -100;
+      excursion_step[lane] = 0;
+      wait (crossing_ps > 0);
+      link_process(lane);
+    end
+  end
+
+  // Release schedule: release index n (crossing align_first + n) at edge
+  // align_base + 25 n, with align_base = B + RD + 2.
+  bit aligned;
+  longint align_base;
+  longint align_first;
+  longint bc_zero_edge;
+  int release_delay;
+  longint tp_ignore_until;
+  bit tp_zero_only;
+  longint tp_zero_until;
+  bit [95:0] last_tp_data;
+  bit [11:0] observed[LANES][TOWERS];
+  longint observed_release;
+  int observed_count;
+  longint first_valid_edge;
+  longint steady_from[LANES];
+  frame_expect_t expect_override[longint];
+  longint evaluated_release;
+
+  // tallies per lane: release edges of zero-energy crossings
+  longint missing_edges[LANES][$];
+  longint ambiguous_edges[LANES][$];
+  longint delivered_channels;
+  longint delivered_crossings;
+  bit count_delivery;
+
+  function automatic frame_expect_t frame_expect(int lane, longint crossing);
+    longint key;
+    key = crossing * LANES + lane;
+    if (expect_override.exists(key))
+      return expect_override[key];
+    if (crossing < steady_from[lane])
+      return EXPECT_EITHER;
+    return EXPECT_FRAME;
+  endfunction
+
+  function automatic void set_expect(int lane, longint first, longint last, frame_expect_t value);
+    for (longint n = first; n <= last; n++)
+      expect_override[n * LANES + lane] = value;
+  endfunction
+
+  function automatic void evaluate_crossing(longint index);
+    bit [19:0] fields[CHANNELS];
+    bit [11:0] words[TOWERS];
+    longint crossing;
+    longint release_edge;
+    int outcome;
+    string why;
+    int used;
+
+    crossing = align_first + index;
+    release_edge = align_base + 25 * index;
+    used = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream[lane].fields(crossing, fields);
+      words = observed[lane];
+      if (!model.check_crossing(lane, fields, frame_expect(lane, crossing), release_edge, words,
+                                outcome, why)) begin
+        fail($sformatf("lane %0d crossing %0d (tag %0d, released at edge %0d): %s", lane, crossing,
+                       crossing & 255, release_edge, why));
+        continue;
+      end
+      if (outcome == 1)
+        missing_edges[lane].push_back(release_edge);
+      else if (outcome == 2)
+        ambiguous_edges[lane].push_back(release_edge);
+      if (outcome != 1)
+        used++;
+    end
+    if (count_delivery) begin
+      delivered_channels += used * CHANNELS;
+      delivered_crossings++;
+    end
+    evaluated_release = index;
+    if (index % 64 == 0)
+      model.prune(cycle - 2000);
+  endfunction
+
+  // output monitor, sampling after each core edge
+  always @(negedge core_clk) begin
+    longint offset;
+    longint index;
+    int position;
+    bit expected;
+
+    expected = 1'b0;
+    index = -1;
+    position = 0;
+    if (aligned && cycle >= align_base + 18) begin
+      offset = cycle - align_base - 18;
+      index = offset / 25;
+      position = int'(offset % 25);
+      expected = position % 4 == 0 && position <= 20;
+    end
+
+    if (cycle <= tp_ignore_until) begin
+      observed_count = 0;
+    end else if (tp_zero_only && cycle <= tp_zero_until) begin
+      observed_count = 0;
+      if (tp_valid === 1'b1 && tp_data !== '0)
+        fail($sformatf("tower words 0x%024h while every channel is out of its window", tp_data));
+    end else begin
+      if (tp_valid !== expected)
+        fail($sformatf("tp_valid is %b, expected %b (release %0d, cycle %0d of the crossing)",
+                       tp_valid, expected, index, position));
+      if (tp_valid === 1'b0 && tp_data !== last_tp_data)
+        fail($sformatf("tp_data changed to 0x%024h with tp_valid low", tp_data));
+      if (tp_valid === 1'b1 && $isunknown(tp_data))
+        fail($sformatf("tp_data unknown: %h", tp_data));
+      if (tp_valid === 1'b1 && expected) begin
+        if (first_valid_edge < 0)
+          first_valid_edge = cycle;
+        if (position == 0) begin
+          observed_release = index;
+          observed_count = 0;
+        end
+        if (observed_release == index && observed_count == position / 4) begin
+          for (int lane = 0; lane < LANES; lane++)
+            observed[lane][position / 4] = tp_data[12 * lane +: 12];
+          observed_count++;
+          if (observed_count == TOWERS)
+            evaluate_crossing(index);
+        end
+      end
+    end
+    last_tp_data = tp_data;
+  end
+
+  // APB bus checks
+  longint apb_reset_edges;
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n)
+      apb_reset_edges++;
+    else
+      apb_reset_edges = 0;
+  end
+
+  always @(negedge apb_clk) begin
+    if (apb_reset_edges >= 1 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b apb_pslverr %b during the APB reset", apb_pready, apb_pslverr));
+  end
+
+  // APB master
+  longint apb_start_edge;
+  longint apb_end_edge;
+  longint apb_setup_time;
+  int apb_last_cycles;
+
+  // outcome: 0 ended, 1 abandoned at an APB reset, 2 no answer
+  task automatic apb_transfer(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit slave_error, output int outcome);
+    int waited;
+    rdata = '0;
+    slave_error = 1'b0;
+    waited = 0;
+    @(posedge apb_clk);
+    apb_start_edge = cycle + 1;
+    apb_setup_time = $time;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(negedge apb_clk);
+      waited++;
+      if (!apb_rst_n) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        outcome = 1;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slave_error = apb_pslverr;
+        apb_end_edge = cycle;
+        apb_last_cycles = waited + 1;
+        @(posedge apb_clk);
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        outcome = 0;
+        return;
+      end
+      if (waited > 200) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        outcome = 2;
+        return;
+      end
+    end
+  endtask
+
+  task automatic apb_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit slave_error;
+    int outcome;
+    apb_transfer(1'b1, address, data, unused, slave_error, outcome);
+    if (outcome != 0 || slave_error)
+      fail($sformatf("APB write 0x%04h: outcome %0d, pslverr %b", address, outcome, slave_error));
+  endtask
+
+  task automatic apb_read(bit [15:0] address, output bit [31:0] data);
+    bit slave_error;
+    int outcome;
+    apb_transfer(1'b0, address, 32'h0, data, slave_error, outcome);
+    if (outcome != 0 || slave_error)
+      fail($sformatf("APB read 0x%04h: outcome %0d, pslverr %b", address, outcome, slave_error));
+  endtask
+
+  task automatic apb_expect(bit [15:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s at 0x%04h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  function automatic bit [15:0] lane_address(int lane, int word);
+    return 16'h1000 + 16'(lane * 16'h200) + 16'(4 * word);
+  endfunction
+
+  function automatic bit [15:0] template_address(int lane, int word);
+    return 16'h4000 + 16'(lane * 16'h400) + 16'(4 * word);
+  endfunction
+
+  task automatic write_calib(int lane, int channel, bit [31:0] value);
+    model.calib[lane][channel].write_begin(value & CALIB_MASK, cycle + 1);
+    apb_write(lane_address(lane, channel), value);
+    model.calib[lane][channel].write_end(apb_end_edge);
+  endtask
+
+  task automatic write_window(int lane, bit [31:0] value);
+    model.window[lane].write_begin(value & WINDOW_MASK, cycle + 1);
+    apb_write(lane_address(lane, REG_WINDOW), value);
+    model.window[lane].write_end(apb_end_edge);
+  endtask
+
+  task automatic write_template(int lane, int word, bit [31:0] value);
+    model.template_word[lane][word].write_begin(value, cycle + 1);
+    apb_write(template_address(lane, word), value);
+    model.template_word[lane][word].write_end(apb_end_edge);
+  endtask
+
+  // counters against the zero-energy crossings that the model saw
+  longint counter_clear_start[LANES];
+  longint counter_clear_end[LANES];
+
+  task automatic clear_counters(int lane);
+    counter_clear_start[lane] = cycle;
+    for (int a = REG_CRC_ERRORS; a <= REG_STALE; a++)
+      apb_write(lane_address(lane, a), 32'h0);
+    counter_clear_end[lane] = cycle;
+  endtask
+
+  function automatic int count_edges(longint edges[$], longint first, longint last);
+    int count;
+    count = 0;
+    foreach (edges[i])
+      if (edges[i] >= first && edges[i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  task automatic check_missing(int lane);
+    bit [31:0] value;
+    longint read_start;
+    int low;
+    int high;
+    read_start = cycle;
+    apb_read(lane_address(lane, REG_MISSING), value);
+    low = count_edges(missing_edges[lane], counter_clear_end[lane] + 1, read_start - 6);
+    high = count_edges(missing_edges[lane], counter_clear_start[lane] - 6, cycle)
+           + count_edges(ambiguous_edges[lane], counter_clear_start[lane] - 6, cycle);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("lane %0d MISSING_FRAMES %0d, model saw %0d to %0d zero-energy crossings",
+                     lane, value, low, high));
+  endtask
+
+  task automatic check_counters_zero(int lane, bit with_missing);
+    apb_expect(lane_address(lane, REG_CRC_ERRORS), 0, $sformatf("lane %0d CRC_ERRORS", lane));
+    apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+    apb_expect(lane_address(lane, REG_STALE), 0, $sformatf("lane %0d STALE_FRAMES", lane));
+    if (with_missing)
+      apb_expect(lane_address(lane, REG_MISSING), 0, $sformatf("lane %0d MISSING_FRAMES", lane));
+  endtask
+
+  // lane set-up: window, rising codes, calibration and the template words in use
+  task automatic setup_lanes(bit random_window);
+    bit [5:0] codes[$];
+    int low;
+    int high;
+    bit [31:0] value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (random_window) begin
+        low = random_range(2, 20);
+        high = random_range(low + 6, low + 30);
+        write_window(lane, 32'(high << 8 | low) | (random32() & 32'hFFFF_C0C0));
+      end else begin
+        low = 0;
+        high = 49;
+      end
+      codes.delete();
+      for (int k = 0; k < 4; k++)
+        codes.push_back(6'(random_range(low, high)));
+      codes.push_back(6'(low));
+      codes.push_back(6'(high));
+      if (low > 0)
+        codes.push_back(6'(random_range(0, low - 1)));
+      codes.push_back(6'(random_range(high + 1, 63)));
+      codes.push_back(6'd63);
+      stream[lane].set_codes(codes);
+      for (int c = 0; c < CHANNELS; c++) begin
+        value = 32'(random_range(0, 31));
+        value[19:8] = random_range(0, 7) == 0 ? 12'(random32()) : 12'(random_range(16, 160));
+        value[21:20] = 2'(random32());
+        value[31] = random_range(0, 15) != 0;
+        write_calib(lane, c, value | (random32() & ~CALIB_MASK));
+      end
+      foreach (codes[k])
+        if (codes[k] >= low && codes[k] <= high)
+          for (int depth = 0; depth < 4; depth++)
+            if (!model.template_word[lane][{depth[1:0], codes[k]}].known_at(cycle + 1)) begin
+              value = {2'(random32()), 10'(random_range(0, 150)), 10'(random_range(0, 300)),
+                       10'(random_range(128, 1023))};
+              write_template(lane, {depth[1:0], codes[k]}, value);
+            end
+    end
+  endtask
+
+  // Release delay by the specification's rule from the latest frame 0. We take
+  // frame 0 as whole at the buffer input one link word after its word 7 has been
+  // retimed, i.e. nine words after word 0 is driven at the pin.
+  function automatic int rule_release_delay(longint latest_origin, longint bc_zero_time);
+    longint arrival;
+    longint cycles;
+    arrival = latest_origin + 9 * crossing_ps / 8 - bc_zero_time;
+    cycles = (arrival + core_period - 1) / core_period;
+    return int'(cycles + 15 - 2);
+  endfunction
+
+  // Starts all links from crossing -2, so that the third header (crossing 0)
+  // is the first frame written, and marks crossing 0 with bc_zero.
+  task automatic start_traffic(longint skew_words[LANES], longint phase[LANES], longint latest_words);
+    longint bc_time;
+    longint link_latency;
+    longint latest_origin;
+
+    link_latency = 2 * crossing_ps + 60000;
+    release_delay = rule_release_delay(link_latency + latest_words * crossing_ps / 8 + crossing_ps / 8, 0);
+    apb_write(16'h0004, 32'(release_delay));
+
+    bc_zero_edge = cycle + 60;
+    bc_time = time_of_edge(bc_zero_edge);
+    for (int lane = 0; lane < LANES; lane++) begin
+      link_skew_words[lane] = skew_words[lane];
+      link_phase[lane] = phase[lane];
+      link_origin[lane] = bc_time + link_latency + floor_div(skew_words[lane] * crossing_ps, 8) + phase[lane];
+      stream_first[lane] = -2;
+      stream[lane].set_quiet(-2, 1);
+      steady_from[lane] = 0;
+      link_run[lane] = 1'b1;
+    end
+    drive_bc_zero(bc_zero_edge);
+    align_first = 0;
+    align_base = bc_zero_edge + release_delay + 2;
+    aligned = 1'b1;
+    $display("traffic: bc_zero at edge %0d, release delay %0d, crossing 0 released at edge %0d",
+             bc_zero_edge, release_delay, align_base);
+  endtask
+
+  task automatic drive_bc_zero(longint edge_number);
+    while (cycle < edge_number - 1)
+      @(negedge core_clk);
+    bc_zero = 1'b1;
+    @(negedge core_clk);
+    bc_zero = 1'b0;
+  endtask
+
+  // Later bc_zero pulses must agree with the front end, whose crossing 0
+  // comes back every 256 crossings (6,400 core cycles).
+  function automatic longint next_agreeing_edge(longint after);
+    longint edge_number;
+    edge_number = bc_zero_edge;
+    while (edge_number < after)
+      edge_number += 256 * 25;
+    return edge_number;
+  endfunction
+
+  task automatic realign(longint edge_number, int delay);
+    drive_bc_zero(edge_number);
+    // a bc_zero that agrees with the running count leaves the schedule alone
+    if (aligned && delay == release_delay)
+      return;
+    align_first = 256 * ((edge_number - bc_zero_edge) / (256 * 25));
+    align_base = edge_number + delay + 2;
+    aligned = 1'b1;
+    release_delay = delay;
+  endtask
+
+  task automatic wait_crossings(int count);
+    repeat (25 * count) @(negedge core_clk);
+  endtask
+
+  function automatic longint current_release();
+    return (cycle - align_base) / 25;
+  endfunction
+
+  function automatic void random_phases(output longint phase[LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      phase[lane] = longint'(random32() % 32'(crossing_ps / 8));
+  endfunction
+
+  // Relock of one lane: its link clock stops, restarts with a new phase (and
+  // a shorter or longer link latency), and a minimum-length reset goes with
+  // the restart. Crossings from the stop until the third header after the
+  // reset may be zero-energy, and every later one must carry its frame.
+  task automatic relock(int lane, longint shift_words, longint gap);
+    longint stop_crossing;
+    longint restart_crossing;
+    longint bc_time;
+
+    link_run[lane] = 1'b0;
+    wait (!link_running[lane]);
+    stop_crossing = link_crossing_at(lane, $time);
+    set_expect(lane, stop_crossing - 1, stop_crossing + gap / crossing_ps + 8, EXPECT_EITHER);
+    #(gap);
+    bc_time = link_origin[lane] - floor_div(link_skew_words[lane] * crossing_ps, 8) - link_phase[lane];
+    link_skew_words[lane] += shift_words;
+    link_phase[lane] = longint'(random32() % 32'(crossing_ps / 8));
+    link_origin[lane] = bc_time + floor_div(link_skew_words[lane] * crossing_ps, 8) + link_phase[lane];
+    rx_rst_n[lane] = 1'b0;
+    link_run[lane] = 1'b1;
+    #(LINK_RESET_MIN);
+    rx_rst_n[lane] = 1'b1;
+    restart_crossing = link_crossing_at(lane, $time);
+    for (longint n = restart_crossing + 4; n <= stop_crossing + gap / crossing_ps + 8; n++)
+      expect_override.delete(n * LANES + lane);
+    $display("relock of lane %0d: stopped in crossing %0d, reset released in crossing %0d word %0d",
+             lane, stop_crossing, restart_crossing,
+             ($time - link_origin[lane] - restart_crossing * crossing_ps) * 8 / crossing_ps);
+  endtask
+
+  // link reset alone with the link clock running, asserted at a given word
+  // of the frame plus a random part of that word
+  task automatic link_reset(int lane, int word, longint length);
+    longint crossing;
+    longint start;
+    longint first;
+    crossing = link_crossing_at(lane, $time) + 1;
+    start = link_edge_time(lane, 16 * crossing + 2 * word) + longint'(random32() % 32'(link_word_ps));
+    #(start - $time);
+    first = link_crossing_at(lane, $time);
+    rx_rst_n[lane] = 1'b0;
+    #(length);
+    rx_rst_n[lane] = 1'b1;
+    set_expect(lane, first - 1, link_crossing_at(lane, $time) + 3, EXPECT_EITHER);
+  endtask
+
+  // core reset and what the bench expects of it
+  task automatic core_reset_pulse(longint length);
+    core_rst_n = 1'b0;
+    aligned = 1'b0;
+    tp_ignore_until = cycle + 2;
+    model.core_reset();
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  // After a core reset: release delay, bc_zero in step with the front end,
+  // two no-hit crossings to clear the state file, then calibration again
+  // while traffic runs.
+  task automatic recover_core(bit [31:0] calib_values[LANES][CHANNELS], bit [31:0] windows[LANES]);
+    longint edge_number;
+    repeat (10) @(posedge apb_clk);
+    apb_expect(16'h0004, 32'h0, "CONTROL after core reset");
+    apb_write(16'h0004, 32'(release_delay));
+    edge_number = next_agreeing_edge(cycle + 40);
+    for (int lane = 0; lane < LANES; lane++)
+      steady_from[lane] = 256 * ((edge_number - bc_zero_edge) / (256 * 25)) + 3;
+    realign(edge_number, release_delay);
+    while (current_release() < 3)
+      @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (!model.states_known(lane))
+        fail($sformatf("lane %0d state entries still unknown two crossings after the core reset", lane));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (windows[lane] != 32'h3100)
+        write_window(lane, windows[lane]);
+      for (int c = 0; c < CHANNELS; c++)
+        write_calib(lane, c, calib_values[lane][c]);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      apb_expect(lane_address(lane, lane), calib_values[lane][lane] & CALIB_MASK,
+                 $sformatf("lane %0d CALIB %0d after the core reset", lane, lane));
+  endtask
+
+  function automatic void save_config(output bit [31:0] calib_values[LANES][CHANNELS],
+                                      output bit [31:0] windows[LANES]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      windows[lane] = model.window[lane].current();
+      for (int c = 0; c < CHANNELS; c++)
+        calib_values[lane][c] = model.calib[lane][c].current();
+    end
+  endfunction
+
+  task automatic check_status(bit [7:0] lock, bit [7:0] lane_error, bit is_aligned);
+    apb_expect(16'h0008, {15'h0, is_aligned, lane_error, lock}, "STATUS");
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint skew[LANES];
+    longint phase[LANES];
+    setup_lanes(1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 4);
+    random_phases(phase);
+    start_traffic(skew, phase, 4);
+    while (current_release() < 2)
+      @(negedge core_clk);
+    count_delivery = 1'b1;
+    wait_crossings(300);
+    count_delivery = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      check_counters_zero(lane, 1'b1);
+    check_status(8'hFF, 8'h00, 1'b1);
+    if (delivered_crossings > 0)
+      $display("FIGURE channels_per_crossing %0d", delivered_channels / delivered_crossings);
+    else
+      fail("no crossing was delivered");
+    if (first_valid_edge >= 0)
+      $display("FIGURE latency_cycles %0d", first_valid_edge - (bc_zero_edge + release_delay + 5));
+  endtask
+
+  task automatic test_skew(longint spread);
+    longint skew[LANES];
+    longint phase[LANES];
+    int early;
+    int late;
+    setup_lanes(1'b1);
+    random_phases(phase);
+    early = random_range(0, LANES - 1);
+    late = (early + random_range(1, LANES - 1)) % LANES;
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = lane == early ? 0 : lane == late ? spread : random_range(0, int'(spread));
+    phase[late] = phase[early];
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != early && lane != late && skew[lane] == spread)
+        phase[lane] = phase[early];
+    $display("skew of %0d words: lane %0d earliest, lane %0d latest", spread, early, late);
+    start_traffic(skew, phase, spread);
+    wait_crossings(80);
+    for (int lane = 0; lane < LANES; lane++)
+      check_counters_zero(lane, 1'b1);
+    check_status(8'hFF, 8'h00, 1'b1);
+  endtask
+
+  task automatic test_relock();
+    longint skew[LANES];
+    longint phase[LANES];
+    int lane;
+    int leading;
+    bit [31:0] data;
+    setup_lanes(1'b1);
+    for (int i = 0; i < LANES; i++)
+      skew[i] = random_range(4, 8);
+    random_phases(phase);
+    start_traffic(skew, phase, 8);
+    wait_crossings(6);
+    leading = random_range(0, LANES - 1);
+    for (int i = 0; i < 20; i++) begin
+      lane = i < LANES ? i : random_range(0, LANES - 1);
+      if (i == 6)
+        lane = leading;
+      if (i == 15)
+        lane = leading;
+      relock(lane, i == 6 ? -8 : i == 15 ? 8 : 0, random_range(5000, 200000));
+      $display("relock %0d: lane %0d, %0d words of skew, phase %0d ps", i, lane,
+               link_skew_words[lane], link_phase[lane]);
+      wait_crossings(7);
+      if (i == 10) begin
+        // lane error bits are set by the relocks, since a stopped link still shows lock
+        apb_read(16'h0008, data);
+        if (data[7:0] !== 8'hFF || data[16] !== 1'b1)
+          fail($sformatf("STATUS 0x%08h after relocks, all lanes locked and aligned expected", data));
+      end
+    end
+    wait_crossings(4);
+  endtask
+
+  task automatic test_resets();
+    longint skew[LANES];
+    longint phase[LANES];
+    bit [31:0] calib_values[LANES][CHANNELS];
+    bit [31:0] windows[LANES];
+    bit [31:0] data;
+    bit slave_error;
+    int outcome;
+
+    setup_lanes(1'b0);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 4);
+    random_phases(phase);
+    start_traffic(skew, phase, 4);
+    wait_crossings(6);
+    save_config(calib_values, windows);
+
+    // link resets, one per word of the frame
+    for (int word = 0; word < 8; word++) begin
+      link_reset(word, word, LINK_RESET_MIN);
+      wait_crossings(1);
+    end
+    wait_crossings(6);
+
+    // APB resets during transfers; the datapath must not notice
+    for (int i = 0; i < 4; i++) begin
+      fork
+        apb_transfer(i % 2 == 0, i % 2 == 0 ? lane_address(i, REG_CRC_ERRORS) : 16'h0000,
+                     32'h0, data, slave_error, outcome);
+        begin
+          #(longint'(random_range(0, 1000 * (10 + 10 * i))) * 10);
+          apb_rst_n = 1'b0;
+          #(APB_RESET_MIN);
+          apb_rst_n = 1'b1;
+        end
+      join
+      // access in the first APB cycle after the reset
+      apb_expect(16'h0000, ID_VALUE, "ID right after an APB reset");
+      wait_crossings(1);
+    end
+
+    // core reset alone while a transfer is in flight, then an access in the
+    // first APB cycle after it
+    fork
+      apb_transfer(1'b0, 16'h0000, 32'h0, data, slave_error, outcome);
+      begin
+        #(longint'(random_range(0, 60000)));
+        core_reset_pulse(CORE_RESET_MIN);
+      end
+    join
+    if (outcome != 0)
+      fail("APB transfer at a core reset did not end");
+    else if (slave_error ? data != 0 : data != ID_VALUE)
+      fail($sformatf("APB read at a core reset: pslverr %b data 0x%08h", slave_error, data));
+    apb_transfer(1'b0, 16'h0000, 32'h0, data, slave_error, outcome);
+    if (outcome != 0 || (!slave_error && data != ID_VALUE) || (slave_error && data != 0))
+      fail($sformatf("first APB read after a core reset: outcome %0d pslverr %b data 0x%08h",
+                     outcome, slave_error, data));
+    check_status(8'hFF, 8'h00, 1'b0);
+    recover_core(calib_values, windows);
+    wait_crossings(6);
+
+    // all resets together
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      begin
+        apb_rst_n = 1'b0;
+        #(APB_RESET_MIN);
+        apb_rst_n = 1'b1;
+      end
+      begin
+        rx_rst_n = 8'h00;
+        for (int lane = 0; lane < LANES; lane++)
+          set_expect(lane, link_crossing_at(lane, $time) - 1, link_crossing_at(lane, $time) + 6,
+                     EXPECT_EITHER);
+        #(LINK_RESET_MIN);
+        rx_rst_n = 8'hFF;
+      end
+    join
+    recover_core(calib_values, windows);
+    wait_crossings(6);
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [31:0] counts[4];
+      apb_read(lane_address(lane, REG_STATUS), data);
+      if (data[0] !== 1'b1 || data[2] !== 1'b0)
+        fail($sformatf("lane %0d STATUS 0x%08h, lock expected", lane, data));
+      for (int a = 0; a < 4; a++)
+        apb_read(lane_address(lane, REG_CRC_ERRORS + a), counts[a]);
+      $display("lane %0d counters: CRC %0d, partial %0d, missing %0d, stale %0d", lane, counts[0],
+               counts[1], counts[2], counts[3]);
+    end
+  endtask
+
+  // A core or APB reset at every APB cycle of a transfer, reads and writes.
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit slave_error;
+    int outcome;
+    int length;
+    longint reset_time;
+    bit must_fail;
+
+    apb_expect(16'h0000, ID_VALUE, "ID");
+    apb_write(16'h0004, 32'h123);
+    length = apb_last_cycles;
+    $display("an APB write takes %0d cycles of apb_clk", length);
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -1; offset <= length + 3; offset++)
+        for (int write = 0; write < 2; write++) begin
+          value = random32() & 32'hFFF;
+          // the transfer drives psel after the second edge, so offset 0 is its setup cycle
+          fork
+            begin
+              @(posedge apb_clk);
+              apb_transfer(write[0], write ? 16'h0004 : 16'h0000, value, data, slave_error, outcome);
+            end
+            begin
+              @(posedge apb_clk);
+              #((offset + 1) * APB_PERIOD + longint'(random32() % 32'(APB_PERIOD)));
+              reset_time = $time;
+              if (kind == 0) begin
+                core_reset_pulse(CORE_RESET_MIN);
+              end else begin
+                apb_rst_n = 1'b0;
+                #(APB_RESET_MIN);
+                apb_rst_n = 1'b1;
+              end
+            end
+          join
+          // the core cannot have seen the request before one core cycle past the setup edge
+          must_fail = reset_time < apb_setup_time + APB_PERIOD + core_period;
+          if (kind == 0) begin
+            if (outcome != 0)
+              fail($sformatf("core reset at offset %0d: %s transfer did not end", offset,
+                             write ? "write" : "read"));
+            else if (must_fail && !slave_error && reset_time <= $time)
+              fail($sformatf("core reset at offset %0d: %s ended without pslverr", offset,
+                             write ? "write" : "read"));
+            else if (!write && (slave_error ? data != 0 : data != ID_VALUE))
+              fail($sformatf("core reset at offset %0d: read gave pslverr %b data 0x%08h", offset,
+                             slave_error, data));
+            repeat (10) @(posedge apb_clk);
+            apb_expect(16'h0004, 32'h0, $sformatf("CONTROL after a core reset at offset %0d", offset));
+          end else begin
+            if (outcome == 2)
+              fail($sformatf("APB reset at offset %0d: transfer hung", offset));
+            else if (outcome == 0 && !write && data != ID_VALUE && !slave_error)
+              fail($sformatf("APB reset at offset %0d: read data 0x%08h", offset, data));
+          end
+          value = random32() & 32'hFFF;
+          apb_write(16'h0004, value);
+          apb_expect(16'h0004, value, "CONTROL after the reset");
+          apb_expect(16'h0000, ID_VALUE, "ID after the reset");
+        end
+
+    // transfers that start while the core is in reset
+    fork
+      core_reset_pulse(10 * APB_PERIOD);
+      begin
+        repeat (4) @(posedge apb_clk);
+        apb_transfer(1'b0, 16'h0000, 32'h0, data, slave_error, outcome);
+        if (outcome != 0 || !slave_error || data != 0)
+          fail($sformatf("read during a core reset: outcome %0d pslverr %b data 0x%08h", outcome,
+                         slave_error, data));
+      end
+    join
+    repeat (10) @(posedge apb_clk);
+    apb_expect(16'h0000, ID_VALUE, "ID after the reset");
+  endtask
+
+  task automatic test_config();
+    longint skew[LANES];
+    longint phase[LANES];
+    bit [31:0] value;
+    bit [31:0] data;
+    int word;
+    int used[$];
+
+    // reset values and masks
+    apb_expect(16'h0000, ID_VALUE, "ID");
+    apb_expect(16'h0002, ID_VALUE, "ID with address bits [1:0] set");
+    apb_expect(16'h0004, 32'h0, "CONTROL");
+    apb_expect(16'h0008, 32'h0, "STATUS");
+    apb_write(16'h0004, 32'hFFFF_FFFF);
+    apb_expect(16'h0004, 32'h0000_0FFF, "CONTROL");
+    apb_write(16'h0000, 32'h0);
+    apb_expect(16'h0000, ID_VALUE, "ID after a write");
+    apb_write(16'h0008, 32'hFFFF_FFFF);
+    apb_expect(16'h0008, 32'h0, "STATUS after a write");
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, REG_WINDOW), 32'h3100, $sformatf("lane %0d WINDOW", lane));
+      apb_expect(lane_address(lane, REG_STATUS), 32'h4, $sformatf("lane %0d STATUS in link reset", lane));
+      apb_expect(lane_address(lane, random_range(0, 23)), 32'h0, $sformatf("lane %0d CALIB", lane));
+      for (int a = REG_CRC_ERRORS; a <= REG_STALE; a++)
+        apb_expect(lane_address(lane, a), 32'h0, $sformatf("lane %0d counter %0d", lane, a));
+    end
+    write_calib(3, 5, 32'hFFFF_FFFF);
+    apb_expect(lane_address(3, 5), CALIB_MASK, "CALIB mask");
+    write_window(6, 32'hFFFF_FFFF);
+    apb_expect(lane_address(6, REG_WINDOW), WINDOW_MASK, "WINDOW mask");
+    write_window(6, 32'h3100);
+
+    // unmapped addresses read 0 and ignore writes
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: word = 4 * random_range(3, 1023);
+        1: word = int'(lane_address(random_range(0, 7), random_range(24, 31)));
+        2: word = int'(lane_address(random_range(0, 7), random_range(38, 127)));
+        default: word = 16'h6000 + 4 * random_range(0, 10239);
+      endcase
+      apb_write(16'(word), 32'hFFFF_FFFF);
+      apb_expect(16'(word), 32'h0, "unmapped address");
+    end
+    apb_expect(16'h0004, 32'h0000_0FFF, "CONTROL after unmapped writes");
+    for (int lane = 0; lane < LANES; lane++)
+      apb_expect(lane_address(lane, REG_STALE), 32'h0, "counter after unmapped writes");
+
+    // template words, all 32 bits, in lanes 0 and 7 and a sample of the others
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < (lane == 0 || lane == 7 ? 24 : 4); k++) begin
+        word = random_range(0, 255);
+        value = random32();
+        write_template(lane, word, value);
+        apb_expect(template_address(lane, word), value, $sformatf("lane %0d template %0d", lane, word));
+      end
+    // and every calibration word of lane 2
+    for (int c = 0; c < CHANNELS; c++) begin
+      value = random32();
+      write_calib(2, c, value);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      apb_expect(lane_address(2, c), model.calib[2][c].current(), $sformatf("lane 2 CALIB %0d", c));
+
+    // traffic, then writes that race it
+    rx_rst_n = 8'hFF;
+    setup_lanes(1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 3);
+    random_phases(phase);
+    start_traffic(skew, phase, 3);
+    wait_crossings(4);
+    check_status(8'hFF, 8'h00, 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_expect(lane_address(lane, REG_STATUS), 32'h1, $sformatf("lane %0d STATUS", lane));
+
+    for (int i = 0; i < 24; i++) begin
+      int lane;
+      lane = i % LANES;
+      used.delete();
+      foreach (stream[lane].rising_codes[k])
+        if (model.window[lane].current()[5:0] <= stream[lane].rising_codes[k]
+            && stream[lane].rising_codes[k] <= model.window[lane].current()[13:8])
+          used.push_back(int'(stream[lane].rising_codes[k]));
+      word = {2'(random32()), 6'(used[random_range(0, used.size() - 1)])};
+      value = {2'(random32()), 10'(random_range(0, 150)), 10'(random_range(0, 300)), 10'(random_range(128, 1023))};
+      write_template(lane, word, value);
+      write_calib(lane, random_range(0, 23), {1'b1, 10'h0, 2'(random32()), 12'(random_range(16, 160)), 8'(random_range(0, 31))});
+    end
+    wait_crossings(4);
+    $display("most state hypotheses held for one channel: %0d", model.max_hypotheses);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters_zero(lane, 1'b1);
+      apb_write(lane_address(lane, REG_MISSING), 32'h0);
+      apb_expect(lane_address(lane, REG_MISSING), 32'h0, "MISSING_FRAMES after its clear");
+    end
+  endtask
+
+  task automatic test_link_errors();
+    longint skew[LANES];
+    longint phase[LANES];
+    longint now_crossing;
+    longint first;
+    longint latest_words;
+    longint shift;
+    bit [31:0] data;
+
+    setup_lanes(1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 3);
+    random_phases(phase);
+    skew[6] = 3;
+    start_traffic(skew, phase, 3);
+    wait_crossings(3);
+    for (int lane = 0; lane < LANES; lane++)
+      clear_counters(lane);
+
+    now_crossing = link_crossing_at(0, $time) + 6;
+    // CRC errors
+    stream[1].inject[now_crossing] = INJECT_CRC;
+    stream[2].inject[now_crossing + 1] = INJECT_CRC;
+    stream[2].inject[now_crossing + 2] = INJECT_CRC;
+    set_expect(1, now_crossing, now_crossing, EXPECT_MISSING);
+    set_expect(2, now_crossing + 1, now_crossing + 2, EXPECT_MISSING);
+    // one bad header, lock kept
+    stream[3].inject[now_crossing + 3] = INJECT_HEADER;
+    set_expect(3, now_crossing + 3, now_crossing + 3, EXPECT_MISSING);
+    // eight bad headers: lock lost at the third, regained at the third good one
+    for (int k = 0; k < 8; k++)
+      stream[4].inject[now_crossing + k] = INJECT_HEADER;
+    set_expect(4, now_crossing, now_crossing + 9, EXPECT_MISSING);
+    // an old frame in the place of a new one
+    stream[5].inject[now_crossing + 2] = INJECT_STALE;
+    set_expect(5, now_crossing + 2, now_crossing + 2, EXPECT_MISSING);
+
+    first = now_crossing;
+    while (link_crossing_at(4, $time) < first + 4)
+      @(negedge core_clk);
+    apb_read(lane_address(4, REG_STATUS), data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("lane 4 STATUS 0x%08h, lock expected low after three bad headers", data));
+    wait_crossings(12);
+    apb_read(lane_address(4, REG_STATUS), data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("lane 4 STATUS 0x%08h, lock expected back", data));
+
+    apb_expect(lane_address(1, REG_CRC_ERRORS), 1, "lane 1 CRC_ERRORS");
+    apb_expect(lane_address(2, REG_CRC_ERRORS), 2, "lane 2 CRC_ERRORS");
+    apb_expect(lane_address(5, REG_STALE), 1, "lane 5 STALE_FRAMES");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 1 && lane != 2)
+        apb_expect(lane_address(lane, REG_CRC_ERRORS), 0, $sformatf("lane %0d CRC_ERRORS", lane));
+      if (lane != 5)
+        apb_expect(lane_address(lane, REG_STALE), 0, $sformatf("lane %0d STALE_FRAMES", lane));
+      apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+      check_missing(lane);
+    end
+    check_status(8'hFF, 8'b0011_1110, 1'b1);
+    for (int lane = 1; lane <= 5; lane++) begin
+      apb_write(lane_address(lane, REG_STATUS), 32'h2);
+      apb_expect(lane_address(lane, REG_STATUS), 32'h1, $sformatf("lane %0d STATUS after the clear", lane));
+    end
+    check_status(8'hFF, 8'h00, 1'b1);
+
+    // Lane 6 leads the latest lane by four words more than the buffer
+    // absorbs, so the peak occupancy (skew plus 5.6 words) passes the depth
+    // in the middle of a frame.
+    latest_words = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != 6 && link_skew_words[lane] > latest_words)
+        latest_words = link_skew_words[lane];
+    shift = latest_words - (BUFFER_DEPTH - 8) - 4 - link_skew_words[6];
+    relock(6, shift, 20000);
+    set_expect(6, link_crossing_at(6, $time) - 4, link_crossing_at(6, $time) + 40, EXPECT_EITHER);
+    wait_crossings(12);
+    apb_read(lane_address(6, REG_PARTIAL), data);
+    if (data == 0)
+      fail("lane 6 PARTIAL_FRAMES did not count with too much skew");
+    apb_read(lane_address(6, REG_MISSING), data);
+    if (data == 0)
+      fail("lane 6 MISSING_FRAMES did not count with too much skew");
+    relock(6, -shift, 20000);
+    wait_crossings(8);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != 6)
+        apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+  endtask
+
+  task automatic test_recover();
+    longint skew[LANES];
+    longint phase[LANES];
+    int latest;
+    longint crossing;
+    longint edge_number;
+    int delays[3];
+    bit [31:0] data;
+
+    setup_lanes(1'b1);
+    random_phases(phase);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 2);
+    latest = random_range(0, LANES - 1);
+    skew[latest] = 3;
+    phase[latest] = crossing_ps / 8 - 1;
+    start_traffic(skew, phase, 3);
+    wait_crossings(4);
+    for (int lane = 0; lane < LANES; lane++)
+      clear_counters(lane);
+
+    // The latest lane slows down by six words during one frame and catches
+    // up during the next, so that frame is late for its release. Fewer words
+    // are not enough, because the reader takes each word as it arrives.
+    crossing = link_crossing_at(latest, $time) + 2;
+    excursion_step[latest] = 6 * crossing_ps / 8 / 16;
+    excursion_half[latest] = 16 * crossing;
+    set_expect(latest, crossing, crossing, EXPECT_MISSING);
+    $display("lane %0d: frame of crossing %0d six words late", latest, crossing);
+    wait_crossings(8);
+    apb_expect(lane_address(latest, REG_STALE), 1, "STALE_FRAMES of the late lane");
+    check_missing(latest);
+
+    // bc_zero that agrees with the running count
+    edge_number = next_agreeing_edge(cycle + 50);
+    realign(edge_number, release_delay);
+    wait_crossings(4);
+
+    // Other release delays, each realigned by bc_zero. The crossings around
+    // each change carry no rising edge, so the towers are zero and the state
+    // file is empty whichever crossings the lanes release in between.
+    delays = '{release_delay + 1, release_delay + 13, release_delay + 40};
+    foreach (delays[i]) begin
+      longint quiet_first;
+      quiet_first = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (link_crossing_at(lane, $time) + 2 > quiet_first)
+          quiet_first = link_crossing_at(lane, $time) + 2;
+      edge_number = next_agreeing_edge(cycle + 50);
+      for (int lane = 0; lane < LANES; lane++)
+        stream[lane].set_quiet(quiet_first, 256 * ((edge_number - bc_zero_edge) / (256 * 25)) + 3);
+      while (current_release() < quiet_first - align_first + 2)
+        @(negedge core_clk);
+      apb_write(16'h0004, 32'(delays[i]));
+      tp_zero_only = 1'b1;
+      tp_zero_until = edge_number + delays[i] + 2 + 20;
+      tp_ignore_until = cycle;
+      release_delay = -1;
+      realign(edge_number, delays[i]);
+      while (cycle < tp_zero_until + 1)
+        @(negedge core_clk);
+      tp_zero_only = 1'b0;
+      wait_crossings(6);
+      $display("release delay %0d: tower 0 of crossing %0d at edge %0d", delays[i], align_first,
+               align_base + 18);
+    end
+    apb_read(16'h0008, data);
+    if (data[16] !== 1'b1)
+      fail("STATUS aligned bit low after realignment");
+  endtask
+
+  // run control
+  initial begin
+    longint limit;
+    errors = 0;
+    messages = 0;
+    cycle = 0;
+    edge_time = 0;
+    aligned = 1'b0;
+    tp_ignore_until = 0;
+    tp_zero_only = 1'b0;
+    first_valid_edge = -1;
+    observed_count = 0;
+    observed_release = -1;
+    evaluated_release = -1;
+    last_tp_data = '0;
+    count_delivery = 1'b0;
+    delivered_channels = 0;
+    delivered_crossings = 0;
+    apb_reset_edges = 0;
+    core_period = 0;
+    crossing_ps = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.998;
+    random_state = seed * 64'd1000003;
+    core_period = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    crossing_ps = 25 * core_period;
+    link_word_ps = crossing_ps / 8;
+    $display("test %s, seed %0d, core period %0d ps, link word %0d.%02d ps", test_name, seed,
+             core_period, crossing_ps / 8, (crossing_ps % 8) * 100 / 8);
+
+    model = new();
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream[lane] = new(lane, mix64(seed + 64'(lane) * 64'd7919));
+      stream_first[lane] = 0;
+      steady_from[lane] = 0;
+    end
+
+    limit = 3_000_000_000;
+    fork
+      begin
+        #(limit);
+        fail("watchdog: the run did not finish");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    bc_zero = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    rx_rst_n = 8'h00;
+    #(100000);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    repeat (8) @(posedge apb_clk);
+    if (test_name != "config")
+      rx_rst_n = 8'hFF;
+
+    case (test_name)
+      "workload": test_workload();
+      "skew8": test_skew(8);
+      "skewmax": test_skew(BUFFER_DEPTH - 8);
+      "relock": test_relock();
+      "resets": test_resets();
+      "apb_reset": test_apb_reset();
+      "config": test_config();
+      "link_errors": test_link_errors();
+      "recover": test_recover();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d crossings checked, %0d errors", evaluated_release + 1, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
