@@ -1,0 +1,47 @@
+// Sequential cells of the kit for Verilator, whose own models are built on UDP tables
+
+module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFLx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(negedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!RESETN) QN <= 1'b1;
+    else if (!SETN) QN <= 1'b0;
+    else QN <= ~D;
+endmodule
+
+// lockup latch, open while CLK is low
+module DLLx1_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always_latch if (!CLK) Q = D;
+endmodule
