@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+CPUS ?= 0-7
 OPENROAD ?= openroad
 PYTHON ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -23,13 +24,19 @@ SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/checks.tcl
 FLOW_BLOCK = flow/$(1)/setup.tcl
 
-# The top reads the placed lane's abstract and timing views.
-LANE_VIEWS := build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE)_ss.lib \
-	build/$(LANE)/views/$(LANE)_ff.lib
+# The top reads the final lane's abstract and timing views.
+LANE_FINAL := build/$(LANE)/final
+LANE_VIEWS := $(LANE_FINAL)/$(LANE).lef $(LANE_FINAL)/$(LANE)_slow.lib \
+	$(LANE_FINAL)/$(LANE)_fast.lib $(LANE_FINAL)/$(LANE)_typical.lib
 BLOCK_VIEWS_$(LANE) :=
 BLOCK_VIEWS_$(TOP) := $(LANE_VIEWS)
 MACRO_LEFS_$(LANE) :=
-MACRO_LEFS_$(TOP) := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef build/$(LANE)/views/$(LANE).lef
+MACRO_LEFS_$(TOP) := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE_FINAL)/$(LANE).lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_GDS_$(LANE) :=
+MACRO_GDS_$(TOP) := $(LANE_FINAL)/$(LANE).gds
 IMAGE_GROUPS_$(LANE) := u_align* u_buffer* u_reader* u_slots* u_calib* u_linear* u_timing* \
 	u_state* u_config*
 IMAGE_GROUPS_$(TOP) := u_lane* u_template* u_apb_regs* u_bx_align* u_tower* \
@@ -47,12 +54,12 @@ write_key = mkdir -p $(dir $(1)) && \
 run_stage = mkdir -p build/$(1)/logs && \
 	BLOCK=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
 	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
-	$(PNR) -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
+	taskset -c $(CPUS) $(PNR) -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
 	2>&1 | tee build/$(1)/logs/$(2).log > /dev/null || \
 	{ grep -E '^(Error|\[ERROR)' build/$(1)/logs/$(2).log; exit 1; }
 
-.PHONY: FORCE all floorplan place views images check $(addprefix floorplan-,$(BLOCKS)) \
-	$(addprefix place-,$(BLOCKS)) $(addprefix image-,$(BLOCKS)) $(addprefix check-,$(BLOCKS))
+.PHONY: FORCE all floorplan place cts route final gds views images check \
+	$(foreach stage,floorplan place cts route final gds image check,$(addprefix $(stage)-,$(BLOCKS)))
 FORCE:
 
 all: place images check
@@ -60,6 +67,10 @@ all: place images check
 define block_rules
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
+cts-$(1): build/$(1)/4_cts.odb
+route-$(1): build/$(1)/5_route.odb
+final-$(1): build/$(1)/6_final.odb
+gds-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).png
 image-$(1): build/$(1)/3_place.png
 check-$(1): build/$(1)/3_place.check
 
@@ -84,6 +95,57 @@ build/$(1)/3_place.odb: build/$(1)/3_place.key
 
 build/$(1)/3_place.def: build/$(1)/3_place.odb
 
+# stage 4: clock trees, then timing repair in a session of its own
+build/$(1)/4_cts.key: FORCE build/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) \
+		flow/lib/cts.tcl flow/lib/cts_timing.tcl $(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+
+build/$(1)/4_cts.odb: build/$(1)/4_cts.key
+	$$(call run_stage,$(1),cts)
+	$$(call run_stage,$(1),cts_timing)
+	@grep -E '^timing:|Design area' build/$(1)/logs/cts_timing.log
+	@cat build/$(1)/reports/4_cts_clocks.rpt
+
+# stage 5: global route, repair, detailed route
+build/$(1)/5_route.key: FORCE build/$(1)/4_cts.odb $(SDC_$(1)) $(FLOW_COMMON) \
+		flow/lib/route.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+
+build/$(1)/5_route.odb: build/$(1)/5_route.key
+	$$(call run_stage,$(1),route)
+	@grep -E '^(timing|route):|Design area|GRT-0096|overflow' build/$(1)/logs/route.log
+
+# stage 6: fill, checks, database, DEF, netlist and parasitics
+build/$(1)/6_final.key: FORCE build/$(1)/5_route.odb $(SDC_$(1)) $(FLOW_COMMON) \
+		flow/lib/final.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+
+build/$(1)/6_final.odb: build/$(1)/6_final.key
+	$$(call run_stage,$(1),final)
+	@grep -E '^(timing|final):|Design area' build/$(1)/logs/final.log
+	@cat build/$(1)/reports/6_final_clocks.rpt
+
+build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef: build/$(1)/6_final.odb
+
+# GDS: the DEF merged with the cells' layouts
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/lib/gds.py $(MACRO_GDS_$(1))
+	klayout -zz -rd design=$(1) -rd def_file=$$< -rd out_file=$$@ \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$(1))" \
+		-rd gds_files="$(CELL_GDS) $(MACRO_GDS_$(1))" \
+		-r flow/lib/gds.py > build/$(1)/logs/gds.log 2>&1 || { cat build/$(1)/logs/gds.log; exit 1; }
+	@grep '^gds:' build/$(1)/logs/gds.log
+
+# picture of the routed block
+# It is kept small for the README: a coarse grid and the upper routing layers.
+build/$(1)/final/$(1).png: build/$(1)/final/$(1).def flow/lib/image.tcl
+	DEF=$$< IMAGE=$$@ IMAGE_RESOLUTION=$(if $(filter $(TOP),$(1)),0.5,0.25) \
+	IMAGE_LAYERS="M4 M5 M6 M7" \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE_GROUPS="$(IMAGE_GROUPS_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/image.tcl \
+	> build/$(1)/logs/final_image.log 2>&1
+	@test -s $$@
+
 # picture of the placed block
 build/$(1)/3_place.png: build/$(1)/3_place.def flow/lib/image.tcl
 	DEF=$$< IMAGE=$$@ IMAGE_RESOLUTION=$(if $(filter $(TOP),$(1)),0.4,0.1) \
@@ -103,24 +165,26 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 floorplan: $(addprefix floorplan-,$(BLOCKS))
 place: $(addprefix place-,$(BLOCKS))
+cts: $(addprefix cts-,$(BLOCKS))
 images: $(addprefix image-,$(BLOCKS))
 check: $(addprefix check-,$(BLOCKS))
 
-# lane abstract and timing views, one session for each corner
+route: $(addprefix route-,$(LANE) $(TOP))
+final: $(addprefix final-,$(LANE) $(TOP))
+gds: $(addprefix gds-,$(LANE) $(TOP)) views
+
+# lane abstract and timing views, one session for each corner, from the final lane
 views: $(LANE_VIEWS)
 
-build/$(LANE)/views/$(LANE).key: FORCE build/$(LANE)/3_place.odb $(SDC_$(LANE)) \
-		$(FLOW_COMMON) flow/lib/views.tcl $(call FLOW_BLOCK,$(LANE))
-	@$(call write_key,$@,$(filter-out FORCE,$^),threads=$(THREADS))
-
-build/$(LANE)/views/$(LANE)_%.lib: build/$(LANE)/views/$(LANE).key
-	mkdir -p build/$(LANE)/logs && CORNER=$* BLOCK=$(LANE) OUT_DIR=build/$(LANE) \
+$(LANE_FINAL)/$(LANE)_%.lib: build/$(LANE)/6_final.odb $(SDC_$(LANE)) flow/lib/views.tcl
+	mkdir -p build/$(LANE)/logs && VIEW=$* BLOCK=$(LANE) OUT_DIR=build/$(LANE) \
 	THREADS=$(THREADS) SDC=$(SDC_$(LANE)) \
-	$(PNR) -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
+	taskset -c $(CPUS) $(PNR) -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
 	2>&1 | tee build/$(LANE)/logs/views_$*.log > /dev/null
+	@test -s $@
 
-# the abstract is written in the slow corner's session
-build/$(LANE)/views/$(LANE).lef: build/$(LANE)/views/$(LANE)_ss.lib
+# the abstract is written in the slow view's session
+$(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_slow.lib
 
 # Continuous integration: the lane through global placement, with its checks
 .PHONY: ci-layout

@@ -232,7 +232,7 @@ def main():
     geometry = tcl_settings(os.path.join(ROOT, "flow", "lib", "geometry.tcl"))
     lefs = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs.append(os.path.join(PLATFORM, "lef", "fakeram7_256x32.lef"))
-    lane_lef = os.path.join(os.path.dirname(def_path), "..", "tpg_lane", "views", "tpg_lane.lef")
+    lane_lef = os.path.join(os.path.dirname(def_path), "..", "tpg_lane", "final", "tpg_lane.lef")
     if block == "coupar_tpg":
         lefs.append(lane_lef)
     design = read_def(def_path)

@@ -1,12 +1,13 @@
 # Top-level settings
 
 set design coupar_tpg
-set lane_views [file join [file dirname $out_dir] tpg_lane views]
+set lane_views [file join [file dirname $out_dir] tpg_lane final]
 set sram_lib $platform/lib/NLDM/fakeram7_256x32.lib
 set macro_lefs [list $platform/lef/fakeram7_256x32.lef $lane_views/tpg_lane.lef]
 set macro_libs [dict create \
-  ss [list $sram_lib $lane_views/tpg_lane_ss.lib] \
-  ff [list $sram_lib $lane_views/tpg_lane_ff.lib]]
+  ss [list $sram_lib $lane_views/tpg_lane_slow.lib] \
+  ff [list $sram_lib $lane_views/tpg_lane_fast.lib] \
+  tt [list $sram_lib $lane_views/tpg_lane_typical.lib]]
 
 # floorplan
 set pin_layer M5
@@ -35,3 +36,20 @@ proc scan_source {chain} {
   set lane [[ord::get_db_block] findInst u_lane[expr {$chain / 2}]]
   return [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
 }
+
+# clock trees
+# The lanes are sinks with the tree latency of their timing views, so the top
+# tree reaches each lane pin that much ahead of its own registers.
+set tree_options {
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -root_buf BUFx16f_ASAP7_75t_L
+  -max_skew 25
+}
+
+# timing repair
+set setup_margin 10
+set hold_margin 4
+
+# routing
+set route_adjustment_layers M2-M7
+set route_adjustment 0.25

@@ -80,32 +80,51 @@ proc check_macros {} {
   puts "macros: [expr {[llength $boxes] / 2}] placed legally"
 }
 
-# Setup slack per clock at the loaded corner, and the worst paths
+# Worst slack, total negative slack and failing endpoints of one clock, on
+# the late (max) or early (min) side, at one corner or at all loaded ones
+proc clock_slack {clock side corner} {
+  set options [list -path_delay $side -path_group $clock -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {$corner ne ""} {
+    lappend options -scenes $corner
+  }
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path_end [find_timing_paths {*}$options] {
+    set slack [get_property $path_end slack]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    if {$slack >= 0} {
+      break
+    }
+    set total [expr {$total + $slack}]
+    incr failing
+  }
+  return [list $worst $total $failing]
+}
+
+# Setup slack per clock at the slow corner and, once the fast corner is
+# loaded, hold slack there, with the worst paths of each
 proc report_clock_slack {stage} {
   global out_dir
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  set setup_corner [expr {[llength $corners] > 1 ? "ss" : ""}]
   set file [open $out_dir/reports/${stage}_slack.rpt w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst ""
-    set total 0.0
-    set failing 0
-    foreach path_end [find_timing_paths -path_delay max -path_group $name \
-                        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-      set slack [get_property $path_end slack]
-      if {$worst eq ""} {
-        set worst $slack
-      }
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr failing
-      } else {
-        break
-      }
-    }
+    lassign [clock_slack $name max $setup_corner] worst total failing
     if {$worst eq ""} {
       set line [format "%-10s no timed paths" $name]
     } else {
       set line [format "%-10s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $name $worst $total $failing]
+    }
+    if {"ff" in $corners} {
+      lassign [clock_slack $name min ff] worst total failing
+      if {$worst ne ""} {
+        append line [format "  hold (ff) %7.1f ps  failing %d" $worst $failing]
+      }
     }
     puts "timing: $line"
     puts $file $line
@@ -116,5 +135,40 @@ proc report_clock_slack {stage} {
   foreach clock [all_clocks] {
     report_checks -path_delay max -path_group [get_name $clock] -group_path_count 3 \
       -fields {slew cap fanout} -format full_clock_expanded >> $paths
+    if {"ff" in $corners} {
+      report_checks -path_delay min -scenes ff -path_group [get_name $clock] -group_path_count 3 \
+        -fields {slew cap fanout} -format full_clock_expanded >> $paths
+    }
   }
+}
+
+# Insertion and skew of each clock at the register clock pins, at the slow
+# corner with the derates in. Macro pins are left out here, as in sign-off,
+# and hardened blocks count with the latency inside them.
+proc report_clock_trees {stage} {
+  global out_dir
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  set corner [expr {"ss" in $corners ? "ss" : [lindex $corners 0]}]
+  set file [open $out_dir/reports/${stage}_clocks.rpt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    utl::teeStringBegin
+    report_clock_latency -clock $name -scenes $corner -include_internal_latency -digits 1
+    report_clock_skew -clock $name -scenes $corner -include_internal_latency -digits 1
+    set text [utl::teeStringEnd]
+    puts $file $text
+  }
+  close $file
+}
+
+# Router markers on the routed design, counted by the router's own check
+proc routing_violations {} {
+  utl::teeStringBegin
+  detailed_route -check_only
+  set text [utl::teeStringEnd]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {[llength $counts] == 0} {
+    error "routing: the router's check gave no count"
+  }
+  return [lindex $counts end]
 }

@@ -1,6 +1,8 @@
 # Top-level strips and channels, in um. The lane's shape is derived from these.
 
-set channel_width 4.0
+# The channel is 4.32 rather than 4.0 so that the lane column pitch stays on
+# the width step below, which keeps every lane's M5 pins on the top's tracks.
+set channel_width 4.32
 set south_strip 5.0
 set north_strip 52.0
 set east_column 36.0

@@ -11,7 +11,13 @@ foreach lef [split [string trim $::env(MACRO_LEFS)]] {
 read_def $::env(DEF)
 
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
+set layers M1
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  set layers $::env(IMAGE_LAYERS)
+}
+foreach layer $layers {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/*" visible true

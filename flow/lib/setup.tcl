@@ -15,10 +15,11 @@ source $flow_dir/$block/setup.tcl
 
 # Corners
 # Stages time at SS alone until the clock tree is built. Later stages pass
-# "ss ff" so that hold is repaired at the fast corner.
+# "ss ff" so that hold is repaired at the fast corner. The typical corner
+# serves the timing views alone.
 proc read_libraries {corners} {
   global lib_dir macro_libs
-  set corner_tag [dict create ss SS ff FF]
+  set corner_tag [dict create ss SS ff FF tt TT]
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
@@ -62,7 +63,15 @@ proc read_constraints {} {
   set_timing_derate -late 1.05
   read_sdc_checked $::env(SDC)
   source $platform/setRC.tcl
+  set_extraction_rules_file $platform/rcx_patterns.rules
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+}
+
+# Shift paths get their hold repair in the functional session: scan_en is
+# freed after the SDC, so that the flops' scan inputs are timed too.
+proc free_scan_enable {} {
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
 }
 
 proc load_stage {stage corners} {

@@ -1,17 +1,22 @@
-# Lane abstract and timing view at one corner, from the placed lane
+# Lane abstract and timing view at one corner, from the final lane
 # Each corner is written in a session of its own, because with several corners
 # loaded every view takes the slow clock-to-output. The port drivers stay out
 # of the SDC here, since the view would count them into every arc.
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set corner $::env(CORNER)
+set view [dict get {slow ss fast ff typical tt} $::env(VIEW)]
 set ::skip_port_drivers 1
-load_stage 3_place $corner
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_libraries $view
+read_db $out_dir/final/$design.odb
+read_constraints
+read_spef $out_dir/final/$design.spef
 
-file mkdir $out_dir/views
-write_timing_model -library_name ${design}_$corner $out_dir/views/${design}_$corner.lib
-if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/$design.lef
+write_timing_model -library_name ${design}_$::env(VIEW) $out_dir/final/${design}_$::env(VIEW).lib
+if {$::env(VIEW) eq "slow"} {
+  # Shapes stay as drawn within a micron of the edge and the inside is closed.
+  # A fully blocked abstract covers the pins too, and the top's router then
+  # reads every via onto a lane pin as a short.
+  write_abstract_lef -edge_detail 1.0 $out_dir/final/$design.lef
 }

@@ -27,3 +27,23 @@ set sync_first_stage {*_sync?stage1*}
 proc scan_source {chain} {
   return [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
 }
+
+# clock trees
+# BUFx12-class cells on M5, with the skew bounded so the builder does not
+# spend it on timing. Both trees start at their pins: core_clk at the north
+# edge, rx_clk at the south edge under the link strip.
+set tree_options {
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -root_buf BUFx16f_ASAP7_75t_L
+  -max_skew 25
+}
+
+# timing repair
+# Hold inside a lane reads a few ps worse in flat timing than alone, so the
+# lane keeps more hold margin than the top.
+set setup_margin 10
+set hold_margin 8
+
+# routing
+set route_adjustment_layers M2-M6
+set route_adjustment 0.25

@@ -1,0 +1,32 @@
+# Stage 4, second session: timing repair behind the trees
+# The SDC is read in a session of its own once the trees stand, so that its
+# port budgets take a reference pin from the built tree. A second read in the
+# tree's own session would have to replace input delays that already hold one.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_1_tree {ss ff}
+free_scan_enable
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# slew and load first, then setup, then hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# checks
+check_supplies {VDD VSS}
+check_macros
+
+estimate_parasitics -placement
+report_clock_trees 4_cts
+report_clock_slack 4_cts
+report_design_area
+save_stage 4_cts

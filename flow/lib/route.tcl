@@ -1,0 +1,48 @@
+# Stage 5: global route, repair on routed estimates, detailed route
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_cts {ss ff}
+free_scan_enable
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_adjustment_layers $route_adjustment
+
+# global route
+# It stops here on any overflow, so that detailed routing starts only on a
+# clean global route. The congestion report is kept for the image.
+global_route -congestion_report_file $out_dir/reports/5_global_route_congestion.rpt \
+  -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_clock_slack 5_1_global_route
+
+# repair on global-route estimates
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+report_clock_trees 5_1_global_route
+report_clock_slack 5_1_global_route
+write_db $out_dir/5_1_global_route.odb
+
+# antennas
+# The kit's LEF has no antenna rules, so this only confirms that none apply.
+set antennas [check_antennas -report_file $out_dir/reports/5_antennas.rpt]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations after global route"
+}
+
+# detailed route
+detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -verbose 1
+set violations [routing_violations]
+puts "route: $violations violations after detailed route"
+if {$violations > 0} {
+  error "route: $violations violations left (see $out_dir/reports/5_route_drc.rpt)"
+}
+
+report_design_area
+save_stage 5_route
