@@ -189,3 +189,5 @@ $(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_slow.lib
 # Continuous integration: the lane through global placement, with its checks
 .PHONY: ci-layout
 ci-layout: place-$(LANE) check-$(LANE)
+
+include ci.mk

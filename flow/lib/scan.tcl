@@ -215,8 +215,11 @@ proc scan_stitch {chains domains scan_out avoid_last} {
     # At the top the chain's source (a lane's scan output) also carries the
     # top's scan output port, which moves to a net of its own.
     set out_port [$block findBTerm [format $scan_out $chain]]
+    # The internal net takes a new name, so that the port keeps a net of its
+    # own name and the netlist, DEF and parasitics agree.
     if {[$out_port getNet] eq $source_net} {
-      $out_port connect [odb::dbNet_create $block "[string map {[ _ ] ""} [$out_port getName]]_net"]
+      $source_net rename "[string map {[ _ ] ""} [$out_port getName]]_source"
+      $out_port connect [odb::dbNet_create $block [$out_port getName]]
     }
     set previous_domain ""
     set length 0

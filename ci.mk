@@ -1,0 +1,32 @@
+# Landing check, run by .ci/run as `make ci`
+
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-bench ci-own ci-equiv ci-early
+
+ci: ci-model ci-bench ci-own ci-layout ci-equiv ci-early
+	@echo "ci: every step passed"
+
+# reference model against the hand-worked cases
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# sign-off's lock, design and bench checks at both levels
+ci-bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/$(TOP).bench
+	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench --out $(CI_OUT)/$(LANE).bench
+
+# the project's own RTL checks
+ci-own:
+	scripts/buffer_depths
+	scripts/reset_xcheck
+
+# the placed lane netlist against the RTL
+ci-equiv: place-$(LANE)
+	$(MAKE) equiv-$(LANE) EQUIV_NETLIST_$(LANE)=build/$(LANE)/3_place.v
+
+# constraints and taps of every level before routing
+ci-early: place-$(LANE) place-$(TOP)
+	$(SIGNOFF) run signoff/$(LANE).toml --early build/$(LANE)/3_place.def --out $(CI_OUT)/$(LANE).early
+	$(SIGNOFF) run signoff/$(TOP).toml --early build/$(TOP)/3_place.def --out $(CI_OUT)/$(TOP).early
