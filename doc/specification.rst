@@ -238,11 +238,17 @@ newer than L (older or equal), counts it as stale, and loads the next one. A lan
 falls one frame behind (for example after a frame that finished loading one
 cycle too late) therefore recovers at the next crossing.
 
-Before the first release after a core reset, the idle bank keeps the first
-frame that it loads and the buffer fills, so the write side drops frames. The
-first release discards what is stale. Frames that met the full buffer are
-lost, so the first release is followed by two to five zero-energy crossings
-(more for a larger release delay), after which every crossing is issued.
+Before the first release after a core reset there is no last released tag,
+and the first release may come up to 256 crossings later, at the next
+``bc_zero``. A frame held that long would look newer than the released tag
+modulo 256. The reader therefore discards the idle frame, counted as stale,
+whenever the buffer is nearly full (``BUFFER_DEPTH`` - 1 words or more as the
+read side sees it) before the first release, and loads the next one. The idle
+bank then holds one of the newest frames when the first release comes. At
+power-up with a correct release delay the buffer never fills before the first
+release, so nothing is discarded. After a core reset the first release is
+followed by two to five zero-energy crossings (more for a larger release
+delay), after which every crossing is issued.
 
 Slots
 -----

@@ -92,6 +92,7 @@ module tpg_lane #(
 
   // elastic buffer
   logic        read_valid;
+  logic        read_nearly_full;
   logic [65:0] read_word;
   logic        read_enable;
 
@@ -109,6 +110,7 @@ module tpg_lane #(
     .core_link_rst_n (core_link_reset_n),
     .read_enable     (read_enable),
     .read_valid      (read_valid),
+    .read_nearly_full (read_nearly_full),
     .read_word       (read_word)
   );
 
@@ -128,6 +130,7 @@ module tpg_lane #(
     .rel_valid           (rel_valid),
     .rel_tag             (rel_tag),
     .read_valid          (read_valid),
+    .read_nearly_full    (read_nearly_full),
     .read_word           (read_word),
     .read_enable         (read_enable),
     .crossing_start      (crossing_start),

@@ -19,6 +19,7 @@ module tpg_lane_buffer #(
   input  logic        core_link_rst_n,
   input  logic        read_enable,
   output logic        read_valid,
+  output logic        read_nearly_full,
   output logic [65:0] read_word
 );
 
@@ -28,6 +29,8 @@ module tpg_lane_buffer #(
   localparam logic [ADDRESS_BITS-1:0] ADDRESS_LAST = ADDRESS_BITS'(BUFFER_DEPTH - 1);
   localparam logic [6:0] LAP_AHEAD = 7'(BUFFER_DEPTH);
   localparam logic [6:0] LAP_BEHIND = 7'(128 - BUFFER_DEPTH);
+  localparam logic [6:0] NEAR_AHEAD = 7'(BUFFER_DEPTH - 1);
+  localparam logic [6:0] NEAR_BEHIND = 7'(127 - BUFFER_DEPTH);
 
   if (BUFFER_DEPTH < 16 || BUFFER_DEPTH > 30) begin : depth_check
     $error("BUFFER_DEPTH must lie in 16 to 30");
@@ -66,6 +69,7 @@ module tpg_lane_buffer #(
   logic [5:0]              read_gray;
   logic [5:0]              read_gray_seen;
   logic [5:0]              read_pointer_seen;
+  logic [6:0]              read_distance;
 
   // write side
   assign write_hold = !rx_rst_n | !rx_core_rst_n;
@@ -116,6 +120,17 @@ module tpg_lane_buffer #(
   assign write_pointer_seen = from_gray(write_gray_seen);
   assign read_valid = !read_hold & (read_pointer != write_pointer_seen);
   assign read_fire = read_enable & read_valid;
+
+  // nearly full, as the read side sees it
+  assign read_distance = {1'b0, write_pointer_seen} - {1'b0, read_pointer};
+
+  always_ff @(posedge core_clk) begin
+    if (read_hold) begin
+      read_nearly_full <= 1'b0;
+    end else begin
+      read_nearly_full <= (read_distance == NEAR_AHEAD) | (read_distance == LAP_AHEAD) | (read_distance == NEAR_BEHIND) | (read_distance == LAP_BEHIND);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (read_hold) begin

@@ -3,6 +3,8 @@
 // valid when word 7 arrives without a CRC error. Each release compares the idle frame's tag
 // with the released one, swaps an equal frame in, drops an older one and keeps a newer one.
 // Between releases a frame that is not newer than the last released tag is dropped at once.
+// Before the first release after a core reset the held frame is dropped whenever the buffer
+// is nearly full, so the frame met by that release is never more than a few crossings old.
 
 module tpg_lane_reader (
   input  logic         core_clk,
@@ -13,6 +15,7 @@ module tpg_lane_reader (
   input  logic [7:0]   rel_tag,
 
   input  logic         read_valid,
+  input  logic         read_nearly_full,
   input  logic [65:0]  read_word,
   output logic         read_enable,
 
@@ -121,7 +124,7 @@ module tpg_lane_reader (
 
   assign idle_match = idle_valid & (idle_tag == release_tag);
   assign idle_older = idle_valid & (idle_tag != release_tag) & !tag_newer(idle_tag, release_tag);
-  assign idle_stale = last_tag_valid & idle_valid & !tag_newer(idle_tag, last_tag);
+  assign idle_stale = idle_valid & (last_tag_valid ? !tag_newer(idle_tag, last_tag) : read_nearly_full);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -371,14 +371,19 @@ module coupar_tpg_tb;
   longint apb_setup_time;
   int apb_last_cycles;
 
-  // outcome: 0 ended, 1 abandoned at an APB reset, 2 no answer
+  // outcome: 0 ended, 1 abandoned at an APB reset, 2 no answer. With at_once
+  // the setup phase is driven at once, so the next apb_clk edge samples it,
+  // and the enable follows on the falling edge after that. Driving the enable
+  // on the sampling edge itself would race the setup phase there.
   task automatic apb_transfer(input bit write, input bit [15:0] address, input bit [31:0] wdata,
-                              output bit [31:0] rdata, output bit slave_error, output int outcome);
+                              output bit [31:0] rdata, output bit slave_error, output int outcome,
+                              input bit at_once = 1'b0);
     int waited;
     rdata = '0;
     slave_error = 1'b0;
     waited = 0;
-    @(posedge apb_clk);
+    if (!at_once)
+      @(posedge apb_clk);
     apb_start_edge = cycle + 1;
     apb_setup_time = $time;
     apb_psel <= 1'b1;
@@ -387,6 +392,10 @@ module coupar_tpg_tb;
     apb_paddr <= address;
     apb_pwdata <= wdata;
     @(posedge apb_clk);
+    if (at_once) begin
+      apb_setup_time = $time - APB_PERIOD;
+      @(negedge apb_clk);
+    end
     apb_penable <= 1'b1;
     forever begin
       @(negedge apb_clk);
@@ -565,14 +574,21 @@ module coupar_tpg_tb;
   endfunction
 
   // Starts all links from crossing -2, so that the third header (crossing 0)
-  // is the first frame written, and marks crossing 0 with bc_zero.
-  task automatic start_traffic(longint skew_words[LANES], longint phase[LANES], longint latest_words);
+  // is the first frame written, and marks crossing 0 with bc_zero. A nonzero
+  // target_delay stretches the link latency until the rule gives that delay.
+  task automatic start_traffic(longint skew_words[LANES], longint phase[LANES], longint latest_words,
+                               int target_delay = 0);
     longint bc_time;
     longint link_latency;
     longint latest_origin;
 
     link_latency = 2 * crossing_ps + 60000;
+    if (target_delay > 0)
+      link_latency = (target_delay - 13) * core_period - core_period / 2
+                     - (latest_words * crossing_ps / 8 + crossing_ps / 8 + 9 * crossing_ps / 8);
     release_delay = rule_release_delay(link_latency + latest_words * crossing_ps / 8 + crossing_ps / 8, 0);
+    if (target_delay > 0 && release_delay != target_delay)
+      fail($sformatf("release delay %0d from the rule, %0d wanted", release_delay, target_delay));
     apb_write(16'h0004, 32'(release_delay));
 
     bc_zero_edge = cycle + 60;
@@ -623,8 +639,15 @@ module coupar_tpg_tb;
     release_delay = delay;
   endtask
 
+  // Counted in released crossings, so a wait that begins before the first
+  // release of new traffic starts at that release.
   task automatic wait_crossings(int count);
-    repeat (25 * count) @(negedge core_clk);
+    longint last_edge;
+    last_edge = cycle + 25 * count;
+    if (aligned && align_base > cycle)
+      last_edge = align_base + 25 * count;
+    while (cycle < last_edge)
+      @(negedge core_clk);
   endtask
 
   function automatic longint current_release();
@@ -679,8 +702,35 @@ module coupar_tpg_tb;
     rx_rst_n[lane] = 1'b0;
     #(length);
     rx_rst_n[lane] = 1'b1;
-    set_expect(lane, first - 1, link_crossing_at(lane, $time) + 3, EXPECT_EITHER);
+    expect_relock(lane, first);
   endtask
+
+  // Link reset that ends 200 ps before a header, so that the header is driven
+  // in the first link cycle after the reset.
+  task automatic link_reset_before_header(int lane, longint length);
+    longint header_time;
+    longint first;
+    header_time = link_edge_time(lane, 16 * (link_crossing_at(lane, $time + length) + 2));
+    #(header_time - 200 - length - $time);
+    first = link_crossing_at(lane, $time);
+    rx_rst_n[lane] = 1'b0;
+    #(length);
+    rx_rst_n[lane] = 1'b1;
+    expect_relock(lane, first);
+  endtask
+
+  // Expectations after a link reset that began in crossing first and has just
+  // ended. The frame in flight is lost, and the lane locks at the third header
+  // after the reset (header, the first one driven after it). Whether that
+  // first header counts depends on the reset synchronizer, so the frame of
+  // header + 2 may be zero-energy, and every later one must be issued.
+  function automatic void expect_relock(int lane, longint first);
+    longint header;
+    header = link_crossing_at(lane, $time) + 1;
+    set_expect(lane, first - 1, first - 1, EXPECT_EITHER);
+    set_expect(lane, first, header + 1, EXPECT_MISSING);
+    set_expect(lane, header + 2, header + 2, EXPECT_EITHER);
+  endfunction
 
   // core reset and what the bench expects of it
   task automatic core_reset_pulse(longint length);
@@ -688,8 +738,12 @@ module coupar_tpg_tb;
     aligned = 1'b0;
     tp_ignore_until = cycle + 2;
     model.core_reset();
+    for (int lane = 0; lane < LANES; lane++)
+      counter_clear_start[lane] = cycle;
     #(length);
     core_rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      counter_clear_end[lane] = cycle + 4;
   endtask
 
   // After a core reset: release delay, bc_zero in step with the front end,
@@ -813,6 +867,8 @@ module coupar_tpg_tb;
       end
     end
     wait_crossings(4);
+    for (int i = 0; i < LANES; i++)
+      check_missing(i);
   endtask
 
   task automatic test_resets();
@@ -839,6 +895,11 @@ module coupar_tpg_tb;
     end
     wait_crossings(6);
 
+    // link resets that end just before a header
+    for (int lane = 0; lane < LANES; lane++)
+      link_reset_before_header(lane, LINK_RESET_MIN);
+    wait_crossings(6);
+
     // APB resets during transfers; the datapath must not notice
     for (int i = 0; i < 4; i++) begin
       fork
@@ -852,7 +913,10 @@ module coupar_tpg_tb;
         end
       join
       // access in the first APB cycle after the reset
-      apb_expect(16'h0000, ID_VALUE, "ID right after an APB reset");
+      apb_transfer(1'b0, 16'h0000, 32'h0, data, slave_error, outcome, 1'b1);
+      if (outcome != 0 || slave_error || data != ID_VALUE)
+        fail($sformatf("read in the first cycle after an APB reset: outcome %0d pslverr %b data 0x%08h",
+                       outcome, slave_error, data));
       wait_crossings(1);
     end
 
@@ -894,6 +958,10 @@ module coupar_tpg_tb;
         rx_rst_n = 8'hFF;
       end
     join
+    apb_transfer(1'b0, 16'h0000, 32'h0, data, slave_error, outcome, 1'b1);
+    if (outcome != 0 || (!slave_error && data != ID_VALUE) || (slave_error && data != 0))
+      fail($sformatf("read in the first cycle after all resets: outcome %0d pslverr %b data 0x%08h",
+                     outcome, slave_error, data));
     recover_core(calib_values, windows);
     wait_crossings(6);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -905,6 +973,7 @@ module coupar_tpg_tb;
         apb_read(lane_address(lane, REG_CRC_ERRORS + a), counts[a]);
       $display("lane %0d counters: CRC %0d, partial %0d, missing %0d, stale %0d", lane, counts[0],
                counts[1], counts[2], counts[3]);
+      check_missing(lane);
     end
   endtask
 
@@ -985,6 +1054,33 @@ module coupar_tpg_tb;
     join
     repeat (10) @(posedge apb_clk);
     apb_expect(16'h0000, ID_VALUE, "ID after the reset");
+
+    // A CONTROL write whose setup phase is sampled by the first apb_clk edge
+    // after a core reset, an APB reset or both end. A write that meets the
+    // core in reset must end with pslverr and leave CONTROL at 0.
+    for (int kind = 0; kind < 3; kind++)
+      repeat (6) begin
+        repeat (random_range(1, 4)) @(posedge apb_clk);
+        #(longint'(random32() % 32'(APB_PERIOD)));
+        fork
+          if (kind != 1)
+            core_reset_pulse(CORE_RESET_MIN);
+          if (kind != 0) begin
+            apb_rst_n = 1'b0;
+            #(kind == 2 ? CORE_RESET_MIN : APB_RESET_MIN);
+            apb_rst_n = 1'b1;
+          end
+        join
+        value = 32'(random_range(1, 4095));
+        apb_transfer(1'b1, 16'h0004, value, data, slave_error, outcome, 1'b1);
+        if (outcome != 0 || (kind == 1 && slave_error))
+          fail($sformatf("write in the first cycle after reset %0d: outcome %0d pslverr %b", kind,
+                         outcome, slave_error));
+        apb_expect(16'h0004, slave_error ? 32'h0 : value,
+                   $sformatf("CONTROL written in the first cycle after reset %0d", kind));
+        if (kind == 0)
+          $display("write in the first cycle after a core reset: pslverr %b", slave_error);
+      end
   endtask
 
   task automatic test_config();
@@ -1056,7 +1152,7 @@ module coupar_tpg_tb;
     for (int lane = 0; lane < LANES; lane++)
       skew[lane] = random_range(0, 3);
     random_phases(phase);
-    start_traffic(skew, phase, 3);
+    start_traffic(skew, phase, 3, 4095);
     wait_crossings(4);
     check_status(8'hFF, 8'h00, 1'b1);
     for (int lane = 0; lane < LANES; lane++)
@@ -1172,6 +1268,39 @@ module coupar_tpg_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (lane != 6)
         apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+
+    // Counter clear against a count. Lane 7's link stops, so every release
+    // counts a missing frame, and clears of MISSING_FRAMES start in every
+    // cycle of the crossing. A count that beat the clear would leave the old
+    // value plus one, well above the model's range.
+    link_run[7] = 1'b0;
+    wait (!link_running[7]);
+    first = link_crossing_at(7, $time);
+    set_expect(7, first - 1, first, EXPECT_EITHER);
+    set_expect(7, first + 1, first + 2000, EXPECT_MISSING);
+    wait_crossings(4);
+    clear_sweep(7);
+  endtask
+
+  task automatic clear_sweep(int lane);
+    bit [24:0] phases;
+    longint offset;
+    int tries;
+    phases = '0;
+    tries = 0;
+    while (phases != '1 && tries < 150) begin
+      repeat (random_range(0, 3)) @(posedge apb_clk);
+      counter_clear_start[lane] = cycle;
+      apb_write(lane_address(lane, REG_MISSING), 32'h0);
+      counter_clear_end[lane] = cycle;
+      offset = apb_start_edge - align_base;
+      phases[offset - 25 * floor_div(offset, 25)] = 1'b1;
+      check_missing(lane);
+      tries++;
+    end
+    if (phases != '1)
+      fail($sformatf("MISSING_FRAMES clears cover crossing cycles %b only", phases));
+    $display("lane %0d: %0d clears of MISSING_FRAMES over every cycle of the crossing", lane, tries);
   endtask
 
   task automatic test_recover();
@@ -1205,7 +1334,8 @@ module coupar_tpg_tb;
     $display("lane %0d: frame of crossing %0d six words late", latest, crossing);
     wait_crossings(8);
     apb_expect(lane_address(latest, REG_STALE), 1, "STALE_FRAMES of the late lane");
-    check_missing(latest);
+    for (int lane = 0; lane < LANES; lane++)
+      check_missing(lane);
 
     // bc_zero that agrees with the running count
     edge_number = next_agreeing_edge(cycle + 50);
