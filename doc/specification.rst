@@ -437,6 +437,15 @@ banks carry no reset.
 Minimum lengths
 ---------------
 
+Every register is reset synchronously, so a domain's clock must run while its
+reset is asserted or within the first cycles after it is released: the reset
+synchronizer holds its output asserted until two edges of its clock have
+passed after the reset input rises, so a domain whose clock is stopped leaves
+reset on its first edges when the clock starts. Until a domain's clock has
+run through its reset, that domain's state, and anything derived from it in
+another domain (such as the lock bit), is undefined. At power-up every clock
+must therefore run for the minimum length below while its reset is asserted.
+
 ==============  =======  ====================================================
 reset           minimum  what it must cover
 ==============  =======  ====================================================
