@@ -5,9 +5,11 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 TCLSH ?= tclsh
+# the layout tool's own commands, behind neutral names for the layout flow
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 # four-state runs from X: no initial-value options here
 SIM_RUN ?= sim --threads 4 --build-threads 4
-export SYNTH EQUIV SIM SIM_RUN
+export SYNTH EQUIV SIM SIM_RUN PNR_HOOKS
 
 SYNTH_BLOCKS := tpg_lane coupar_tpg
 RTL_SOURCES := $(wildcard rtl/*.sv)

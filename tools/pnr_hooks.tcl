@@ -1,0 +1,31 @@
+# Layout tool hooks, sourced by flow/lib/setup.tcl from $PNR_HOOKS
+
+# Placement and global-route estimates from the extraction rules
+proc hook_extraction_rules {file} {
+  set_extraction_rules_file $file
+}
+
+# Router violations on a routed design, counted without routing
+proc hook_route_violations {} {
+  utl::teeStringBegin
+  detailed_route -check_only
+  set text [utl::teeStringEnd]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {[llength $counts] == 0} {
+    error "routing: the router's check gave no count"
+  }
+  return [lindex $counts end]
+}
+
+# Opens, dead ends and loops in the routed metal, as a count
+proc hook_check_wiring {} {
+  return [check_wiring]
+}
+
+# Partition abstract
+# Shapes stay as drawn within a micron of the edge and the inside is closed.
+# A fully blocked abstract covers the pins too, and the top's router then
+# reads every via onto a lane pin as a short.
+proc hook_abstract_lef {file} {
+  write_abstract_lef -edge_detail 1.0 $file
+}
