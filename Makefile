@@ -21,7 +21,7 @@ NETLIST_$(TOP) ?= build/$(TOP)/synth/$(TOP).v
 SDC_$(LANE) ?= constraints/$(LANE).func.sdc
 SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 
-FLOW_COMMON := flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/checks.tcl
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/checks.tcl $(PNR_HOOKS)
 FLOW_BLOCK = flow/$(1)/setup.tcl
 
 # The top reads the final lane's abstract and timing views.
@@ -85,6 +85,8 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 	@grep -E '^(floorplan|scan):|Design area' build/$(1)/logs/floorplan.log
 
 # stage 3: global placement, scan chains, legal sites
+# Files that a stage writes beside its database get an empty recipe, so that
+# make looks at them again once the stage has run and redoes what reads them.
 build/$(1)/3_place.key: FORCE build/$(1)/2_floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/place.tcl flow/lib/scan.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
@@ -93,7 +95,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.key
 	$$(call run_stage,$(1),place)
 	@grep -E '^(scan|timing):|Design area' build/$(1)/logs/place.log
 
-build/$(1)/3_place.def: build/$(1)/3_place.odb
+build/$(1)/3_place.def: build/$(1)/3_place.odb ;
 
 # stage 4: clock trees, then timing repair in a session of its own
 build/$(1)/4_cts.key: FORCE build/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) \
@@ -125,7 +127,7 @@ build/$(1)/6_final.odb: build/$(1)/6_final.key
 	@grep -E '^(timing|final):|Design area' build/$(1)/logs/final.log
 	@cat build/$(1)/reports/6_final_clocks.rpt
 
-build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef: build/$(1)/6_final.odb
+build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef: build/$(1)/6_final.odb ;
 
 # GDS: the DEF merged with the cells' layouts
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/lib/gds.py $(MACRO_GDS_$(1))
@@ -176,7 +178,7 @@ gds: $(addprefix gds-,$(LANE) $(TOP)) views
 # lane abstract and timing views, one session for each corner, from the final lane
 views: $(LANE_VIEWS)
 
-$(LANE_FINAL)/$(LANE)_%.lib: build/$(LANE)/6_final.odb $(SDC_$(LANE)) flow/lib/views.tcl
+$(LANE_FINAL)/$(LANE)_%.lib: build/$(LANE)/6_final.odb $(SDC_$(LANE)) flow/lib/views.tcl $(FLOW_COMMON)
 	mkdir -p build/$(LANE)/logs && VIEW=$* BLOCK=$(LANE) OUT_DIR=build/$(LANE) \
 	THREADS=$(THREADS) SDC=$(SDC_$(LANE)) \
 	taskset -c $(CPUS) $(PNR) -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
@@ -184,7 +186,7 @@ $(LANE_FINAL)/$(LANE)_%.lib: build/$(LANE)/6_final.odb $(SDC_$(LANE)) flow/lib/v
 	@test -s $@
 
 # the abstract is written in the slow view's session
-$(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_slow.lib
+$(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_slow.lib ;
 
 # Continuous integration: the lane through global placement, with its checks
 .PHONY: ci-layout

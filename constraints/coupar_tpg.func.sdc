@@ -72,8 +72,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Chain j starts on link registers of lane j/2 and ends on core registers beside it.
 for {set chain 0} {$chain < 16} {incr chain} {
   set lane [expr {$chain / 2}]
-  set_input_delay -clock rx_clk$lane -max 400 [get_ports "scan_in\[$chain\]"]
-  set_input_delay -clock rx_clk$lane -min 0 [get_ports "scan_in\[$chain\]"]
+  set link [at_mean_arrival rx_clk$lane]
+  set_input_delay {*}$link -max 400 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$link -min 0 [get_ports "scan_in\[$chain\]"]
 }
 # Chain 7 ends on the APB segment behind its own lockup latch, so its output counts from
 # apb_clk.

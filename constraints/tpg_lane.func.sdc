@@ -54,8 +54,9 @@ set_output_delay {*}$core -min 0 $north_outputs
 
 # scan ports
 # A lane chain starts on link registers and ends on core registers.
-set_input_delay -clock rx_clk -max 400 [get_ports scan_in*]
-set_input_delay -clock rx_clk -min 0 [get_ports scan_in*]
+set link [at_mean_arrival rx_clk]
+set_input_delay {*}$link -max 400 [get_ports scan_in*]
+set_input_delay {*}$link -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

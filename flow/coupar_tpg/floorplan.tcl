@@ -44,7 +44,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # Each SRAM stands above the west part of its lane, mirrored so that its pins
 # face east toward the template port and the lane's template pins.
 set sram_y [expr {$lane_y + $lane_height + ($height - $lane_y - $lane_height - $sram_height) / 2}]
-set sram_y [snap_down $sram_y $height_step]
+set sram_y [snap_down $sram_y $sram_step]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getMaster] ne $sram_master || ![regexp {^u_template([0-9]+)} [$inst getName] -> lane]} {
     continue

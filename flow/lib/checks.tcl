@@ -80,6 +80,43 @@ proc check_macros {} {
   puts "macros: [expr {[llength $boxes] / 2}] placed legally"
 }
 
+# Every signal port that reaches logic does so through exactly one buffer or
+# inverter, which nothing else shares. Clock ports are left to the trees, and
+# unused inputs reach nothing.
+proc check_port_buffers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered 0
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {$name in $clock_ports || ([llength $iterms] == 0 && [$bterm getIoType] eq "INPUT")} {
+      continue
+    }
+    set master [expr {[llength $iterms] == 1 ? [[[lindex $iterms 0] getInst] getMaster] : "NULL"}]
+    if {[llength [$net getBTerms]] == 1 && $master ne "NULL" &&
+        [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      incr buffered
+    } else {
+      lappend faults "$name ([llength $iterms] pins)"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "ports: [llength $faults] without a buffer of their own: [join [lrange $faults 0 9] {, }]"
+  }
+  puts "ports: $buffered behind a buffer of their own"
+}
+
 # Worst slack, total negative slack and failing endpoints of one clock, on
 # the late (max) or early (min) side, at one corner or at all loaded ones
 proc clock_slack {clock side corner} {
@@ -153,22 +190,10 @@ proc report_clock_trees {stage} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     utl::teeStringBegin
-    report_clock_latency -clock $name -scenes $corner -include_internal_latency -digits 1
-    report_clock_skew -clock $name -scenes $corner -include_internal_latency -digits 1
+    report_clock_latency -clocks $name -scenes $corner -include_internal_latency -digits 1
+    report_clock_skew -clocks $name -scenes $corner -include_internal_latency -digits 1
     set text [utl::teeStringEnd]
     puts $file $text
   }
   close $file
-}
-
-# Router markers on the routed design, counted by the router's own check
-proc routing_violations {} {
-  utl::teeStringBegin
-  detailed_route -check_only
-  set text [utl::teeStringEnd]
-  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
-  if {[llength $counts] == 0} {
-    error "routing: the router's check gave no count"
-  }
-  return [lindex $counts end]
 }

@@ -17,12 +17,16 @@ global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
 check_macros
-set violations [routing_violations]
+set violations [hook_route_violations]
 if {$violations > 0} {
   error "final: $violations routing violations"
 }
 puts "final: $violations routing violations"
-check_wiring
+set wiring_faults [hook_check_wiring]
+if {$wiring_faults > 0} {
+  error "final: $wiring_faults wiring faults"
+}
+check_port_buffers
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

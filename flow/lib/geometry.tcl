@@ -13,3 +13,6 @@ set lane_count 8
 # rails line up with the top's rows at either row parity.
 set width_step 0.432
 set height_step 0.54
+# SRAM rows: four rows, the common step of rows and M4 tracks (0.048), so that
+# the SRAM's M4 pins lie on the top's tracks wherever the lane height ends.
+set sram_step 2.16

@@ -1,4 +1,5 @@
-# Stage 3: timing-driven global placement, scan stitching and legalization
+# Stage 3: timing-driven global placement, scan stitching, port buffers and
+# legalization
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/scan.tcl
@@ -14,11 +15,51 @@ if {$scan_chains > 0} {
   scan_stitch $scan_chains $scan_domains $scan_out_port $sync_first_stage
 }
 
+# port buffers
+# Timing-driven placement can leave an input port driving several buffers, and
+# buffer_ports puts nothing in front of those, so they are taken out first.
+set split_buffers {}
+foreach port [all_inputs] {
+  set loads [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms]
+  set names [lmap iterm $loads {[$iterm getInst] getName}]
+  set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] > 1 && [llength [lsearch -all -inline -not -regexp $masters {^BUF}]] == 0} {
+    lappend split_buffers {*}$names
+  }
+}
+if {[llength $split_buffers] > 0} {
+  remove_buffers [get_cells $split_buffers]
+}
+
+# buffer_ports passes over clock ports and ports held by case analysis. The
+# test controls and scan_clk switch in the shift mode, so their case values are
+# lifted for the call and set again after it. An RVT buffer is named because
+# the default is an SLVT cell, which no port budget needs.
+set held_ports {}
+set held_values {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held_ports $port
+    lappend held_values $value
+  }
+}
+unset_case_analysis $held_ports
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach port $held_ports value $held_values {
+  set_case_analysis $value $port
+}
+
+# The buffers that scan stitching put on the scan outputs now drive a port
+# buffer alone.
+set stitch_buffers [get_cells -quiet scan_out*_buffer]
+if {[llength $stitch_buffers] > 0} {
+  remove_buffers $stitch_buffers
+}
+
 # buffer trees for scan_en and long scan wires, then legal sites
-# scan_en is held by case analysis in the functional mode, so the port's net
-# is buffered only with -case_ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 global_connect
 detailed_placement
 optimize_mirroring
@@ -26,6 +67,7 @@ check_placement -verbose
 
 # checks
 check_constraints $out_dir/reports/3_place_setup.rpt
+check_port_buffers
 check_supplies {VDD VSS}
 check_macros
 

@@ -38,7 +38,7 @@ if {$antennas > 0} {
 
 # detailed route
 detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -verbose 1
-set violations [routing_violations]
+set violations [hook_route_violations]
 puts "route: $violations violations after detailed route"
 if {$violations > 0} {
   error "route: $violations violations left (see $out_dir/reports/5_route_drc.rpt)"

@@ -12,6 +12,7 @@ set_thread_count $::env(THREADS)
 source $flow_dir/lib/procs.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/$block/setup.tcl
+source $::env(PNR_HOOKS)
 
 # Corners
 # Stages time at SS alone until the clock tree is built. Later stages pass
@@ -63,7 +64,7 @@ proc read_constraints {} {
   set_timing_derate -late 1.05
   read_sdc_checked $::env(SDC)
   source $platform/setRC.tcl
-  set_extraction_rules_file $platform/rcx_patterns.rules
+  hook_extraction_rules $platform/rcx_patterns.rules
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 }
 

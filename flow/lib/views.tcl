@@ -15,8 +15,5 @@ read_spef $out_dir/final/$design.spef
 
 write_timing_model -library_name ${design}_$::env(VIEW) $out_dir/final/${design}_$::env(VIEW).lib
 if {$::env(VIEW) eq "slow"} {
-  # Shapes stay as drawn within a micron of the edge and the inside is closed.
-  # A fully blocked abstract covers the pins too, and the top's router then
-  # reads every via onto a lane pin as a short.
-  write_abstract_lef -edge_detail 1.0 $out_dir/final/$design.lef
+  hook_abstract_lef $out_dir/final/$design.lef
 }
