@@ -79,3 +79,32 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the link and core segments of each scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no lane register has a field in bits 22 to 30; the configuration bus is 32 bits wide for the template and top registers"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_align.locked", "u_buffer.write_gray", "u_buffer.read_gray"]
+reason = "lock status level and the two Gray pointers, each through a two-stage tpg_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n"]
+to = ["u_rx_core_reset_sync.stages", "u_core_link_reset_sync.stages", "u_rx_reset_sync.stages"]
+reason = "each reset reaches the other domain only through a tpg_reset_sync of that domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer.storage"]
+reason = "buffer words are read only once the synchronized write pointer covers them, and are not written again before the synchronized read pointer has passed them"
