@@ -328,7 +328,7 @@ package tpg_bench_pkg;
       for (int lane = 0; lane < LANES; lane++)
         for (int c = 0; c < CHANNELS; c++) begin
           states[lane][c].delete();
-          states[lane][c].push_back('0);
+          states[lane][c] = {states[lane][c], '0};
         end
     endfunction
 
@@ -365,14 +365,16 @@ package tpg_bench_pkg;
       foreach (candidate[channel][i])
         if (candidate[channel][i] == value)
           return;
-      candidate[channel].push_back(value);
+      // Appended by concatenation: Verilator empties a queue of an unpacked array on
+      // push_back through a variable index.
+      candidate[channel] = {candidate[channel], value};
     endfunction
 
     function void push_merged(int channel, channel_state_t value);
       foreach (merged[channel][i])
         if (merged[channel][i] == value)
           return;
-      merged[channel].push_back(value);
+      merged[channel] = {merged[channel], value};
     endfunction
 
     // Every outcome of one channel over its state, calibration, window and
