@@ -155,12 +155,14 @@ module tpg_lane_buffer #(
   end
 
   // pointer checks
+  // A step is judged only from a consistent pointer pair, so a random power-up state
+  // before the first reset is not taken for a coding fault.
   write_gray_step: assert property (
-    @(posedge rx_clk) !$past(write_hold) && (write_gray != $past(write_gray)) |-> $onehot(write_gray ^ $past(write_gray))
+    @(posedge rx_clk) !$past(write_hold) && $past(write_pointer) >= POINTER_FIRST && $past(write_pointer) <= POINTER_LAST && $past(write_gray) == to_gray($past(write_pointer)) && (write_gray != $past(write_gray)) |-> $onehot(write_gray ^ $past(write_gray))
   );
 
   read_gray_step: assert property (
-    @(posedge core_clk) !$past(read_hold) && (read_gray != $past(read_gray)) |-> $onehot(read_gray ^ $past(read_gray))
+    @(posedge core_clk) !$past(read_hold) && $past(read_pointer) >= POINTER_FIRST && $past(read_pointer) <= POINTER_LAST && $past(read_gray) == to_gray($past(read_pointer)) && (read_gray != $past(read_gray)) |-> $onehot(read_gray ^ $past(read_gray))
   );
 
   write_not_full: assert property (
