@@ -78,9 +78,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 # Chain 7 ends on the APB segment behind its own lockup latch, so its output counts from
 # apb_clk.
-set core_scan_outputs [get_ports -regexp {scan_out\[([0-689]|1[0-5])\]}]
-set_output_delay {*}$core -max 400 $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain != 7} {
+    set_output_delay {*}$core -max 400 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
 set_output_delay {*}$apb -max 400 [get_ports "scan_out\[7\]"]
 set_output_delay {*}$apb -min 0 [get_ports "scan_out\[7\]"]
 
@@ -140,12 +143,3 @@ if {[llength $lockup_latches] > 0} {
   set_disable_timing $lockup_latches
 }
 
-# lane link-side reset synchronizers
-# Each lane's core_rst_n also clears that lane's link-side reset synchronizer at once.
-# The lane's timing view keeps this as a recovery check against its link clock, without
-# the lane's own bound, so we bound it here to one link period.
-set lane_core_resets [get_pins -quiet u_lane*/core_rst_n]
-if {[llength $lane_core_resets] > 0} {
-  set_max_delay 3118 -ignore_clock_latency -from [get_clocks core_clk] -through $lane_core_resets -to [get_clocks rx_clk*]
-  set_false_path -hold -from [get_clocks core_clk] -through $lane_core_resets -to [get_clocks rx_clk*]
-}

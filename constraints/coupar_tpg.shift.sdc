@@ -40,8 +40,31 @@ set shift [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {rx_data* bc_zero apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}]
 set_input_delay {*}$shift -max 2000 $shift_inputs
 set_input_delay {*}$shift -min 0 $shift_inputs
-set_output_delay {*}$shift -max 2000 [all_outputs]
-set_output_delay {*}$shift -min 0 [all_outputs]
+set_output_delay {*}$shift -max 2000 [get_ports scan_out*]
+set_output_delay {*}$shift -min 0 [get_ports scan_out*]
+# Only scan_out is strobed while shifting. The functional outputs follow the chains'
+# flops on their own branches of the scan tree, some earlier than its mean arrival, and
+# are given 200 ps of early margin.
+set functional_outputs [get_ports {tp_* apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$shift -max 2000 $functional_outputs
+set_output_delay {*}$shift -min -200 $functional_outputs
+
+# functional crossings
+# The scan flop's function is QN = !(SE ? SI : D), so with scan_en held at 1 no value on
+# D reaches a flop, and the D inputs behind the APB handshake carry no data while shifting. Their hold checks across the APB and core branches of the
+# scan tree are cut, as the functional mode cuts them between the two clocks.
+set request [get_pins u_apb_regs.req\$*/CLK]
+set request_sync [get_pins u_apb_regs.u_req_sync.stage1*/D]
+set_false_path -hold -from $request -to $request_sync
+set acknowledge [get_pins u_apb_regs.ack\$*/CLK]
+set acknowledge_sync [get_pins u_apb_regs.u_ack_sync.stage1*/D]
+set_false_path -hold -from $acknowledge -to $acknowledge_sync
+set held_fields [get_pins u_apb_regs.hold_*/CLK]
+set command_fields [get_pins u_apb_regs.command_*/D]
+set_false_path -hold -from $held_fields -to $command_fields
+set read_data [get_pins u_apb_regs.core_rdata*/CLK]
+set read_data_apb [get_pins u_apb_regs.apb_prdata*/D]
+set_false_path -hold -from $read_data -to $read_data_apb
 
 # resets
 # The reset inputs stay asynchronous in shift, with the bounds of functional mode.

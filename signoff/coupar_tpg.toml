@@ -31,8 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in layout"
 
+# Supplies come from the chip's bumps on M9, each rail on a 50 um grid and the two
+# rails 25 um apart, where the block's M8 and M9 straps of that rail cross.
 [power]
 macro_mw.fakeram7_256x32 = 2.0
+sources.VDD = [["M9", 37.5, 37.5], ["M9", 37.5, 87.5], ["M9", 37.5, 137.5], ["M9", 37.5, 187.5], ["M9", 87.5, 37.5], ["M9", 87.5, 87.5], ["M9", 87.5, 137.5], ["M9", 87.5, 187.5], ["M9", 137.5, 37.5], ["M9", 137.5, 87.5], ["M9", 137.5, 137.5], ["M9", 137.5, 187.5], ["M9", 187.5, 37.5], ["M9", 187.5, 87.5], ["M9", 187.5, 137.5], ["M9", 187.5, 187.5], ["M9", 237.5, 37.5], ["M9", 237.5, 87.5], ["M9", 237.5, 137.5], ["M9", 237.5, 187.5], ["M9", 287.5, 37.5], ["M9", 287.5, 87.5], ["M9", 287.5, 137.5], ["M9", 287.5, 187.5], ["M9", 337.5, 37.5], ["M9", 337.5, 87.5], ["M9", 337.5, 137.5], ["M9", 337.5, 187.5], ["M9", 387.5, 37.5], ["M9", 387.5, 87.5], ["M9", 387.5, 137.5], ["M9", 387.5, 187.5]]
+sources.VSS = [["M9", 12.5, 12.5], ["M9", 12.5, 62.5], ["M9", 12.5, 112.5], ["M9", 12.5, 162.5], ["M9", 62.5, 12.5], ["M9", 62.5, 62.5], ["M9", 62.5, 112.5], ["M9", 62.5, 162.5], ["M9", 112.5, 12.5], ["M9", 112.5, 62.5], ["M9", 112.5, 112.5], ["M9", 112.5, 162.5], ["M9", 162.5, 12.5], ["M9", 162.5, 62.5], ["M9", 162.5, 112.5], ["M9", 162.5, 162.5], ["M9", 212.5, 12.5], ["M9", 212.5, 62.5], ["M9", 212.5, 112.5], ["M9", 212.5, 162.5], ["M9", 262.5, 12.5], ["M9", 262.5, 62.5], ["M9", 262.5, 112.5], ["M9", 262.5, 162.5], ["M9", 312.5, 12.5], ["M9", 312.5, 62.5], ["M9", 312.5, 112.5], ["M9", 312.5, 162.5], ["M9", 362.5, 12.5], ["M9", 362.5, 62.5], ["M9", 362.5, 112.5], ["M9", 362.5, 162.5]]
 
 # scan ports, which the specification's port budgets leave to the project
 [[timing.port]]
@@ -46,3 +50,49 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch in front of the APB segment of scan chain 7"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_apb_regs.ack"]
+reason = "four-phase APB handshake, each level through a two-stage tpg_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_rst_n"]
+to = ["u_core_reset_sync.stages", "u_core_reset_apb_sync.stages", "u_apb_reset_sync.stages"]
+reason = "each reset input reaches only tpg_reset_sync chains; the core reset also sets the core-in-reset flag of the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr", "u_apb_regs.hold_wdata", "u_apb_regs.hold_write"]
+reason = "address, data and direction are held while req is high, and the core loads them only after it sees req through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_rdata"]
+reason = "read data is held while ack is high, and the APB side loads it only after it sees ack through its synchronizer and two more stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n"]
+to = ["u_lane*.rx_rst_n"]
+reason = "raw link reset into the lane partition, which takes it through its own tpg_reset_sync on each clock (checked at the lane level)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.stages"]
+to = ["u_lane*.core_rst_n"]
+reason = "synchronized core reset into the lane partition; the lane takes it through a tpg_reset_sync of its link clock (checked at the lane level)"
