@@ -7,7 +7,9 @@ reviewers had no part in the plan and worked concrete cases through it: area
 and pins against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Only faults that
 could be shown with a failing case were kept. R1 to R11 come from the first
-review and R12 to R15 from a second review of the revised plan. Every fix is
+review and R12 to R15 from a second review of the revised plan. R16 to R18
+were found later by the testbench and by netlist simulation, and the
+specification carries their fixes too. Every fix is
 now part of the Coupar-TPG specification, and each row names the bench run
 (``test=NAME``) or flow check that covers it.
 
@@ -150,3 +152,29 @@ now part of the Coupar-TPG specification, and each row names the bench run
      - A 12-bit release delay register sets the release edge, with a written
        rule for choosing its value from the latest frame's arrival.
      - ``test=recover`` and ``test=workload``
+   * - R16
+     - After a core reset alone, a lane held the first frame it loaded until
+       the next ``bc_zero``, up to 256 crossings later, where its tag looked
+       newer than the released one modulo 256. The lane gave zero energy for
+       76 crossings and then issued frames 256 crossings old.
+     - high
+     - Before the first release the reader drops its held frame whenever the
+       buffer is nearly full, so the first release meets one of the newest
+       frames.
+     - ``test=resets``
+   * - R17
+     - A ``bc_zero`` that disagrees with the running count released tag 0
+       2 to 24 cycles after a running release, so a lane issued channels 0
+       to 2 twice within a crossing and could read its state file stale.
+     - medium
+     - A running release that would come fewer than 25 cycles before the
+       realigning one is withheld.
+     - ``test=recover`` and the state file's read-distance assertion
+   * - R18
+     - Registers are reset synchronously, so a domain whose clock does not
+       run during its reset keeps a random state, and the core side reported
+       lock for links that had never been clocked.
+     - medium
+     - The specification requires every clock to run through its reset at
+       power-up, and states that a domain is undefined until then.
+     - sign-off's netlist simulation from random starts (gatesim)
