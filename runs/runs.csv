@@ -1,0 +1,8 @@
+run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
+001,lane and top,synthesis,+3 (estimate),0,n/a,n/a,n/a,"2,929 and 647",001-first-synthesis
+002,lane,placement,-142.2,-278.6,not run,0,n/a,"3,062",002-first-placement
+002,top,placement,-554.3,-554.3,not run,0,n/a,n/a,002-first-placement
+003,lane,final,+37.9,0,+9.0,0,0,"3,453",003-first-route
+003,top,final,+46.6,0,+12.1,0,0,n/a,003-first-route
+004,lane,sign-off,+48.1,0,+8.4,0,0,"3,453",004-first-signoff
+004,top,sign-off,+50.9,0,-125.2 (shift),0,0,"1,010",004-first-signoff
