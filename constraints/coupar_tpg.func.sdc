@@ -143,3 +143,11 @@ if {[llength $lockup_latches] > 0} {
   set_disable_timing $lockup_latches
 }
 
+
+# core reset into the lanes' link domains
+# Each lane's core_rst_n also clears that lane's link-side reset synchronizer at once,
+# which the lane's timing view keeps as a check against its link clock. That is the only
+# path from core_clk to a link clock at this level, and it is bound to one link period,
+# as the lane bounds it inside.
+set_max_delay 3118 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]

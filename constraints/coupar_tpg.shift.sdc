@@ -40,19 +40,16 @@ set shift [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {rx_data* bc_zero apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}]
 set_input_delay {*}$shift -max 2000 $shift_inputs
 set_input_delay {*}$shift -min 0 $shift_inputs
-set_output_delay {*}$shift -max 2000 [get_ports scan_out*]
-set_output_delay {*}$shift -min 0 [get_ports scan_out*]
-# Only scan_out is strobed while shifting. The functional outputs follow the chains'
-# flops on their own branches of the scan tree, some earlier than its mean arrival, and
-# are given 200 ps of early margin.
-set functional_outputs [get_ports {tp_* apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$shift -max 2000 $functional_outputs
-set_output_delay {*}$shift -min -200 $functional_outputs
+# Outputs are strobed by the tester against scan_clk at the pin, so they count from the
+# clock's edge there rather than from its mean arrival at the registers.
+set_output_delay -clock scan_clk -max 2000 [all_outputs]
+set_output_delay -clock scan_clk -min 0 [all_outputs]
 
 # functional crossings
-# The scan flop's function is QN = !(SE ? SI : D), so with scan_en held at 1 no value on
-# D reaches a flop, and the D inputs behind the APB handshake carry no data while shifting. Their hold checks across the APB and core branches of the
-# scan tree are cut, as the functional mode cuts them between the two clocks.
+# The scan flop's function is QN = !(SE ? SI : D), so with scan_en held at 1 no value
+# on D reaches a flop, and the D inputs behind the APB handshake carry no data while
+# shifting. Their hold checks across the APB and core branches of the scan tree are cut,
+# as the functional mode cuts them between the two clocks.
 set request [get_pins u_apb_regs.req\$*/CLK]
 set request_sync [get_pins u_apb_regs.u_req_sync.stage1*/D]
 set_false_path -hold -from $request -to $request_sync

@@ -244,9 +244,9 @@ proc scan_stitch {chains domains scan_out avoid_last} {
         $latch setPlacementStatus PLACED
         set source_net $latch_net
       }
-      if {$domain eq [lindex $chain_domains end]} {
-        set flops [keep_off_end $flops $avoid_last]
-      }
+      # A segment ends the chain or feeds a lockup latch, so neither end may be
+      # a synchronizer's first stage.
+      set flops [keep_off_end $flops $avoid_last]
       [[lindex $flops 0] findITerm SI] connect $source_net
       link_flops $flops
       set last_flop [lindex $flops end]
