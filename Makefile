@@ -193,3 +193,4 @@ $(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_slow.lib ;
 ci-layout: place-$(LANE) check-$(LANE)
 
 include ci.mk
+include signoff.mk

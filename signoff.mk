@@ -1,0 +1,37 @@
+# Sign-off of every level, then the project's own checks, from a clean checkout
+
+LAYOUT_STAGE ?= final
+POSTCHECK_ENV = LAYOUT_STAGE=$(LAYOUT_STAGE) THREADS=4
+# The layout tool's estimated parasitics name wrong scan pins, so OpenROAD writes
+# the placed stage's (tools/README.rst).
+SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
+
+.PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift pins
+
+signoff: signoff-lane signoff-top postcheck ci-own pins
+	@echo "signoff: every level and check ran; see build/signoff and the lines above"
+
+signoff-lane: gds
+	$(SIGNOFF) run signoff/$(LANE).toml -j 8
+
+signoff-top: gds signoff-lane
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8
+
+# own post-layout checks
+spef: gds
+	$(POSTCHECK_ENV) PNR=$(SPEF_TOOL) scripts/extract_parasitics
+flat-timing: spef
+	$(POSTCHECK_ENV) PNR=$(PNR) scripts/flat_timing
+clock-tree: spef
+	$(POSTCHECK_ENV) PNR=$(PNR) scripts/clock_tree_report
+gray-bus: spef
+	$(POSTCHECK_ENV) PNR=$(PNR) scripts/gray_bus_report
+slvt-share: gds
+	scripts/slvt_share --stage $(LAYOUT_STAGE)
+scan-shift: gds
+	$(POSTCHECK_ENV) scripts/scan_shift
+postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift
+
+# pin order for integration, from the final top
+pins: gds
+	$(PYTHON) scripts/pin_order.py build/$(TOP)/final/$(TOP).def > views/$(TOP)_pins.csv
