@@ -48,3 +48,21 @@ set_false_path -hold -from [get_ports rx_rst_n]
 set core_reset_link [get_pins u_rx_core_reset_sync.stages*/RESETN]
 set_max_delay 3118 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_link
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_link
+
+# functional crossings
+# The scan flop's function is QN = !(SE ? SI : D), so with scan_en held at 1 no value
+# on D reaches a flop, and the D inputs behind the lane's crossings carry no data while
+# shifting. Their hold checks between the link and core branches of the scan tree,
+# which the top's link clock muxes skew apart, are cut as the functional mode cuts them.
+set write_gray [get_pins u_buffer.write_gray*/CLK]
+set write_gray_sync [get_pins u_buffer.u_write_gray_sync.stage1*/D]
+set_false_path -hold -from $write_gray -to $write_gray_sync
+set read_gray [get_pins u_buffer.read_gray*/CLK]
+set read_gray_sync [get_pins u_buffer.u_read_gray_sync.stage1*/D]
+set_false_path -hold -from $read_gray -to $read_gray_sync
+set lock [get_pins u_align.locked*/CLK]
+set lock_sync [get_pins u_lock_sync.stage1*/D]
+set_false_path -hold -from $lock -to $lock_sync
+set buffer_words [get_pins u_buffer.storage*/CLK]
+set reader_inputs [get_pins u_reader.*/D]
+set_false_path -hold -from $buffer_words -to $reader_inputs

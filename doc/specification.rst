@@ -507,11 +507,19 @@ the lane issues nothing before its first release.
 Scan
 ====
 
-Sixteen top chains. Chain j runs through lane j/2's chain j mod 2 and then
+There are sixteen top chains. Chain j runs through lane j/2's chain j mod 2 and then
 through top registers near that lane. A lane chain shifts its link-domain
 registers first and its core registers after a lockup latch. The APB registers
 sit on one top segment behind a lockup latch of their own. No chain ends on a
 synchronizer's first stage, and the reset synchronizers are off the chains.
+
+In the shift mode every scan flop takes SI. The kit's scan flop computes
+QN = !(SE ? SI : D), so with ``scan_en`` held at 1 no value on D reaches a
+register. The shift constraints therefore cut the hold checks of the
+functional crossings' D inputs (Gray pointers, lock status, buffer words,
+APB handshake), whose launching and capturing registers sit on branches of
+the scan tree that the clock muxes skew apart. The scan shift simulation of
+every chain on the final netlists shows the shift itself intact.
 
 Floorplan
 =========

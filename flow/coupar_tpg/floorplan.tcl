@@ -81,6 +81,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+# A second strap of each rail halfway between its bump lines halves the lateral
+# path to the die's edges. The first top run had 2.47% of drop on VDD at the
+# west SRAM, fed along one M8 strap from the bump 37 um away.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 50 -offset 2.0 -nets VDD
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 50 -offset 27.0 -nets VSS
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -offset 2.0 -nets VDD
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -offset 27.0 -nets VSS
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
