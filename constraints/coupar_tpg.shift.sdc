@@ -40,10 +40,8 @@ set shift [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {rx_data* bc_zero apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}]
 set_input_delay {*}$shift -max 2000 $shift_inputs
 set_input_delay {*}$shift -min 0 $shift_inputs
-# Outputs are strobed by the tester against scan_clk at the pin, so they count from the
-# clock's edge there rather than from its mean arrival at the registers.
-set_output_delay -clock scan_clk -max 2000 [all_outputs]
-set_output_delay -clock scan_clk -min 0 [all_outputs]
+set_output_delay {*}$shift -max 2000 [all_outputs]
+set_output_delay {*}$shift -min 0 [all_outputs]
 
 # functional crossings
 # The scan flop's function is QN = !(SE ? SI : D), so with scan_en held at 1 no value

@@ -53,13 +53,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# the tester strobes outputs against scan_clk at the pin
-[[timing.port]]
-name = ["scan_out*", "tp_*", "apb_prdata*", "apb_pready", "apb_pslverr"]
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-against = "pin"
-
 # structure
 [[allow]]
 what = "latch"

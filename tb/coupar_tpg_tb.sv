@@ -13,6 +13,11 @@ module coupar_tpg_tb;
   localparam longint CORE_RESET_MIN = 40000;
   localparam longint APB_RESET_MIN = 30000;
   localparam longint LINK_RESET_MIN = 16000;
+  localparam longint POWER_UP_RESET = 100000;
+  // Synchronous inputs change this long after the clock edge that launches
+  // them, so that a clock root mux in the netlist cannot let the design see
+  // the new value at that same edge.
+  localparam longint INPUT_DELAY = 100;
   localparam bit [31:0] ID_VALUE = 32'h5450_4731;
   localparam bit [31:0] CALIB_MASK = 32'h803F_FFFF;
   localparam bit [31:0] WINDOW_MASK = 32'h0000_3F3F;
@@ -142,11 +147,15 @@ module coupar_tpg_tb;
     return edge_time + (edge_number - cycle) * core_period;
   endfunction
 
+  longint apb_rise_time;
+
   initial begin
     apb_clk = 1'b0;
     #3217;
     forever begin
-      #(APB_PERIOD / 2) apb_clk = 1'b1;
+      #(APB_PERIOD / 2);
+      apb_rise_time = $time;
+      apb_clk = 1'b1;
       #(APB_PERIOD / 2) apb_clk = 1'b0;
     end
   end
@@ -371,10 +380,9 @@ module coupar_tpg_tb;
   longint apb_setup_time;
   int apb_last_cycles;
 
-  // outcome: 0 ended, 1 abandoned at an APB reset, 2 no answer. With at_once
-  // the setup phase is driven at once, so the next apb_clk edge samples it,
-  // and the enable follows on the falling edge after that. Driving the enable
-  // on the sampling edge itself would race the setup phase there.
+  // outcome: 0 ended, 1 abandoned at an APB reset, 2 no answer. Without at_once
+  // the transfer starts after the next rising edge of apb_clk. With at_once the
+  // setup phase is driven at once, so the next edge samples it.
   task automatic apb_transfer(input bit write, input bit [15:0] address, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit slave_error, output int outcome,
                               input bit at_once = 1'b0);
@@ -382,27 +390,28 @@ module coupar_tpg_tb;
     rdata = '0;
     slave_error = 1'b0;
     waited = 0;
-    if (!at_once)
+    if (!at_once) begin
       @(posedge apb_clk);
-    apb_start_edge = cycle + 1;
-    apb_setup_time = $time;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
-    @(posedge apb_clk);
-    if (at_once) begin
-      apb_setup_time = $time - APB_PERIOD;
-      @(negedge apb_clk);
+      #(INPUT_DELAY);
+    end else if (apb_rise_time == $time) begin
+      #(INPUT_DELAY);
     end
-    apb_penable <= 1'b1;
+    apb_start_edge = cycle + 1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    apb_setup_time = $time - APB_PERIOD;
+    #(INPUT_DELAY);
+    apb_penable = 1'b1;
     forever begin
       @(negedge apb_clk);
       waited++;
       if (!apb_rst_n) begin
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
         outcome = 1;
         return;
       end
@@ -412,14 +421,15 @@ module coupar_tpg_tb;
         apb_end_edge = cycle;
         apb_last_cycles = waited + 1;
         @(posedge apb_clk);
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
+        #(INPUT_DELAY);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
         outcome = 0;
         return;
       end
       if (waited > 200) begin
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
         outcome = 2;
         return;
       end
@@ -1375,6 +1385,37 @@ module coupar_tpg_tb;
       fail("STATUS aligned bit low after realignment");
   endtask
 
+  // Power-up. Every clock runs while its reset is asserted, the link clocks
+  // with idle words, because a domain whose clock has not run through its
+  // reset keeps its start state. The resets fall at 1 ps so that each reset
+  // synchronizer sees an edge whatever its start state. The link clocks stop
+  // once the lanes are out of reset and start again with the traffic.
+  task automatic power_up();
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    rx_rst_n = 8'hFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      link_origin[lane] = lane * link_word_ps / LANES;
+      stream_first[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    #1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    rx_rst_n = 8'h00;
+    for (int lane = 0; lane < LANES; lane++)
+      link_run[lane] = 1'b1;
+    #(POWER_UP_RESET);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    if (test_name != "config")
+      rx_rst_n = 8'hFF;
+    repeat (8) @(posedge apb_clk);
+    for (int lane = 0; lane < LANES; lane++)
+      link_run[lane] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      wait (!link_running[lane]);
+  endtask
+
   // run control
   initial begin
     longint limit;
@@ -1437,15 +1478,7 @@ module coupar_tpg_tb;
     apb_pwrite = 1'b0;
     apb_paddr = '0;
     apb_pwdata = '0;
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    rx_rst_n = 8'h00;
-    #(100000);
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-    repeat (8) @(posedge apb_clk);
-    if (test_name != "config")
-      rx_rst_n = 8'hFF;
+    power_up();
 
     case (test_name)
       "workload": test_workload();
