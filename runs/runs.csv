@@ -6,3 +6,5 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 003,top,final,+46.6,0,+12.1,0,0,n/a,003-first-route
 004,lane,sign-off,+48.1,0,+8.4,0,0,"3,453",004-first-signoff
 004,top,sign-off,+50.9,0,-125.2 (shift),0,0,"1,010",004-first-signoff
+005,top,sign-off (ir),n/a,n/a,n/a,0,0,n/a,005-power-and-shift
+005,lane and top,"flat, own checks",+53.7,0,+9.9,0,0,n/a,005-power-and-shift
