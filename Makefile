@@ -20,6 +20,8 @@ NETLIST_$(LANE) ?= build/$(LANE)/synth/$(LANE).v
 NETLIST_$(TOP) ?= build/$(TOP)/synth/$(TOP).v
 SDC_$(LANE) ?= constraints/$(LANE).func.sdc
 SDC_$(TOP) ?= constraints/$(TOP).func.sdc
+SHIFT_SDC_$(LANE) ?= constraints/$(LANE).shift.sdc
+SHIFT_SDC_$(TOP) ?= constraints/$(TOP).shift.sdc
 
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/checks.tcl $(PNR_HOOKS)
 FLOW_BLOCK = flow/$(1)/setup.tcl
@@ -53,7 +55,7 @@ write_key = mkdir -p $(dir $(1)) && \
 # One run of the layout tool on a stage script
 run_stage = mkdir -p build/$(1)/logs && \
 	BLOCK=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
-	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	taskset -c $(CPUS) $(PNR) -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
 	2>&1 | tee build/$(1)/logs/$(2).log > /dev/null || \
 	{ grep -E '^(Error|\[ERROR)' build/$(1)/logs/$(2).log; exit 1; }
@@ -97,15 +99,21 @@ build/$(1)/3_place.odb: build/$(1)/3_place.key
 
 build/$(1)/3_place.def: build/$(1)/3_place.odb ;
 
-# stage 4: clock trees, then timing repair in a session of its own
-build/$(1)/4_cts.key: FORCE build/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) \
-		flow/lib/cts.tcl flow/lib/cts_timing.tcl $(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1))
+# stage 4: clock trees, functional repair, shift hold repair, functional checks
+# Each SDC is read in a session of its own.
+build/$(1)/4_cts.key: FORCE build/$(1)/3_place.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) \
+		flow/lib/cts.tcl flow/lib/cts_timing.tcl flow/lib/cts_shift.tcl flow/lib/cts_check.tcl \
+		$(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.key
 	$$(call run_stage,$(1),cts)
 	$$(call run_stage,$(1),cts_timing)
 	@grep -E '^timing:|Design area' build/$(1)/logs/cts_timing.log
+	$$(call run_stage,$(1),cts_shift)
+	@grep -E '^(hold|shift):|Design area' build/$(1)/logs/cts_shift.log
+	$$(call run_stage,$(1),cts_check)
+	@grep -E '^timing:|Design area' build/$(1)/logs/cts_check.log
 	@cat build/$(1)/reports/4_cts_clocks.rpt
 
 # stage 5: global route, repair, detailed route

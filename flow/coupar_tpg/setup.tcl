@@ -49,6 +49,7 @@ set tree_options {
 # timing repair
 set setup_margin 10
 set hold_margin 4
+set shift_hold_margin 5
 
 # routing
 set route_adjustment_layers M2-M7

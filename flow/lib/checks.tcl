@@ -157,10 +157,10 @@ proc report_clock_slack {stage} {
     } else {
       set line [format "%-10s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $name $worst $total $failing]
     }
-    if {"ff" in $corners} {
-      lassign [clock_slack $name min ff] worst total failing
+    foreach corner [expr {"ff" in $corners ? {ss ff} : {}}] {
+      lassign [clock_slack $name min $corner] worst total failing
       if {$worst ne ""} {
-        append line [format "  hold (ff) %7.1f ps  failing %d" $worst $failing]
+        append line [format "  hold (%s) %7.1f ps  failing %d" $corner $worst $failing]
       }
     }
     puts "timing: $line"
@@ -196,4 +196,46 @@ proc report_clock_trees {stage} {
     puts $file $text
   }
   close $file
+}
+
+# Hold slack of every clock at each loaded corner, for a mode that is only
+# repaired for hold. Paths to output ports are listed apart, since their
+# budgets count from the mean clock arrival and not from a register.
+proc report_hold_slack {stage} {
+  global out_dir
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  set file [open $out_dir/reports/${stage}_hold.rpt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach corner $corners {
+      lassign [clock_slack $name min $corner] worst total failing
+      if {$worst eq ""} {
+        set line [format "%-10s %-3s no timed paths" $name $corner]
+      } else {
+        set line [format "%-10s %-3s hold WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" \
+          $name $corner $worst $total $failing]
+      }
+      puts "hold: $line"
+      puts $file $line
+    }
+  }
+  close $file
+  set paths $out_dir/reports/${stage}_hold_paths.rpt
+  file delete $paths
+  foreach corner $corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 3 \
+      -fields {slew cap fanout} -format full_clock_expanded >> $paths
+    report_checks -path_delay min -scenes $corner -to [all_outputs] -group_path_count 3 \
+      -fields {slew cap fanout} -format full_clock_expanded >> $paths
+  }
+}
+
+# Supplies, macros, clock trees and functional slack of a stage-4 database
+proc clock_tree_checks {stage} {
+  check_supplies {VDD VSS}
+  check_macros
+  estimate_parasitics -placement
+  report_clock_trees $stage
+  report_clock_slack $stage
+  report_design_area
 }

@@ -1,4 +1,4 @@
-# Stage 4, second session: timing repair behind the trees
+# Stage 4, second session: functional timing repair behind the trees
 # The SDC is read in a session of its own once the trees stand, so that its
 # port budgets take a reference pin from the built tree. A second read in the
 # tree's own session would have to replace input delays that already hold one.
@@ -21,12 +21,5 @@ optimize_mirroring
 global_connect
 check_placement -verbose
 
-# checks
-check_supplies {VDD VSS}
-check_macros
-
-estimate_parasitics -placement
-report_clock_trees 4_cts
-report_clock_slack 4_cts
-report_design_area
-save_stage 4_cts
+clock_tree_checks 4_2_timing
+write_db $out_dir/4_2_timing.odb

@@ -58,28 +58,33 @@ proc read_physical {} {
 
 # Timing set-up after the design is loaded
 # The 5% OCV derate is set ahead of the SDC, so that a derate in the SDC wins.
-proc read_constraints {} {
+# A session reads one mode's SDC only. Both modes in one session would stack
+# their clocks and case values on the same ports.
+proc read_constraints {{sdc ""}} {
   global platform
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  read_sdc_checked $::env(SDC)
+  read_sdc_checked $sdc
   source $platform/setRC.tcl
   hook_extraction_rules $platform/rcx_patterns.rules
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 }
 
-# Shift paths get their hold repair in the functional session: scan_en is
-# freed after the SDC, so that the flops' scan inputs are timed too.
+# Functional sessions free scan_en after the SDC, so that the flops' scan
+# inputs are timed and repaired on the functional clocks too.
 proc free_scan_enable {} {
   global scan_enable_port
   unset_case_analysis [get_ports $scan_enable_port]
 }
 
-proc load_stage {stage corners} {
+proc load_stage {stage corners {sdc ""}} {
   global out_dir
   read_libraries $corners
   read_db $out_dir/$stage.odb
-  read_constraints
+  read_constraints $sdc
 }
 
 proc save_stage {stage} {

@@ -43,6 +43,7 @@ set tree_options {
 # lane keeps more hold margin than the top.
 set setup_margin 10
 set hold_margin 8
+set shift_hold_margin 5
 
 # routing
 set route_adjustment_layers M2-M6
