@@ -38,7 +38,7 @@ same pins and check the template read path again (SRAM clock to ``rd_out``
 Outline and pins
 ================
 
-The block is 396.68 x 198.34 um, long side south. Lane i's group sits on the
+The block is 397.76 x 198.88 um, long side south. Lane i's group sits on the
 south edge inside lane i's column, west to east in the PHY row's order:
 ``rx_rst_n[i]``, ``rx_clk[i]``, then ``rx_data<i>[63]`` down to
 ``rx_data<i>[0]``. ``tp_valid`` and ``tp_data[95]`` to ``tp_data[0]`` follow

@@ -534,10 +534,25 @@ registers next to their pins. Inside a lane, data flows north from the link
 logic at the south edge, through the buffer, to the channel pipeline at the
 north edge.
 
-First sizing: a lane holds about 5,300 scan flops (0.36 um2) and 20,700
-other cells (0.08 um2), 3,550 um2 of cells. At 58% that is 6,100 um2, drawn as
-43 x 145 um. The core is then about 412 x 206 um. These figures are redone
-from the first synthesis, and the outline is frozen with the RTL.
+The plan's first sizing assumed about 5,300 scan flops (0.36 um2) and 20,700
+other cells (0.08 um2) per lane, 3,550 um2 of cells, which at 58% gave
+6,100 um2 drawn as 43 x 145 um and a core of about 412 x 206 um.
+
+The first synthesis at ``BUFFER_DEPTH`` 30 gave 5,339 registers and 19,730
+cells per lane. With scan flops the lane holds about 3,320 um2 of cells, so
+at 58% the lane is 40.608 x 141.48 um (60.2% of its free core once taps are
+in). The top's width is then eight lanes, eight channels and the east
+column, 8 x 40.608 + 8 x 4.32 + 38.3 = 397.76 um, and its height the lane,
+the south strip and the north strip, 141.48 + 5.4 + 52.0 = 198.88 um, which
+is 2:1. The plain channels are 4.32 um rather than 4 um, because the lane
+pitch must be a multiple of the top's 0.432 um M5 track pitch for the lane
+pins to sit on tracks. The south strip is two rows (5.4 um) so that the
+lanes' rails line up with the top's. This outline is frozen with the RTL.
+
+Each lane's tower summation sits in the north strip above its lane, next to
+the lane's energy port, and only the ``tp_data`` registers sit in the east
+column beside their pins. The one long hop, from compression (edge 14) to
+``tp_data`` (edge 15), crosses at most 360 um of M7 in a full cycle.
 
 =================  ===============================  ==================================
 layer use          lane                             top
