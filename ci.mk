@@ -12,10 +12,11 @@ ci: ci-model ci-bench ci-own ci-layout ci-equiv ci-early
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# sign-off's lock, design and bench checks at both levels
+# sign-off's lock, design, bench and coverage checks at both levels, and the
+# mutants at the top, whose draw covers the lane's modules too
 ci-bench:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/$(TOP).bench
-	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench --out $(CI_OUT)/$(LANE).bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/$(TOP).bench
+	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench,coverage -j 8 --out $(CI_OUT)/$(LANE).bench
 
 # the project's own RTL checks
 ci-own:
