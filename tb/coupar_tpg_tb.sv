@@ -256,6 +256,7 @@ module coupar_tpg_tb;
   longint delivered_channels;
   longint delivered_crossings;
   bit count_delivery;
+  int large_spill_crossings[LANES][CHANNELS];
 
   function automatic frame_expect_t frame_expect(int lane, longint crossing);
     longint key;
@@ -293,6 +294,10 @@ module coupar_tpg_tb;
                        crossing & 255, release_edge, why));
         continue;
       end
+      for (int c = 0; c < CHANNELS; c++)
+        if (model.states[lane][c].size() == 1 && model.states[lane][c][0].s2_known
+            && model.states[lane][c][0].s2 >= 16'd8192)
+          large_spill_crossings[lane][c]++;
       if (outcome == 1)
         missing_edges[lane].push_back(release_edge);
       else if (outcome == 2)
@@ -529,8 +534,11 @@ module coupar_tpg_tb;
       apb_expect(lane_address(lane, REG_MISSING), 0, $sformatf("lane %0d MISSING_FRAMES", lane));
   endtask
 
-  // lane set-up: window, rising codes, calibration and the template words in use
-  task automatic setup_lanes(bit random_window);
+  // Lane set-up: window, rising codes, calibration and the template words in use.
+  // With large_spill, every channel is enabled with a gain of 12 or more and every
+  // template word has r2 of 512 or more, so that the spill state s2 of every channel
+  // reaches 8192 and more and comes back through s1 in the crossing after next.
+  task automatic setup_lanes(bit random_window, bit large_spill = 1'b0);
     bit [5:0] codes[$];
     int low;
     int high;
@@ -557,8 +565,10 @@ module coupar_tpg_tb;
       for (int c = 0; c < CHANNELS; c++) begin
         value = 32'(random_range(0, 31));
         value[19:8] = random_range(0, 7) == 0 ? 12'(random32()) : 12'(random_range(16, 160));
+        if (large_spill)
+          value[19:8] = 12'(random_range(768, 4095));
         value[21:20] = 2'(random32());
-        value[31] = random_range(0, 15) != 0;
+        value[31] = large_spill || random_range(0, 15) != 0;
         write_calib(lane, c, value | (random32() & ~CALIB_MASK));
       end
       foreach (codes[k])
@@ -567,6 +577,8 @@ module coupar_tpg_tb;
             if (!model.template_word[lane][{depth[1:0], codes[k]}].known_at(cycle + 1)) begin
               value = {2'(random32()), 10'(random_range(0, 150)), 10'(random_range(0, 300)),
                        10'(random_range(128, 1023))};
+              if (large_spill)
+                value[29:20] = 10'(random_range(512, 1023));
               write_template(lane, {depth[1:0], codes[k]}, value);
             end
     end
@@ -743,24 +755,104 @@ module coupar_tpg_tb;
   endfunction
 
   // core reset and what the bench expects of it
-  task automatic core_reset_pulse(longint length);
+  task automatic core_reset_assert();
     core_rst_n = 1'b0;
     aligned = 1'b0;
     tp_ignore_until = cycle + 2;
     model.core_reset();
     for (int lane = 0; lane < LANES; lane++)
       counter_clear_start[lane] = cycle;
-    #(length);
+  endtask
+
+  task automatic core_reset_release();
     core_rst_n = 1'b1;
     for (int lane = 0; lane < LANES; lane++)
       counter_clear_end[lane] = cycle + 4;
   endtask
 
+  task automatic core_reset_pulse(longint length);
+    core_reset_assert();
+    #(length);
+    core_reset_release();
+  endtask
+
+  // Starts or stops every link at its own time, in time order. A link stops
+  // after the falling edge that follows the rising edge before its stop time.
+  task automatic set_links_at(bit run, longint at[LANES]);
+    bit done[LANES];
+    int next;
+    done = '{default: 1'b0};
+    repeat (LANES) begin
+      next = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (!done[lane] && (next < 0 || at[lane] < at[next]))
+          next = lane;
+      if (at[next] < $time)
+        fail($sformatf("link %0d %s %0d ps late", next, run ? "started" : "stopped", $time - at[next]));
+      else
+        #(at[next] - $time);
+      link_run[next] = run;
+      done[next] = 1'b1;
+    end
+    if (!run)
+      for (int lane = 0; lane < LANES; lane++)
+        wait (!link_running[lane]);
+  endtask
+
+  // Core reset alone while the links pause between frames. Every link stops
+  // after frame n - 1, sends one whole frame while the core is in reset and
+  // stops again, so each aligner keeps its lock and frame position. The link
+  // side must hold its write pointer through the reset. One that did not
+  // would come out of it 8(n + 1) words into its lap of 2 x BUFFER_DEPTH,
+  // counted from the traffic start, and hand old frames to the reader, so n
+  // is chosen to put that at two frames or more.
+  task automatic core_reset_paused_links();
+    longint n;
+    longint p;
+    longint reset_start;
+    longint at[LANES];
+
+    n = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (link_crossing_at(lane, $time) + 2 > n)
+        n = link_crossing_at(lane, $time) + 2;
+    while ((8 * (n + 1)) % (2 * BUFFER_DEPTH) < 16)
+      n++;
+    // word 7 of frame n - 1 is never retimed
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_expect(lane, n - 1, n, EXPECT_MISSING);
+      at[lane] = link_edge_time(lane, 16 * n - 2) + 1;
+    end
+    set_links_at(1'b0, at);
+
+    reset_start = $time + 1000;
+    p = n + 1;
+    for (int lane = 0; lane < LANES; lane++)
+      while (link_edge_time(lane, 16 * p) - 200 <= reset_start)
+        p++;
+    #(reset_start - $time);
+    core_reset_assert();
+    for (int lane = 0; lane < LANES; lane++)
+      at[lane] = link_edge_time(lane, 16 * p) - 200;
+    set_links_at(1'b1, at);
+    for (int lane = 0; lane < LANES; lane++)
+      at[lane] = link_edge_time(lane, 16 * p + 14) + 1;
+    set_links_at(1'b0, at);
+    if ($time < reset_start + CORE_RESET_MIN)
+      #(reset_start + CORE_RESET_MIN - $time);
+    core_reset_release();
+    $display("core reset with the links paused after crossing %0d, crossing %0d sent in the reset", n - 1, p);
+  endtask
+
   // After a core reset: release delay, bc_zero in step with the front end,
   // two no-hit crossings to clear the state file, then calibration again
   // while traffic runs.
-  task automatic recover_core(bit [31:0] calib_values[LANES][CHANNELS], bit [31:0] windows[LANES]);
+  // With resume_links, the paused links start again at the header of the first
+  // crossing released after the reset.
+  task automatic recover_core(bit [31:0] calib_values[LANES][CHANNELS], bit [31:0] windows[LANES],
+                              bit resume_links = 1'b0);
     longint edge_number;
+    longint at[LANES];
     repeat (10) @(posedge apb_clk);
     apb_expect(16'h0004, 32'h0, "CONTROL after core reset");
     apb_write(16'h0004, 32'(release_delay));
@@ -768,6 +860,11 @@ module coupar_tpg_tb;
     for (int lane = 0; lane < LANES; lane++)
       steady_from[lane] = 256 * ((edge_number - bc_zero_edge) / (256 * 25)) + 3;
     realign(edge_number, release_delay);
+    if (resume_links) begin
+      for (int lane = 0; lane < LANES; lane++)
+        at[lane] = link_edge_time(lane, 16 * align_first) - 200;
+      set_links_at(1'b1, at);
+    end
     while (current_release() < 3)
       @(negedge core_clk);
     for (int lane = 0; lane < LANES; lane++)
@@ -802,7 +899,8 @@ module coupar_tpg_tb;
   task automatic test_workload();
     longint skew[LANES];
     longint phase[LANES];
-    setup_lanes(1'b1);
+    int fewest;
+    setup_lanes(1'b1, 1'b1);
     for (int lane = 0; lane < LANES; lane++)
       skew[lane] = random_range(0, 4);
     random_phases(phase);
@@ -812,6 +910,13 @@ module coupar_tpg_tb;
     count_delivery = 1'b1;
     wait_crossings(300);
     count_delivery = 1'b0;
+    fewest = large_spill_crossings[0][0];
+    foreach (large_spill_crossings[lane, c])
+      if (large_spill_crossings[lane][c] < fewest)
+        fewest = large_spill_crossings[lane][c];
+    $display("every channel held s2 >= 8192 after at least %0d crossings", fewest);
+    if (fewest == 0)
+      fail("some channel never held a spill state s2 of 8192 or more");
     for (int lane = 0; lane < LANES; lane++)
       check_counters_zero(lane, 1'b1);
     check_status(8'hFF, 8'h00, 1'b1);
@@ -898,6 +1003,16 @@ module coupar_tpg_tb;
     wait_crossings(6);
     save_config(calib_values, windows);
 
+    // Core reset alone with the links paused. The first frame after it is
+    // that of the first release or the next one, so nothing is stale.
+    core_reset_paused_links();
+    recover_core(calib_values, windows, 1'b1);
+    wait_crossings(6);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters_zero(lane, 1'b0);
+      check_missing(lane);
+    end
+
     // link resets, one per word of the frame
     for (int word = 0; word < 8; word++) begin
       link_reset(word, word, LINK_RESET_MIN);
@@ -909,6 +1024,13 @@ module coupar_tpg_tb;
     for (int lane = 0; lane < LANES; lane++)
       link_reset_before_header(lane, LINK_RESET_MIN);
     wait_crossings(6);
+
+    // A link reset loses the frame in flight and nothing else, so the reader
+    // counts no stale, partial or CRC frame.
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters_zero(lane, 1'b0);
+      check_missing(lane);
+    end
 
     // APB resets during transfers; the datapath must not notice
     for (int i = 0; i < 4; i++) begin
@@ -1226,6 +1348,15 @@ module coupar_tpg_tb;
     // an old frame in the place of a new one
     stream[5].inject[now_crossing + 2] = INJECT_STALE;
     set_expect(5, now_crossing + 2, now_crossing + 2, EXPECT_MISSING);
+    // On every lane, three bad headers lose the lock and two do not
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 12; k <= 14; k++)
+        stream[lane].inject[now_crossing + k] = INJECT_HEADER;
+      set_expect(lane, now_crossing + 12, now_crossing + 16, EXPECT_MISSING);
+      stream[lane].inject[now_crossing + 20] = INJECT_HEADER;
+      stream[lane].inject[now_crossing + 21] = INJECT_HEADER;
+      set_expect(lane, now_crossing + 20, now_crossing + 21, EXPECT_MISSING);
+    end
 
     first = now_crossing;
     while (link_crossing_at(4, $time) < first + 4)
@@ -1237,6 +1368,8 @@ module coupar_tpg_tb;
     apb_read(lane_address(4, REG_STATUS), data);
     if (data[0] !== 1'b1)
       fail($sformatf("lane 4 STATUS 0x%08h, lock expected back", data));
+    while (current_release() < now_crossing + 24 - align_first)
+      @(negedge core_clk);
 
     apb_expect(lane_address(1, REG_CRC_ERRORS), 1, "lane 1 CRC_ERRORS");
     apb_expect(lane_address(2, REG_CRC_ERRORS), 2, "lane 2 CRC_ERRORS");
@@ -1249,35 +1382,40 @@ module coupar_tpg_tb;
       apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
       check_missing(lane);
     end
-    check_status(8'hFF, 8'b0011_1110, 1'b1);
-    for (int lane = 1; lane <= 5; lane++) begin
+    check_status(8'hFF, 8'hFF, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
       apb_write(lane_address(lane, REG_STATUS), 32'h2);
       apb_expect(lane_address(lane, REG_STATUS), 32'h1, $sformatf("lane %0d STATUS after the clear", lane));
     end
     check_status(8'hFF, 8'h00, 1'b1);
 
-    // Lane 6 leads the latest lane by four words more than the buffer
-    // absorbs, so the peak occupancy (skew plus 5.6 words) passes the depth
-    // in the middle of a frame.
-    latest_words = 0;
+    // Each lane in turn, lane 6 first, leads the latest lane by four words
+    // more than the buffer absorbs, so the peak occupancy (skew plus 5.6
+    // words) passes the depth in the middle of a frame.
+    for (int k = 0; k < LANES; k++) begin
+      int lane;
+      lane = (6 + k) % LANES;
+      latest_words = 0;
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && link_skew_words[other] > latest_words)
+          latest_words = link_skew_words[other];
+      shift = latest_words - (BUFFER_DEPTH - 8) - 4 - link_skew_words[lane];
+      relock(lane, shift, 20000);
+      set_expect(lane, link_crossing_at(lane, $time) - 4, link_crossing_at(lane, $time) + 40, EXPECT_EITHER);
+      wait_crossings(12);
+      apb_read(lane_address(lane, REG_PARTIAL), data);
+      if (data == 0)
+        fail($sformatf("lane %0d PARTIAL_FRAMES did not count with too much skew", lane));
+      apb_read(lane_address(lane, REG_MISSING), data);
+      if (data == 0)
+        fail($sformatf("lane %0d MISSING_FRAMES did not count with too much skew", lane));
+      relock(lane, -shift, 20000);
+      wait_crossings(8);
+      check_missing(lane);
+    end
     for (int lane = 0; lane < LANES; lane++)
-      if (lane != 6 && link_skew_words[lane] > latest_words)
-        latest_words = link_skew_words[lane];
-    shift = latest_words - (BUFFER_DEPTH - 8) - 4 - link_skew_words[6];
-    relock(6, shift, 20000);
-    set_expect(6, link_crossing_at(6, $time) - 4, link_crossing_at(6, $time) + 40, EXPECT_EITHER);
-    wait_crossings(12);
-    apb_read(lane_address(6, REG_PARTIAL), data);
-    if (data == 0)
-      fail("lane 6 PARTIAL_FRAMES did not count with too much skew");
-    apb_read(lane_address(6, REG_MISSING), data);
-    if (data == 0)
-      fail("lane 6 MISSING_FRAMES did not count with too much skew");
-    relock(6, -shift, 20000);
-    wait_crossings(8);
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane != 6)
-        apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+      apb_expect(lane_address(lane, REG_CRC_ERRORS), lane == 1 ? 1 : lane == 2 ? 2 : 0,
+                 $sformatf("lane %0d CRC_ERRORS after the overflows", lane));
 
     // Counter clear against a count. Lane 7's link stops, so every release
     // counts a missing frame, and clears of MISSING_FRAMES start in every
@@ -1319,7 +1457,7 @@ module coupar_tpg_tb;
     int latest;
     longint crossing;
     longint edge_number;
-    int delays[3];
+    int delays[4];
     bit [31:0] data;
 
     setup_lanes(1'b1);
@@ -1355,9 +1493,19 @@ module coupar_tpg_tb;
     // Other release delays, each realigned by bc_zero. The crossings around
     // each change carry no rising edge, so the towers are zero and the state
     // file is empty whichever crossings the lanes release in between.
-    delays = '{release_delay + 1, release_delay + 13, release_delay + 40};
+    //
+    // The last step shortens the delay by 20 cycles. The running release of
+    // tag 255 would come 5 cycles before the realigning release of tag 0 and
+    // is withheld, so every lane still holds frame 255 at that release, finds
+    // it older and discards it. Frame 0 then follows and is discarded as not
+    // newer than the last released tag, and frame 1 is in time for its release.
+    // Each lane must count exactly two stale frames and one missing frame.
+    delays = '{release_delay + 1, release_delay + 13, release_delay + 40, release_delay + 20};
     foreach (delays[i]) begin
       longint quiet_first;
+      if (i == 3)
+        for (int lane = 0; lane < LANES; lane++)
+          clear_counters(lane);
       quiet_first = 0;
       for (int lane = 0; lane < LANES; lane++)
         if (link_crossing_at(lane, $time) + 2 > quiet_first)
@@ -1379,6 +1527,12 @@ module coupar_tpg_tb;
       wait_crossings(6);
       $display("release delay %0d: tower 0 of crossing %0d at edge %0d", delays[i], align_first,
                align_base + 18);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, REG_STALE), 2, $sformatf("lane %0d STALE_FRAMES after the shorter delay", lane));
+      apb_expect(lane_address(lane, REG_MISSING), 1, $sformatf("lane %0d MISSING_FRAMES after the shorter delay", lane));
+      apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+      apb_expect(lane_address(lane, REG_CRC_ERRORS), 0, $sformatf("lane %0d CRC_ERRORS", lane));
     end
     apb_read(16'h0008, data);
     if (data[16] !== 1'b1)
