@@ -8,3 +8,4 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 004,top,sign-off,+50.9,0,-125.2 (shift),0,0,"1,010",004-first-signoff
 005,top,sign-off (ir),n/a,n/a,n/a,0,0,n/a,005-power-and-shift
 005,lane and top,"flat, own checks",+53.7,0,+9.9,0,0,n/a,005-power-and-shift
+007,lane,"sign-off, PASS",+59.8,0,+7.7,0,0,"3,465",007-lane-signoff
