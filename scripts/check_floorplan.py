@@ -154,8 +154,8 @@ def check_placement(block, design, sizes, geometry, faults):
         if not sram:
             continue
         lane = lanes[int(sram.group(1))]
-        if comp["orient"] != "FN":
-            faults.append(f"{name} is turned {comp['orient']}, not mirrored (FN)")
+        if comp["orient"] != "N":
+            faults.append(f"{name} is turned {comp['orient']}, not N with its pins facing west")
         if not (lane[0]["x"] <= comp["x"] and comp["x"] + width <= lane[0]["x"] + lane[1]
                 and comp["y"] >= lane[0]["y"] + lane[2]):
             faults.append(f"{name} does not stand above its lane")

@@ -1545,6 +1545,9 @@ module coupar_tpg_tb;
   // synchronizer sees an edge whatever its start state. The link clocks stop
   // once the lanes are out of reset and start again with the traffic.
   task automatic power_up();
+    // The outputs are judged only once the core reset has acted, since the
+    // registers start from any value.
+    tp_ignore_until = 64'h0000_00FF_FFFF_FFFF;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     rx_rst_n = 8'hFF;
@@ -1560,6 +1563,7 @@ module coupar_tpg_tb;
       link_run[lane] = 1'b1;
     #(POWER_UP_RESET);
     core_rst_n = 1'b1;
+    tp_ignore_until = cycle + 2;
     apb_rst_n = 1'b1;
     if (test_name != "config")
       rx_rst_n = 8'hFF;

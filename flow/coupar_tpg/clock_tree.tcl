@@ -41,6 +41,14 @@ proc after_clock_tree {} {
     }
     set net [[$best findITerm CLK] getNet]
     $pin connect $net
-    puts "clock tree: [$sram getName] clocked from [$net getName], [format %.1f [microns $best_distance]] um from [$best getName]"
+
+    # The SRAM's clock pin is 25 fF and tens of microns away, which slowed the
+    # leaf's edge at the port's registers to 89 ps (60 ps is the limit at TT).
+    # A clock buffer beside the port's register drives the SRAM on a net of its own.
+    set sram_buffer "[string map {. _} $port]_sram_clock_buffer"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] -load_pins [list [$sram getName]/clk] \
+      -location [list [microns [lindex [$best getLocation] 0]] [microns [lindex [$best getLocation] 1]]] \
+      -buffer_name $sram_buffer -net_name "${sram_buffer}_out"
+    puts "clock tree: [$sram getName] clocked from [$net getName] through $sram_buffer, [format %.1f [microns $best_distance]] um from [$best getName]"
   }
 }

@@ -41,8 +41,10 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 # template SRAMs
-# Each SRAM stands above the west part of its lane, mirrored so that its pins
-# face east toward the template port and the lane's template pins.
+# Each SRAM stands above the east part of its lane with its pins facing west,
+# toward the template port and the lane's template pins. On the west part, lane
+# 0's SRAM sat in the die's corner, 37 um from the nearest VDD bump, and took
+# the top's worst static drop (2.17%).
 set sram_y [expr {$lane_y + $lane_height + ($height - $lane_y - $lane_height - $sram_height) / 2}]
 set sram_y [snap_down $sram_y $sram_step]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -50,7 +52,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   place_macro -macro_name [$inst getName] \
-    -location [list [expr {$lane * $column_pitch + $sram_margin}] $sram_y] -orientation MY -exact
+    -location [list [snap_down [expr {$lane * $column_pitch + $lane_width - $sram_width - $sram_margin}] 0.054] $sram_y] \
+    -orientation R0 -exact
 }
 
 # The channels between lanes keep no rows: the halo of half a channel cuts them.
