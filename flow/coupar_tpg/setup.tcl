@@ -51,8 +51,9 @@ set setup_margin 10
 set hold_margin 4
 # The shift outputs count from the scan clock's mean arrival, which over the
 # flat design (lane registers included) is later than over the top's own
-# registers; flat timing missed output hold by 4.7 ps with a 5 ps margin.
-set shift_hold_margin 30
+# registers; flat timing missed output hold by 4.7 ps with a 5 ps margin and
+# by 16.9 ps at FF with 30 ps.
+set shift_hold_margin 70
 
 # routing
 set route_adjustment_layers M2-M7
