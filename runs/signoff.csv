@@ -1,4 +1,19 @@
 name,figure,value
+coupar_tpg,bench_channels_per_crossing,192
+coupar_tpg,bench_latency_cycles,15
+coupar_tpg,cell_area_um2,1293.73
+coupar_tpg,core_area_um2,79032.9
+coupar_tpg,die_area_um2,79106.5
+coupar_tpg,excepted_endpoints,315
+coupar_tpg,exceptions,33
+coupar_tpg,hold_slack_ns,0.018795
+coupar_tpg,max_delays_ns,16.112
+coupar_tpg,period_ns,0.998
+coupar_tpg,power_mw,41.2797
+coupar_tpg,setup_slack_ns,0.099647
+coupar_tpg,synth_cells,4589
+coupar_tpg,timed_endpoints,7476
+coupar_tpg,wire_length_um,167484
 tpg_lane,bench_channels_per_crossing,192
 tpg_lane,bench_latency_cycles,15
 tpg_lane,cell_area_um2,3464.86
