@@ -10,3 +10,4 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 005,lane and top,"flat, own checks",+53.7,0,+9.9,0,0,n/a,005-power-and-shift
 007,lane,"sign-off, PASS",+59.8,0,+7.7,0,0,"3,465",007-lane-signoff
 008,top,"sign-off, 28 of 29",+99.6,0,+18.8,0,0,"1,294",008-top-signoff
+009,lane and top,RTL freeze,n/a,n/a,n/a,n/a,n/a,n/a,009-rtl-freeze
