@@ -7,7 +7,9 @@ one, ``levels``: the lane's own passing run had judged an earlier stream of
 the lane's GDS. The lane's DEF was unchanged (same hash), but a later
 ``make gds`` streamed the lane's GDS again from its rewritten DEF, and the
 GDS carries a timestamp, so its content differed. The lane's sign-off was
-run again on the current GDS.
+run again on the current GDS and passed (26 checks), and ``--only levels``
+at the top then passed. A whole top run on this build has not been made
+yet.
 
 Three earlier whole top runs decided the last changes:
 

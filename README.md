@@ -14,7 +14,7 @@ the towers into 8 x 12-bit trigger primitives. The design is described in
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: the lane is signed off; the top is not yet signed off by one whole run.** See "What is closed and what is open" below.
+**Status: the lane is signed off; the top has passed every check, but not yet in one whole run.** See "What is closed and what is open" below.
 
 ## Targets and results
 
@@ -80,13 +80,13 @@ Closed:
 
 Open:
 
-* The top `coupar_tpg`: its last whole sign-off run passed 28 checks and
-  failed `levels`, because the lane's passing run had judged an earlier
-  stream of the lane's GDS (same DEF, but the GDS carries a timestamp and
-  was streamed again). The lane's sign-off is being run again on the
-  current GDS (run record 008); a whole top run must follow before the top
-  counts as signed off. The flow still streams a GDS again whenever its DEF
-  is rewritten, even with the same content.
+* The top `coupar_tpg` is not signed off by one whole run. Its last whole
+  run passed 28 of 29 checks and failed `levels`, because the lane's passing
+  run had judged an earlier stream of the lane's GDS (same DEF; the GDS
+  carries a timestamp and was streamed again). The lane was then signed off
+  again on the current GDS (`SIGNOFF PASS`), and `levels` alone then passed
+  at the top (run record 008). A whole top run on this build is the next
+  step. The flow still streams a GDS again whenever its DEF is rewritten.
 * The SRAM is the kit's `fakeram7_256x32`, typical-only and without layout,
   so the SRAM timing and the drop at its pins are estimates.
 * The locked size figures (52,000 cells per lane, 28,000 at the top) are
