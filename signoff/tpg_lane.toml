@@ -114,4 +114,4 @@ reason = "buffer words are read only once the synchronized write pointer covers 
 # netlist equal to the RTL (make equiv-tpg_lane on the final netlist, exit 0).
 [[retimed]]
 registers = ["u_reader.active_bank", "u_reader.bank_frame"]
-reason = "the bank select is not paired by name, so the banks rest on random runs; eqcheck proves the netlist equal to the RTL"
+reason = "the bank select is not paired by name, so the banks rest on random runs; the equivalence checker proves the netlist equal to the RTL"
