@@ -70,3 +70,9 @@ min = 192
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline frozen with the RTL: 2:1, long side south, from the lanes at 58%
+# utilization at the start of placement (397.76 x 198.88 um).
+[[goal]]
+figure = "die_area_um2"
+max = 79110

@@ -28,3 +28,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline frozen with the RTL: the lane at 58% utilization at the start of
+# placement (40.608 x 141.48 um).
+[[goal]]
+figure = "die_area_um2"
+max = 5750
