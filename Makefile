@@ -52,16 +52,24 @@ write_key = mkdir -p $(dir $(1)) && \
 	{ sha256sum $(2); echo "$(3)"; } > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-# One run of the layout tool on a stage script
+# One run of the layout tool on a stage script: block, script, log name
+# (the script's by default) and settings for the script
 run_stage = mkdir -p build/$(1)/logs && \
-	BLOCK=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
+	$(4) BLOCK=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
 	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	taskset -c $(CPUS) $(PNR) -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
-	2>&1 | tee build/$(1)/logs/$(2).log > /dev/null || \
-	{ grep -E '^(Error|\[ERROR)' build/$(1)/logs/$(2).log; exit 1; }
+	2>&1 | tee build/$(1)/logs/$(or $(3),$(2)).log > /dev/null || \
+	{ grep -E '^(Error|\[ERROR)' build/$(1)/logs/$(or $(3),$(2)).log; exit 1; }
+
+# Stream a DEF to GDS: block, DEF, GDS, log
+stream_gds = klayout -zz -rd design=$(1) -rd def_file=$(2) -rd out_file=$(3) \
+	-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$(1))" \
+	-rd gds_files="$(CELL_GDS) $(MACRO_GDS_$(1))" \
+	-r flow/lib/gds.py > $(4) 2>&1 || { cat $(4); exit 1; }; grep '^gds:' $(4) | cut -c1-80
 
 .PHONY: FORCE all floorplan place cts route final gds views images check \
-	$(foreach stage,floorplan place cts route final gds image check,$(addprefix $(stage)-,$(BLOCKS)))
+	$(foreach stage,floorplan place cts route eco final gds image check,$(addprefix $(stage)-,$(BLOCKS)))
 FORCE:
 
 all: place images check
@@ -71,6 +79,7 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
 cts-$(1): build/$(1)/4_cts.odb
 route-$(1): build/$(1)/5_route.odb
+eco-$(1): build/$(1)/5_eco.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).png
 image-$(1): build/$(1)/3_place.png
@@ -125,8 +134,18 @@ build/$(1)/5_route.odb: build/$(1)/5_route.key
 	$$(call run_stage,$(1),route)
 	@grep -E '^(timing|route):|Design area|GRT-0096|overflow' build/$(1)/logs/route.log
 
+# stage 5, ECO: repair on extracted parasitics, functional mode then shift
+build/$(1)/5_eco.key: FORCE build/$(1)/5_route.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) \
+		flow/lib/eco.tcl $(call FLOW_BLOCK,$(1)) $(wildcard flow/$(1)/eco.tcl) $(BLOCK_VIEWS_$(1))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+
+build/$(1)/5_eco.odb: build/$(1)/5_eco.key
+	$$(call run_stage,$(1),eco,eco_func,ECO_MODE=func ECO_INPUT=5_route ECO_OUTPUT=5_eco_func)
+	$$(call run_stage,$(1),eco,eco_shift,ECO_MODE=shift ECO_INPUT=5_eco_func ECO_OUTPUT=5_eco)
+	@grep -h '^eco:' build/$(1)/logs/eco_func.log build/$(1)/logs/eco_shift.log
+
 # stage 6: fill, checks, database, DEF, netlist and parasitics
-build/$(1)/6_final.key: FORCE build/$(1)/5_route.odb $(SDC_$(1)) $(FLOW_COMMON) \
+build/$(1)/6_final.key: FORCE build/$(1)/5_eco.odb $(SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/final.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
 
@@ -139,12 +158,7 @@ build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef: bu
 
 # GDS: the DEF merged with the cells' layouts
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/lib/gds.py $(MACRO_GDS_$(1))
-	klayout -zz -rd design=$(1) -rd def_file=$$< -rd out_file=$$@ \
-		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$(1))" \
-		-rd gds_files="$(CELL_GDS) $(MACRO_GDS_$(1))" \
-		-r flow/lib/gds.py > build/$(1)/logs/gds.log 2>&1 || { cat build/$(1)/logs/gds.log; exit 1; }
-	@grep '^gds:' build/$(1)/logs/gds.log
+	$$(call stream_gds,$(1),$$<,$$@,build/$(1)/logs/gds.log)
 
 # picture of the routed block
 # It is kept small for the README: a coarse grid and the upper routing layers.

@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-own ci-equiv ci-early
+.PHONY: ci ci-model ci-bench ci-own ci-gds ci-equiv ci-early
 
-ci: ci-model ci-bench ci-own ci-layout ci-equiv ci-early
+ci: ci-model ci-bench ci-own ci-layout ci-gds ci-equiv ci-early
 	@echo "ci: every step passed"
 
 # reference model against the hand-worked cases
@@ -31,3 +31,10 @@ ci-equiv: place-$(LANE)
 ci-early: place-$(LANE) place-$(TOP)
 	$(SIGNOFF) run signoff/$(LANE).toml --early build/$(LANE)/3_place.def --out $(CI_OUT)/$(LANE).early
 	$(SIGNOFF) run signoff/$(TOP).toml --early build/$(TOP)/3_place.def --out $(CI_OUT)/$(TOP).early
+
+# the same DEF streams to the same GDS, byte for byte
+ci-gds: place-$(LANE)
+	mkdir -p $(CI_OUT)/gds
+	$(call stream_gds,$(LANE),build/$(LANE)/3_place.def,$(CI_OUT)/gds/first.gds,$(CI_OUT)/gds/first.log)
+	$(call stream_gds,$(LANE),build/$(LANE)/3_place.def,$(CI_OUT)/gds/second.gds,$(CI_OUT)/gds/second.log)
+	cd $(CI_OUT)/gds && sha256sum first.gds second.gds && cmp first.gds second.gds

@@ -44,4 +44,9 @@ empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and cell.cell_index() != top.cell_index()]
 print(f"gds: {layout.cells()} cells, empty: {', '.join(sorted(set(empty))) or 'none'}")
 
-layout.write(out_file)
+# No timestamps: the same DEF and cell layouts give the same GDS byte for byte,
+# so that a sign-off run and the level above judge one stream.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)

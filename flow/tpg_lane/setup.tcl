@@ -28,15 +28,7 @@ proc scan_source {chain} {
   return [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
 }
 
-# clock trees
-# BUFx12-class cells on M5, with the skew bounded so the builder does not
-# spend it on timing. Both trees start at their pins: core_clk at the north
-# edge, rx_clk at the south edge under the link strip.
-set tree_options {
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  -root_buf BUFx16f_ASAP7_75t_L
-  -max_skew 25
-}
+# clock trees: flow/tpg_lane/clock_tree.tcl
 
 # timing repair
 # Hold inside a lane reads a few ps worse in flat timing than alone, so the
