@@ -134,15 +134,17 @@ build/$(1)/5_route.odb: build/$(1)/5_route.key
 	$$(call run_stage,$(1),route)
 	@grep -E '^(timing|route):|Design area|GRT-0096|overflow' build/$(1)/logs/route.log
 
-# stage 5, ECO: repair on extracted parasitics, functional mode then shift
+# stage 5, ECO: repair on extracted parasitics, shift hold first, then the
+# functional session, which also mends setup on paths that the shift buffers
+# lengthened
 build/$(1)/5_eco.key: FORCE build/$(1)/5_route.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/eco.tcl $(call FLOW_BLOCK,$(1)) $(wildcard flow/$(1)/eco.tcl) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
 
 build/$(1)/5_eco.odb: build/$(1)/5_eco.key
-	$$(call run_stage,$(1),eco,eco_func,ECO_MODE=func ECO_INPUT=5_route ECO_OUTPUT=5_eco_func)
-	$$(call run_stage,$(1),eco,eco_shift,ECO_MODE=shift ECO_INPUT=5_eco_func ECO_OUTPUT=5_eco)
-	@grep -h '^eco:' build/$(1)/logs/eco_func.log build/$(1)/logs/eco_shift.log
+	$$(call run_stage,$(1),eco,eco_shift,ECO_MODE=shift ECO_INPUT=5_route ECO_OUTPUT=5_eco_shift)
+	$$(call run_stage,$(1),eco,eco_func,ECO_MODE=func ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco)
+	@grep -h '^eco:' build/$(1)/logs/eco_shift.log build/$(1)/logs/eco_func.log
 
 # stage 6: fill, checks, database, DEF, netlist and parasitics
 build/$(1)/6_final.key: FORCE build/$(1)/5_eco.odb $(SDC_$(1)) $(FLOW_COMMON) \

@@ -1,5 +1,5 @@
 # Stage 5, ECO: repair on extracted parasitics what routing left
-# One session for each mode, functional first. A session that finds nothing
+# One session for each mode, shift first. A session that finds nothing
 # to repair writes the database unchanged and reports zero changes.
 
 source [file join [file dirname [info script]] setup.tcl]
