@@ -1,9 +1,17 @@
-# Top clock trees: template SRAM clocks
+# Top clock trees: lane pins and template SRAM clocks
+
+# The lanes are sinks with the tree latency of their timing views, so the top
+# tree reaches each lane pin that much ahead of its own registers.
+set tree_options {
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -root_buf BUFx16f_ASAP7_75t_L
+  -max_skew 25
+}
 
 # The tree builder puts SRAMs and hardened blocks on one macro tree and would
 # clock each SRAM far ahead of the registers beside it. The SRAM clock pins are
-# taken off before the tree and each is hung afterwards on the leaf net of its
-# own template port, in its lane's branch of the core tree.
+# taken off before the tree and each is hung afterwards in its lane's branch of
+# the core tree, next to its own template port.
 proc before_clock_tree {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -12,8 +20,70 @@ proc before_clock_tree {} {
   }
 }
 
+# Latency inside the lane from its core clock pin to its registers, from the
+# slow view's clock tree arc at the smallest input slew
+proc lane_internal_latency {} {
+  global lane_views
+  set channel [open $lane_views/tpg_lane_slow.lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  set arc [string first max_clock_tree_path $text $start]
+  if {$start < 0 || $arc < 0 || ![regexp -start $arc {values\("([0-9.]+)} $text -> latency]} {
+    error "clock tree: no core_clk tree latency in the lane's slow view"
+  }
+  return $latency
+}
+
+# Mean latest arrival at the clock pins of the top's own core registers
+proc top_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet [all_registers -clock core_clk -clock_pins]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$master in {tpg_lane fakeram7_256x32} || $arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock tree: no top register on core_clk"
+  }
+  return [expr {$total / $count}]
+}
+
 proc after_clock_tree {} {
   set block [ord::get_db_block]
+  estimate_parasitics -placement
+
+  # Lane clock pins
+  # The builder balances the lanes' pins against the tree latency of their
+  # views. A lane whose registers still come out 30 ps or more ahead of the
+  # top's own gets delay buffers at its pin.
+  set internal [lane_internal_latency]
+  set target [top_register_arrival]
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "tpg_lane"} {
+      continue
+    }
+    set name [$lane getName]
+    set arrival [expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $internal}]
+    set count [expr {max(0, min(3, int(floor(($target - $arrival) / 30.0))))}]
+    lassign [[$lane findITerm core_clk] getAvgXY] found pin_x pin_y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [[$lane findITerm core_clk] getNet]
+      set buffer "[string map {. _} $name]_clock_delay$index"
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [list $name/core_clk] \
+        -location [list [microns $pin_x] [expr {[microns $pin_y] + 1.0}]] \
+        -buffer_name $buffer -net_name "${buffer}_out"
+    }
+    puts [format "clock tree: %s registers at %.1f ps against %.1f ps for the top's, %d delay buffers" \
+      $name $arrival $target $count]
+  }
+
+  # Template SRAM clocks
   foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne "fakeram7_256x32"} {
       continue
@@ -39,7 +109,21 @@ proc after_clock_tree {} {
     if {$best eq ""} {
       error "clock tree: no register of $port to take the clock of [$sram getName] from"
     }
-    set net [[$best findITerm CLK] getNet]
+    # The SRAM's buffer hangs beside the leaf buffer of that register, on the
+    # net above it, so the SRAM is clocked with its port's registers and not
+    # one buffer and a long wire after them.
+    set leaf [[$best findITerm CLK] getNet]
+    set net $leaf
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [lindex [lmap term [[$iterm getInst] getITerms] {
+          expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}
+        }] 0]
+        if {$input ne ""} {
+          set net $input
+        }
+      }
+    }
     $pin connect $net
 
     # The SRAM's clock pin is 25 fF and tens of microns away, which slowed the

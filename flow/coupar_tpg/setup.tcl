@@ -37,14 +37,7 @@ proc scan_source {chain} {
   return [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
 }
 
-# clock trees
-# The lanes are sinks with the tree latency of their timing views, so the top
-# tree reaches each lane pin that much ahead of its own registers.
-set tree_options {
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  -root_buf BUFx16f_ASAP7_75t_L
-  -max_skew 25
-}
+# clock trees: flow/coupar_tpg/clock_tree.tcl
 
 # timing repair
 set setup_margin 10
