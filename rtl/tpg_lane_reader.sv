@@ -73,22 +73,23 @@ module tpg_lane_reader (
 
   // frame banks
   // Frame bits F[503:16] are kept, which holds the tag and the 24 channel fields but not the
-  // sync pattern or the CRC.
-  logic [503:16] bank_frame [2];
+  // sync pattern or the CRC. Bank bit i holds F[i + 16], so that each bank register is named
+  // from bit 0 in synthesis and in the reference read alike.
+  logic [487:0] bank_frame [2];
   logic          active_bank;
 
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (store && (active_bank != 1'(b))) begin
         case (store_position)
-          3'd0: bank_frame[b][503:448] <= word_data[55:0];
-          3'd1: bank_frame[b][447:384] <= word_data;
-          3'd2: bank_frame[b][383:320] <= word_data;
-          3'd3: bank_frame[b][319:256] <= word_data;
-          3'd4: bank_frame[b][255:192] <= word_data;
-          3'd5: bank_frame[b][191:128] <= word_data;
-          3'd6: bank_frame[b][127:64] <= word_data;
-          default: bank_frame[b][63:16] <= word_data[63:16];
+          3'd0: bank_frame[b][487:432] <= word_data[55:0];
+          3'd1: bank_frame[b][431:368] <= word_data;
+          3'd2: bank_frame[b][367:304] <= word_data;
+          3'd3: bank_frame[b][303:240] <= word_data;
+          3'd4: bank_frame[b][239:176] <= word_data;
+          3'd5: bank_frame[b][175:112] <= word_data;
+          3'd6: bank_frame[b][111:48] <= word_data;
+          default: bank_frame[b][47:0] <= word_data[63:16];
         endcase
       end
     end
@@ -97,8 +98,8 @@ module tpg_lane_reader (
   logic [495:16] active_frame;
   logic [7:0]    idle_tag;
 
-  assign active_frame = bank_frame[active_bank][495:16];
-  assign idle_tag = bank_frame[!active_bank][503:496];
+  assign active_frame = bank_frame[active_bank][479:0];
+  assign idle_tag = bank_frame[!active_bank][487:480];
 
   for (genvar c = 0; c < 24; c++) begin : field_map
     assign frame_fields[20 * c +: 20] = active_frame[495 - 20 * c -: 20];

@@ -108,10 +108,3 @@ reason = "each reset reaches the other domain only through a tpg_reset_sync of t
 scheme = "qualified"
 from = ["u_buffer.storage"]
 reason = "buffer words are read only once the synchronized write pointer covers them, and are not written again before the synchronized read pointer has passed them"
-
-# The register-by-register check finds no partner for u_reader.active_bank and so
-# cannot judge the frame banks it selects; the equivalence checker proves the final
-# netlist equal to the RTL (make equiv-tpg_lane on the final netlist, exit 0).
-[[retimed]]
-registers = ["u_reader.active_bank", "u_reader.bank_frame"]
-reason = "the bank select is not paired by name, so the banks rest on random runs; the equivalence checker proves the netlist equal to the RTL"
