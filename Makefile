@@ -218,3 +218,4 @@ ci-layout: place-$(LANE) check-$(LANE)
 
 include ci.mk
 include signoff.mk
+include handoff.mk

@@ -10,30 +10,125 @@ team receives and what it must provide.
 Deliverables
 ============
 
-All views are rebuilt by ``make gds`` from a clean checkout. None of them is
-committed, except the PHY timing view and the pin order.
+``make handoff`` builds the hand-off folder ``build/handoff/`` from the final
+databases of both levels, then runs the hand-off check below. The folder is not
+committed. The PHY timing view and the pin order are committed in ``views/``,
+and the check's netlist and constraints in ``tests/cases/``, and the folder
+holds copies of them. ``manifest.txt`` lists every file with its SHA-256 hash
+and its size in bytes.
 
-==========================  ================================================  ===============
-view                        file                                              made by
-==========================  ================================================  ===============
-GDS                         ``build/coupar_tpg/final/coupar_tpg.gds``         ``make gds``
-abstract                    ``build/coupar_tpg/final/coupar_tpg.lef``         ``make views``
-netlist                     ``build/coupar_tpg/final/coupar_tpg.v`` and       ``make final``
-                            ``build/tpg_lane/final/tpg_lane.v``
-parasitics                  ``build/<level>/final/<level>.spef``              ``make final``
-lane timing views           ``build/tpg_lane/final/tpg_lane_{slow,fast,       ``make views``
-                            typical}.lib``
-constraints                 ``constraints/coupar_tpg.func.sdc`` and           committed
-                            ``constraints/coupar_tpg.shift.sdc``
-PHY timing view             ``views/tpg_phy_link_{slow,fast}.lib``            committed
-pin order                   ``views/coupar_tpg_pins.csv``                     ``scripts/pin_order.py``
-==========================  ================================================  ===============
+=========================================  ==================================================
+file                                       contents
+=========================================  ==================================================
+``coupar_tpg.gds``                         the top with the eight lanes inside
+``tpg_lane.gds``                           the lane alone
+``coupar_tpg.lef``                         abstract of the top
+``coupar_tpg_{slow,fast,typical}.lib``     timing model of the top, functional mode, at SS,
+                                           FF and TT
+``tpg_lane_{slow,fast,typical}.lib``       the lane's timing models, which the top's netlist
+                                           needs for timing at block level
+``coupar_tpg.v``, ``tpg_lane.v``           final netlists, the top with each lane as an
+                                           instance of ``tpg_lane``
+``coupar_tpg_pg.v``, ``tpg_lane_pg.v``     the same netlists with ``VDD`` and ``VSS``
+                                           connected
+``<level>_{slow,fast,typical}.spef``       parasitics of each level
+``coupar_tpg.{func,shift}.sdc``            constraints of each mode as the final database
+                                           resolves them
+``tpg_phy_link_{slow,fast}.lib``           timing view of one PHY link, from ``views/``
+``coupar_tpg_pins.csv``                    pin order, from ``views/``
+``phy_link_check.{v,sdc}``                 one PHY link on lane 0, as the hand-off check
+                                           times it
+=========================================  ==================================================
+
+The abstract has the 750 signal pins on M5 as they are placed, and ``VDD`` and
+``VSS`` as their straps on M8 and M9, where the chip's grid lands. M1 to M7 are
+closed inside a band of 1 um along the edge, and in that band the block's
+shapes are kept as drawn, as in the lane's abstract. M5 obstructions therefore
+reach over the signal pins where the block's own wires leave them, and wire
+ends and the rails' half width reach up to 23 nm past the die edge. The top's
+router reads the lane's abstract of the same kind without violations, but a
+router that takes an obstruction over a pin for a short will need the pins cut
+free. M8 and M9 are blocked between the straps, so the chip routes nothing over
+the block.
+
+The timing models are written as the lane's are, one corner a session with the
+lanes' models and the SRAM's view of that corner, and without port drivers. They
+hold the functional mode only. The scan shift mode is given by its constraints
+and the netlist. The models leave out path exceptions that name ``-through`` or
+``-to`` points, so they may be tighter than the block's own timing.
+
+The parasitics come from the final extraction with the kit's rules file. The
+ASAP7 rules hold one RC corner, and an extraction uses one model of the rules,
+so each level's three files hold the same extraction under each corner's name,
+and their hashes in the manifest are equal. The sign-off command extracts its
+own.
+
+The constraints files are written by the layout tool from the final database,
+its parasitics and the mode's authored constraints in ``constraints/``, which
+stay the source. Port budgets that count from the mean clock arrival at the
+registers come out as plain ``set_input_delay`` and ``set_output_delay`` with a
+reference pin, the clock pin of a register near that mean, so the files read in
+a plain timer without the sign-off helpers. The reference pin is chosen once
+for SS and FF together, as the flow chooses it. Sign-off chooses it at each
+corner alone, which can move a port path's slack by about 1 ps. The driving
+cell is named without its library, so that the files read at either corner.
 
 The template SRAM is the kit's ``fakeram7_256x32``. It has a typical timing
 view and no layout, so its cell in the GDS is empty and every timing figure on
 its paths is an estimate. The chip must replace it with a real memory of the
 same pins and check the template read path again (SRAM clock to ``rd_out``
 218 ps typical, into the lane's register at the next core edge).
+
+Hand-off check
+==============
+
+``make handoff-check`` checks the folder as it stands, and ``make handoff`` ends
+with it. It fails unless every part passes:
+
+#. Every file has the size and hash of the manifest, and no file is unlisted.
+#. The abstract is read back in OpenROAD and compared with the final DEF and the
+   pin order. The macro is a block of the die's size. Its signal pins are the
+   DEF's ports, each with the DEF's direction and its one M5 shape where the DEF
+   places it, and the pin order gives the same position for each. ``VDD`` and
+   ``VSS`` have exactly the DEF's M8 and M9 straps as pins. M1 to M7 are
+   obstructed everywhere inside the edge band. Pins and obstructions cover M8 and
+   M9 completely, and no obstruction there overlaps a supply pin. Shapes in the
+   edge band are counted but not judged.
+#. Each mode's constraints are read in ``sta`` at SS and at FF alone, with the
+   top's netlist, the lanes' models and the parasitics from the folder. Reading
+   gives no message, and every reference pin is a register's clock pin on its
+   clock. The authored constraints are then read with the helpers at both
+   corners in one session, as the flow reads them, and written out. The two
+   files must agree line for line but for the reference pins, and
+   ``check_setup`` must report the same. In the functional mode both report one
+   unconstrained endpoint, the scan input of ``u_apb_regs.u_ack_sync.stage1``
+   behind the disabled lockup latch. The two timers may choose different
+   registers that lie equally near the mean, so the worst slack of each path
+   group is listed against the authored constraints' but not judged. It agrees
+   within about 1 ps.
+#. One PHY link is timed from the timing views alone: ``phy_link_check.v`` joins
+   the PHY view's ``rx_clk`` and ``rx_data`` to ``rx_clk[0]`` and ``rx_data0`` of
+   the top's model, and ``phy_link_check.sdc`` puts a 3,118 ps clock with the
+   block's uncertainty on ``link_clk``. Each corner is a session of its own. All
+   64 bits must be timed and meet setup and hold at SS and at FF. A copy of the
+   slow PHY view that launches ``rx_data`` at 2.0 ns, 750 ps past the budget, must
+   then fail setup, with exactly 750 ps less slack.
+
+On the current final databases the link reads as follows.
+
+==================================  ==========
+``rx_data0`` from the PHY view      slack (ps)
+==================================  ==========
+setup at SS, launch at 1.25 ns      302.9
+hold at FF, launch at 0 ns          1,424.4
+setup at SS, launch at 2.0 ns       -447.1
+==================================  ==========
+
+Both the check and the block's own constraints count from the same 1.25 ns
+budget, and the block's constraints give ``rx_data0`` 316.7 ps of setup slack
+at SS on the netlist, so the model reads 14 ps short of it. Hold has almost half
+a link period to spare, because the PHY changes ``rx_data`` at the rising edge
+of ``rx_clk`` and the block captures at the falling edge.
 
 Outline and pins
 ================
