@@ -22,6 +22,8 @@ ci-bench:
 ci-own:
 	scripts/buffer_depths
 	scripts/reset_xcheck
+	scripts/mutant_overflow
+	scripts/reset_outputs
 
 # the placed lane netlist against the RTL
 ci-equiv: place-$(LANE)

@@ -145,7 +145,7 @@
    "+test=recover",
    "+test=workload +seed=2",
    "+test=relock +seed=3",
-   "+test=skewmax +seed=4"
+   "+test=overflow"
   ]
  },
  "spec": "doc/specification.rst",

@@ -171,6 +171,8 @@ module coupar_tpg_tb;
   bit link_running[LANES];
   longint excursion_half[LANES];
   longint excursion_step[LANES];
+  longint shift_half[LANES];
+  longint shift_total[LANES];
 
   function automatic longint link_edge_time(int lane, longint half);
     return link_origin[lane] + floor_div(half * crossing_ps, 16);
@@ -200,6 +202,10 @@ module coupar_tpg_tb;
           link_origin[lane] += excursion_step[lane];
         else if (half >= excursion_half[lane] + 16 && half < excursion_half[lane] + 32)
           link_origin[lane] -= excursion_step[lane];
+        // lasting phase shift, spread over one frame
+        if (half >= shift_half[lane] && half < shift_half[lane] + 16)
+          link_origin[lane] += floor_div(shift_total[lane] * (half - shift_half[lane] + 1), 16)
+                               - floor_div(shift_total[lane] * (half - shift_half[lane]), 16);
         edge_number = link_edge_time(lane, half);
         if (edge_number > $time)
           #(edge_number - $time);
@@ -226,6 +232,8 @@ module coupar_tpg_tb;
       link_run[lane] = 1'b0;
       excursion_half[lane] = -100;
       excursion_step[lane] = 0;
+      shift_half[lane] = -100;
+      shift_total[lane] = 0;
       wait (crossing_ps > 0);
       link_process(lane);
     end
@@ -1539,6 +1547,263 @@ module coupar_tpg_tb;
       fail("STATUS aligned bit low after realignment");
   endtask
 
+  // Buffer full. A frame with a later crossing's tag holds the reader, so the
+  // buffer of every lane fills from a frame boundary while the releases go on.
+  // All lanes run on the same link timing and get the same frames.
+  localparam longint OVERFLOW_LEAD = 4;
+  localparam longint OVERFLOW_GUARD = 1000;
+
+  longint overflow_shift;
+  longint overflow_counts[4];
+
+  function automatic longint release_edge_of(longint crossing);
+    return align_base + 25 * (crossing - align_first);
+  endfunction
+
+  // The reader takes its first word at edge R + 3 after the release at edge R
+  // (input register, bank swap, read). The write side samples the read pointer
+  // through two stages, the first at the link edge that retimes a word, and
+  // writes that word two link edges later. A word that finds the buffer full
+  // before the drain is therefore written when this margin is positive.
+  function automatic longint drain_margin(int lane, longint frame, int word, longint drained);
+    return link_edge_time(lane, 16 * frame + 2 * word + 2) - time_of_edge(release_edge_of(drained) + 3);
+  endfunction
+
+  function automatic longint first_after_drain(int lane, longint drained);
+    longint frame;
+    frame = drained + 1;
+    while (drain_margin(lane, frame, 0, drained) <= 0)
+      frame++;
+    return frame;
+  endfunction
+
+  // The margin of a word of frame drained + ahead. It is the same for every
+  // drained crossing, since a crossing is exactly 25 core cycles.
+  function automatic longint margin_ahead(longint ahead, int word);
+    longint now_crossing;
+    now_crossing = link_crossing_at(0, $time);
+    return drain_margin(0, now_crossing + ahead, word, now_crossing);
+  endfunction
+
+  // Whether a shift that gives the word this margin keeps the links 2 to 18
+  // words ahead of the release, counted from the start of the test.
+  function automatic bit shift_fits(longint ahead, int word, longint target);
+    longint offset;
+    offset = target - margin_ahead(ahead, word) + overflow_shift;
+    return offset <= (OVERFLOW_LEAD - 2) * link_word_ps && offset >= (OVERFLOW_LEAD - 18) * link_word_ps;
+  endfunction
+
+  // Every link moves later by the same amount, spread over the frame after next.
+  task automatic shift_to_margin(longint ahead, int word, longint target);
+    longint offset;
+    offset = target - margin_ahead(ahead, word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      shift_total[lane] = offset;
+      shift_half[lane] = 16 * (link_crossing_at(lane, $time) + 2);
+    end
+    overflow_shift += offset;
+    wait_crossings(4);
+  endtask
+
+  function automatic void overflow_guard(string what, longint margin, bit after);
+    if (after ? margin < OVERFLOW_GUARD : margin > -OVERFLOW_GUARD)
+      fail($sformatf("overflow set-up: %s is %0d ps from the drain", what, margin));
+  endfunction
+
+  // Stall past the depth. The frame of crossing start carries tag
+  // start + whole + 1, so the buffer takes frames start + 1 .. start + whole and
+  // the first head words of the next one, BUFFER_DEPTH words in all. The next
+  // word finds the buffer full, so that frame is truncated, and later frames are
+  // dropped whole until the drain. The drain discards the whole frames as stale
+  // and the head as partial at the next first word. With twice, the frame of
+  // start + whole carries a later tag and holds the reader again after the
+  // drain, so the second fill starts with the head and ends exactly at the depth
+  // on the last word of a frame, and the next header is dropped.
+  task automatic overflow_stall(longint start, bit twice, bit guarded, output longint resumed);
+    int whole;
+    int head;
+    longint drained;
+    longint refill;
+    longint second;
+    longint last;
+
+    whole = BUFFER_DEPTH / 8;
+    head = BUFFER_DEPTH % 8;
+    drained = start + whole + 1;
+    refill = first_after_drain(0, drained);
+    second = refill + whole;
+    last = twice ? second : drained;
+    resumed = first_after_drain(0, last);
+    overflow_guard("the word past the depth", drain_margin(0, start + whole + 1, head, drained), 1'b0);
+    if (twice) begin
+      overflow_guard("the last header dropped", drain_margin(0, refill - 1, 0, drained), 1'b0);
+      overflow_guard("the first header written", drain_margin(0, refill, 0, drained), 1'b1);
+      overflow_guard("the header past the exact fill", drain_margin(0, second, 0, second), 1'b0);
+    end
+    if (guarded) begin
+      overflow_guard("the last header dropped", drain_margin(0, resumed - 1, 0, last), 1'b0);
+      overflow_guard("the first header written", drain_margin(0, resumed, 0, last), 1'b1);
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream[lane].send_ahead(start, drained - start);
+      set_expect(lane, start, drained - 1, EXPECT_MISSING);
+      if (twice) begin
+        stream[lane].send_ahead(start + whole, second - start - whole);
+        set_expect(lane, drained + 1, second - 1, EXPECT_MISSING);
+      end
+      set_expect(lane, last + 1, resumed - 1, EXPECT_MISSING);
+    end
+    $display("stall from crossing %0d: drained at %0d%s; header %0d dropped %0d ps and header %0d written %0d ps from the drain",
+             start, drained, twice ? $sformatf(", again at %0d", second) : "", resumed - 1,
+             drain_margin(0, resumed - 1, 0, last), resumed, drain_margin(0, resumed, 0, last));
+
+    overflow_counts[1] += head > 0 ? 1 : 0;
+    overflow_counts[2] += resumed - start - (twice ? 2 : 1);
+    overflow_counts[3] += twice ? 2 * whole - 1 : whole;
+    while (current_release() < resumed + 3 - align_first)
+      @(negedge core_clk);
+  endtask
+
+  // Stall up to the depth. The frame of crossing start carries tag start + 1,
+  // and the write side sees the drain between the last word that fits and the
+  // next one, so nothing is lost. Frame start + 1 is stale, and the reader has
+  // a whole crossing to load start + 2 after it.
+  task automatic last_word_stall(longint start);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream[lane].send_ahead(start, 1);
+      set_expect(lane, start, start, EXPECT_MISSING);
+    end
+    $display("stall from crossing %0d: drained at %0d, word %0d of the fill %0d ps and word %0d %0d ps from the drain",
+             start, start + 1, BUFFER_DEPTH,
+             drain_margin(0, start + 1 + (BUFFER_DEPTH - 1) / 8, (BUFFER_DEPTH - 1) % 8, start + 1),
+             BUFFER_DEPTH + 1, drain_margin(0, start + 1 + BUFFER_DEPTH / 8, BUFFER_DEPTH % 8, start + 1));
+    overflow_counts[2] += 1;
+    overflow_counts[3] += 1;
+    while (current_release() < start + BUFFER_DEPTH / 8 + 4 - align_first)
+      @(negedge core_clk);
+  endtask
+
+  task automatic check_overflow_counters();
+    string names[4];
+    names = '{"CRC_ERRORS", "PARTIAL_FRAMES", "MISSING_FRAMES", "STALE_FRAMES"};
+    for (int lane = 0; lane < LANES; lane++)
+      for (int a = 0; a < 4; a++)
+        apb_expect(lane_address(lane, REG_CRC_ERRORS + a), 32'(overflow_counts[a]),
+                   $sformatf("lane %0d %s", lane, names[a]));
+  endtask
+
+  task automatic test_overflow();
+    longint skew[LANES];
+    longint phase[LANES];
+    longint resumed;
+    longint header_targets[4];
+    longint word_targets[2];
+    longint ahead;
+
+    setup_lanes(1'b0);
+    phase[0] = longint'(random32() % 32'(link_word_ps));
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = 0;
+      phase[lane] = phase[0];
+    end
+    start_traffic(skew, phase, OVERFLOW_LEAD);
+    overflow_shift = 0;
+    overflow_counts = '{default: 0};
+    wait_crossings(4);
+
+    // past the depth from a frame boundary, then exactly to the depth
+    overflow_stall(link_crossing_at(0, $time) + 3, 1'b1, 1'b1, resumed);
+    check_overflow_counters();
+
+    // The write side sees the drain from full just before or just after a
+    // header, which is written only in the second case. A header two crossings
+    // or more after the drained one leaves its frame time to load.
+    header_targets = '{-1300, 300, 700, 1700};
+    foreach (header_targets[i]) begin
+      ahead = 2;
+      while (!shift_fits(ahead, 0, header_targets[i]) && ahead < 8)
+        ahead++;
+      if (!shift_fits(ahead, 0, header_targets[i]))
+        fail($sformatf("overflow set-up: no header can take a margin of %0d ps", header_targets[i]));
+      shift_to_margin(ahead, 0, header_targets[i]);
+      overflow_stall(link_crossing_at(0, $time) + 3, 1'b0, 1'b0, resumed);
+    end
+
+    // The last word that fits comes before the drain and the next one after it.
+    // With -2500 ps the next one comes while the write side has seen exactly one
+    // read.
+    word_targets = '{-2500, -600};
+    foreach (word_targets[i]) begin
+      if (!shift_fits((BUFFER_DEPTH - 1) / 8, (BUFFER_DEPTH - 1) % 8, word_targets[i]))
+        fail($sformatf("overflow set-up: the last word cannot come %0d ps from the drain", word_targets[i]));
+      shift_to_margin((BUFFER_DEPTH - 1) / 8, (BUFFER_DEPTH - 1) % 8, word_targets[i]);
+      last_word_stall(link_crossing_at(0, $time) + 3);
+    end
+    check_overflow_counters();
+  endtask
+
+  // Core reset alone at its minimum length, in mid-traffic. tp_valid and tp_data
+  // are checked after every core edge from the first one in the reset to the
+  // first cycle after it: the reset clears both, and nothing is released before
+  // the next bc_zero. The reset starts in a cycle with tp_valid high, or with
+  // ahead set, in the cycle before a tower.
+  task automatic core_reset_in_traffic(bit ahead);
+    longint tower_edge;
+    longint reset_end;
+    int checked;
+    bit after;
+
+    tower_edge = release_edge_of(align_first + current_release() + 2) + 18 + 4 * random_range(0, 5);
+    while (cycle < tower_edge - ahead)
+      @(negedge core_clk);
+    if (tp_valid !== !ahead || tp_data === '0)
+      fail($sformatf("core reset set-up: tp_valid %b tp_data 0x%024h before the reset", tp_valid, tp_data));
+    core_reset_assert();
+    reset_end = $time + CORE_RESET_MIN;
+    fork
+      begin
+        #(CORE_RESET_MIN);
+        core_reset_release();
+      end
+    join_none
+    checked = 0;
+    after = 1'b0;
+    while (!after) begin
+      @(negedge core_clk);
+      checked++;
+      after = $time - core_period / 2 > reset_end;
+      if (tp_valid !== 1'b0 || tp_data !== '0)
+        fail($sformatf("%s: tp_valid %b tp_data 0x%024h, expected 0 and 0",
+                       after ? "first core cycle after the reset" : $sformatf("core cycle %0d of the reset", checked),
+                       tp_valid, tp_data));
+    end
+    $display("core reset from %s edge %0d: outputs checked in %0d core cycles of the reset and the one after",
+             ahead ? "the cycle before tower" : "tower", tower_edge, checked - 1);
+  endtask
+
+  task automatic test_core_reset();
+    longint skew[LANES];
+    longint phase[LANES];
+    bit [31:0] calib_values[LANES][CHANNELS];
+    bit [31:0] windows[LANES];
+
+    setup_lanes(1'b0);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 4);
+    random_phases(phase);
+    start_traffic(skew, phase, 4);
+    wait_crossings(6);
+    save_config(calib_values, windows);
+    for (int k = 0; k < 2; k++) begin
+      core_reset_in_traffic(k[0]);
+      recover_core(calib_values, windows);
+      wait_crossings(4);
+      for (int lane = 0; lane < LANES; lane++)
+        check_missing(lane);
+    end
+  endtask
+
   // Power-up. Every clock runs while its reset is asserted, the link clocks
   // with idle words, because a domain whose clock has not run through its
   // reset keeps its start state. The resets fall at 1 ps so that each reset
@@ -1648,6 +1913,8 @@ module coupar_tpg_tb;
       "config": test_config();
       "link_errors": test_link_errors();
       "recover": test_recover();
+      "overflow": test_overflow();
+      "core_reset": test_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -21,7 +21,8 @@ package tpg_bench_pkg;
     INJECT_NONE,
     INJECT_CRC,
     INJECT_HEADER,
-    INJECT_STALE
+    INJECT_STALE,
+    INJECT_AHEAD
   } inject_t;
 
   typedef bit [31:0] word_queue_t[$];
@@ -207,6 +208,7 @@ package tpg_bench_pkg;
     longint unsigned seed;
     bit [5:0] rising_codes[$];
     inject_t inject[longint];
+    longint ahead_by[longint];
     longint quiet_first;
     longint quiet_last;
     longint cached_crossing;
@@ -227,6 +229,13 @@ package tpg_bench_pkg;
     function void set_quiet(longint first, longint last);
       quiet_first = first;
       quiet_last = last;
+      cache_valid = 1'b0;
+    endfunction
+
+    // The frame of a later crossing, with its tag and fields, in the place of this one
+    function void send_ahead(longint crossing, longint offset);
+      inject[crossing] = INJECT_AHEAD;
+      ahead_by[crossing] = offset;
       cache_valid = 1'b0;
     endfunction
 
@@ -286,6 +295,7 @@ package tpg_bench_pkg;
         case (kind)
           INJECT_HEADER: build(crossing, BAD_SYNC_PATTERN, 8'(crossing), unused, frame);
           INJECT_STALE: build(crossing - 8, SYNC_PATTERN, 8'(crossing - 8), unused, frame);
+          INJECT_AHEAD: build(crossing + ahead_by[crossing], SYNC_PATTERN, 8'(crossing + ahead_by[crossing]), unused, frame);
           default: build(crossing, SYNC_PATTERN, 8'(crossing), unused, frame);
         endcase
         if (kind == INJECT_CRC)
