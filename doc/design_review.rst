@@ -78,7 +78,9 @@ now part of the Coupar-TPG specification, and each row names the bench run
        at zero and restarts at a good header, storage has no reset, and the
        reader drops a load that overlapped a link reset.
      - ``test=resets`` (each reset alone and together, in mid-traffic, at
-       minimum length)
+       minimum length) and ``test=core_reset`` (``tp_valid`` and ``tp_data``
+       at 0 in every cycle of a core reset and the first cycle after it,
+       run by ``scripts/reset_outputs``)
    * - R7
      - In shift mode the APB registers had no scan clock, so they stalled or
        left their chain.
@@ -144,7 +146,9 @@ now part of the Coupar-TPG specification, and each row names the bench run
      - high
      - Each word is written if the buffer has room for it, and the reader
        discards a truncated frame at the next first-word bit.
-     - ``test=skewmax`` and ``test=link_errors``
+     - ``test=skewmax``, ``test=link_errors`` and ``test=overflow`` (the
+       buffer filled past its depth and exactly to its last word, every
+       crossing and counter checked)
    * - R15
      - Nothing set the release time relative to ``bc_zero`` and frame
        arrival, so the slowest lane could miss every release.

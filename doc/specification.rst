@@ -156,6 +156,14 @@ head at the next ``first`` bit (see below). This per-word rule replaces the
 planned "eight words free at the header" rule, which dropped good frames at
 depths that are not a multiple of eight.
 
+A word is staged at the link edge after the one that retimes it and written
+at the edge after that, two link edges after it is retimed. Whether it has
+room is decided in the cycle before its write edge, from the read pointer as
+the write side sees it at that time. A truncated frame counts one partial
+frame when the reader discards its head. A frame dropped whole has no counter
+of its own: its crossing finds no frame, releases zero energy and counts one
+missing frame.
+
 Elastic buffer
 ==============
 
