@@ -19,22 +19,45 @@ document.
 Overview
 ========
 
-The block has two levels.
+The block has two levels. The lane is hardened once and placed eight times,
+with no parameter override, so every lane has the same layout. Its one
+parameter is ``BUFFER_DEPTH``, the elastic buffer depth in 64-bit words
+(accepted range 16 to 30). The plan started at 24. The first synthesis gave
+15,477 lane cells at depth 16, 17,537 at 24 and 19,094 at 30, all below the
+estimate of 26,000 placed instances, so the depth is 30, the setting nearest
+to it. At 30 the buffer absorbs 22 words (2.75 crossings) of lane-to-lane
+skew.
 
-=================  ==============  =====================  =========================
-level              module          instances              cells (estimate, placed)
-=================  ==============  =====================  =========================
-top                ``coupar_tpg``  1                      14,000 and 8 SRAMs
-lane partition     ``tpg_lane``    ``u_lane0``..``u_lane7``  26,000 each
-=================  ==============  =====================  =========================
+Planned size
+------------
 
-The lane is hardened once and placed eight times, with no parameter override,
-so every lane has the same layout. Its one parameter is ``BUFFER_DEPTH``, the
-elastic buffer depth in 64-bit words (accepted range 16 to 30). The plan
-started at 24. The first synthesis gave 15,477 lane cells at depth 16, 17,537
-at 24 and 19,094 at 30, all below the estimate of 26,000 placed instances, so
-the default is 30, the setting nearest to it. At 30 the buffer absorbs 22
-words (2.75 crossings) of lane-to-lane skew.
+The first estimate was 26,000 placed instances per lane and 14,000 at the
+top, 222,000 in all. The routed block places fewer. The counts below are
+placed instances of the final layouts (``scripts/cell_counts.py`` on the
+final DEFs), with filler cells left out. Logic includes the scan flops that
+replace the plain ones, and buffers are those added in layout for ports, hold
+and repair.
+
+===============  ==========  ==========  ===========  ============  =====  ==========  ==========
+level            logic       buffers     clock tree   scan lockups  taps   placed      estimate
+===============  ==========  ==========  ===========  ============  =====  ==========  ==========
+``tpg_lane``     19,756      1,163       133          2             1,311  22,365      26,000
+``coupar_tpg``   4,592       7,144       136          1             5,478  17,351       14,000
+                                                                           and 16
+                                                                           macros
+block            162,640     16,448      1,200        17            15,966 196,271      222,000
+                                                                           and 16
+                                                                           macros
+===============  ==========  ==========  ===========  ============  =====  ==========  ==========
+
+The lane is 14% under its estimate with every unit complete and the buffer
+at the largest accepted depth, so the gap lies in the estimate and not in
+the function: the lane's logic maps into fewer cells than planned, and
+nothing is left to add without padding the design. The top is 24% over its estimate
+because of layout cells, not logic: about 2,950 hold buffers for the scan
+shift mode, whose output budgets count from the mean scan clock arrival over
+the whole block, and taps in every row of the strips and channels around the
+lanes.
 
 Each lane receives a link on its own recovered clock ``rx_clk[i]``
 (320.63 MHz), finds and checks frames, and writes them into a dual-clock
