@@ -11,3 +11,7 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 007,lane,"sign-off, PASS",+59.8,0,+7.7,0,0,"3,465",007-lane-signoff
 008,top,"sign-off, 28 of 29",+99.6,0,+18.8,0,0,"1,294",008-top-signoff
 009,lane and top,RTL freeze,n/a,n/a,n/a,n/a,n/a,n/a,009-rtl-freeze
+010,top,ECO after routing,+63.8,0,+33.6 (shift),0,0,n/a,010-eco-stage
+010,lane,ECO after routing,+35.2,0,+8.9,0,0,n/a,010-eco-stage
+011,top,"flat core skew 89.1 to 59.8 ps",n/a,n/a,n/a,n/a,n/a,n/a,011-core-skew
+012,lane,"sign-off rtl, no retimed entry",n/a,n/a,n/a,n/a,n/a,n/a,012-register-names
