@@ -322,13 +322,18 @@ module coupar_tpg_tb;
       model.prune(cycle - 2000);
   endfunction
 
-  // output monitor, sampling after each core edge
-  always @(negedge core_clk) begin
+  // Output monitor. It samples output_sample_ps after each core edge, by
+  // default at the falling edge. A netlist run with delays samples just ahead
+  // of the next edge, because the outputs follow the clock tree.
+  longint output_sample_ps;
+
+  always @(posedge core_clk) begin
     longint offset;
     longint index;
     int position;
     bit expected;
 
+    #(output_sample_ps);
     expected = 1'b0;
     index = -1;
     position = 0;
@@ -1869,6 +1874,8 @@ module coupar_tpg_tb;
       period_ns = 0.998;
     random_state = seed * 64'd1000003;
     core_period = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    if (!$value$plusargs("output_sample_ps=%d", output_sample_ps))
+      output_sample_ps = core_period / 2;
     crossing_ps = 25 * core_period;
     link_word_ps = crossing_ps / 8;
     $display("test %s, seed %0d, core period %0d ps, link word %0d.%02d ps", test_name, seed,
