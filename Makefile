@@ -219,3 +219,4 @@ ci-layout: place-$(LANE) check-$(LANE)
 include ci.mk
 include signoff.mk
 include handoff.mk
+include gatesim.mk

@@ -8,14 +8,17 @@ SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
 
 .PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift pins
 
-signoff: signoff-lane signoff-top postcheck ci-own pins
+signoff: signoff-lane signoff-top postcheck gatesim-sdf ci-own pins
 	@echo "signoff: every level and check ran; see build/signoff and the lines above"
 
+# SIGNOFF_ARGS adds options such as --release or --record to both runs.
+SIGNOFF_ARGS ?=
+
 signoff-lane: gds
-	$(SIGNOFF) run signoff/$(LANE).toml -j 8
+	$(SIGNOFF) run signoff/$(LANE).toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-top: gds signoff-lane
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
 
 # own post-layout checks
 spef: gds
