@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-own ci-gds ci-equiv ci-early
+.PHONY: ci ci-model ci-bench ci-own ci-gds ci-shift-paths ci-equiv ci-early
 
-ci: ci-model ci-bench ci-own ci-layout ci-gds ci-equiv ci-early
+ci: ci-model ci-bench ci-own ci-layout ci-gds ci-shift-paths ci-equiv ci-early
 	@echo "ci: every step passed"
 
 # reference model against the hand-worked cases
@@ -40,3 +40,7 @@ ci-gds: place-$(LANE)
 	$(call stream_gds,$(LANE),build/$(LANE)/3_place.def,$(CI_OUT)/gds/first.gds,$(CI_OUT)/gds/first.log)
 	$(call stream_gds,$(LANE),build/$(LANE)/3_place.def,$(CI_OUT)/gds/second.gds,$(CI_OUT)/gds/second.log)
 	cd $(CI_OUT)/gds && sha256sum first.gds second.gds && cmp first.gds second.gds
+
+# the shift-mode hold false paths end on scan flops whose SE is scan_en
+ci-shift-paths: place-$(LANE)
+	PNR=$(PNR) scripts/shift_false_paths --stage place $(LANE)

@@ -6,7 +6,8 @@ POSTCHECK_ENV = LAYOUT_STAGE=$(LAYOUT_STAGE) THREADS=4
 # the placed stage's (tools/README.rst).
 SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
 
-.PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift pins
+.PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift \
+	shift-false-paths pins
 
 signoff: signoff-lane signoff-top postcheck gatesim-sdf ci-own pins
 	@echo "signoff: every level and check ran; see build/signoff and the lines above"
@@ -33,7 +34,9 @@ slvt-share: gds
 	scripts/slvt_share --stage $(LAYOUT_STAGE)
 scan-shift: gds
 	$(POSTCHECK_ENV) scripts/scan_shift
-postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift
+shift-false-paths: gds
+	$(POSTCHECK_ENV) PNR=$(PNR) scripts/shift_false_paths
+postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift shift-false-paths
 
 # pin order for integration, from the final top
 pins: gds

@@ -48,6 +48,8 @@ set_output_delay {*}$shift -min 0 [all_outputs]
 # on D reaches a flop, and the D inputs behind the APB handshake carry no data while
 # shifting. Their hold checks across the APB and core branches of the scan tree are cut,
 # as the functional mode cuts them between the two clocks.
+# scripts/shift_false_paths proves on the final netlists that every endpoint below is
+# the D input of a scan flop whose SE is scan_en through buffers.
 set request [get_pins u_apb_regs.req\$*/CLK]
 set request_sync [get_pins u_apb_regs.u_req_sync.stage1*/D]
 set_false_path -hold -from $request -to $request_sync

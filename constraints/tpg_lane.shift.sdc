@@ -54,6 +54,8 @@ set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_link
 # on D reaches a flop, and the D inputs behind the lane's crossings carry no data while
 # shifting. Their hold checks between the link and core branches of the scan tree,
 # which the top's link clock muxes skew apart, are cut as the functional mode cuts them.
+# scripts/shift_false_paths proves on the final netlists that every endpoint below is
+# the D input of a scan flop whose SE is scan_en through buffers.
 set write_gray [get_pins u_buffer.write_gray*/CLK]
 set write_gray_sync [get_pins u_buffer.u_write_gray_sync.stage1*/D]
 set_false_path -hold -from $write_gray -to $write_gray_sync
