@@ -95,9 +95,10 @@ now part of the Coupar-TPG specification, and each row names the bench run
      - medium
      - The core tree aims at 450 ps (200 ps top, 250 ps lane) with 25 ps of
        skew per level, and each lane's port registers, template port and SRAM
-       hang on that lane's own trunk branch.
-     - The insertion and skew script on the flat netlists at SS with derates,
-       and sign-off timing
+       hang on that lane's own trunk branch. Each SRAM's clock buffer hangs
+       beside the leaf buffer of its port's nearest register.
+     - The insertion and skew script on the flat netlists at SS with derates
+       (run records 011 and 013), and sign-off timing
    * - R9
      - The top grid had no rails or straps in the top's own rows and nothing
        over the SRAM pins on M4, so placement found unconnected supplies.

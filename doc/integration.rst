@@ -101,7 +101,7 @@ with it. It fails unless every part passes:
    corners in one session, as the flow reads them, and written out. The two
    files must agree line for line but for the reference pins, and
    ``check_setup`` must report the same. In the functional mode both report one
-   unconstrained endpoint, the scan input of ``u_apb_regs.u_ack_sync.stage1``
+   unconstrained endpoint, the scan input of ``u_apb_regs.apb_prdata[25]``
    behind the disabled lockup latch. The two timers may choose different
    registers that lie equally near the mean, so the worst slack of each path
    group is listed against the authored constraints' but not judged. It agrees

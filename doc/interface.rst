@@ -91,13 +91,13 @@ core domain.
 Top registers
 -------------
 
-========  ===========  ======  ========  ===============================================
-address   name         access  reset     fields
-========  ===========  ======  ========  ===============================================
+========  ===========  ======  ==========  ===============================================
+address   name         access  reset       fields
+========  ===========  ======  ==========  ===============================================
 0x0000    ID           RO      0x54504731  block identifier
-0x0004    CONTROL      RW      0         [11:0] release delay RD in core cycles
-0x0008    STATUS       RO      0         [7:0] lane lock, [15:8] lane error, [16] aligned
-========  ===========  ======  ========  ===============================================
+0x0004    CONTROL      RW      0           [11:0] release delay RD in core cycles
+0x0008    STATUS       RO      0           [7:0] lane lock, [15:8] lane error, [16] aligned
+========  ===========  ======  ==========  ===============================================
 
 Lane registers
 --------------
@@ -112,7 +112,8 @@ a        name            access  reset     fields
                                            [31] enable; other bits read 0
 32       WINDOW          RW      0x3100    [5:0] window_lo, [13:8] window_hi
 33       STATUS          RO/W1C  0         [0] lock, [1] error (write 1 to clear),
-                                           [2] link in reset
+                                           [2] link in reset (not cleared by a core
+                                           reset)
 34       CRC_ERRORS      RO/WC   0         [15:0] frames discarded for CRC, saturating
 35       PARTIAL_FRAMES  RO/WC   0         [15:0] truncated frames discarded, saturating
 36       MISSING_FRAMES  RO/WC   0         [15:0] zero-energy crossings, saturating
@@ -165,33 +166,33 @@ core cycles after ``cfg_valid``, and a new request is accepted every cycle.
 ``cfg_rdata`` is 0 for a write. ``energy_*`` and ``tpl_addr`` hold their last
 value while their valid bit is low.
 
-=================  =====  =====  =========  =============================================
-port               dir    width  edge       function
-=================  =====  =====  =========  =============================================
-``rx_clk``         in     1      south      link clock (after the top's mux)
-``rx_rst_n``       in     1      south      link reset, raw, synchronized in the lane
-``rx_data``        in     64     south      link word
-``core_clk``       in     1      north      core clock
-``core_rst_n``     in     1      north      core reset, already synchronized at the top
-``rel_valid``      in     1      north      release pulse
-``rel_tag``        in     8      north      released tag
-``tpl_valid``      out    1      north      template read request
-``tpl_addr``       out    8      north      template address {depth, rising}
-``tpl_frac``       in     30     north      template ratios, one cycle after the request
-``energy_valid``   out    1      north      credit valid
-``energy_channel`` out    5      north      channel number
-``energy_value``   out    18     north      credit
-``energy_flags``   out    1      north      long-pulse flag
-``cfg_valid``      in     1      north      configuration request, one cycle
-``cfg_write``      in     1      north      1 = write
-``cfg_addr``       in     7      north      word address
-``cfg_wdata``      in     32     north      write data
-``cfg_ready``      out    1      north      access done, one cycle, with ``cfg_rdata``
-``cfg_rdata``      out    32     north      read data
-``status_lock``    out    1      north      link locked
-``status_error``   out    1      north      lane error bit
-``scan_en``        in     1      north      shift enable
-``test_mode``      in     1      north      test mode
-``scan_in``        in     2      north      chain inputs
-``scan_out``       out    2      north      chain outputs
-=================  =====  =====  =========  =============================================
+==================  =====  =====  =========  =============================================
+port                dir    width  edge       function
+==================  =====  =====  =========  =============================================
+``rx_clk``          in     1      south      link clock (after the top's mux)
+``rx_rst_n``        in     1      south      link reset, raw, synchronized in the lane
+``rx_data``         in     64     south      link word
+``core_clk``        in     1      north      core clock
+``core_rst_n``      in     1      north      core reset, already synchronized at the top
+``rel_valid``       in     1      north      release pulse
+``rel_tag``         in     8      north      released tag
+``tpl_valid``       out    1      north      template read request
+``tpl_addr``        out    8      north      template address {depth, rising}
+``tpl_frac``        in     30     north      template ratios, one cycle after the request
+``energy_valid``    out    1      north      credit valid
+``energy_channel``  out    5      north      channel number
+``energy_value``    out    18     north      credit
+``energy_flags``    out    1      north      long-pulse flag
+``cfg_valid``       in     1      north      configuration request, one cycle
+``cfg_write``       in     1      north      1 = write
+``cfg_addr``        in     7      north      word address
+``cfg_wdata``       in     32     north      write data
+``cfg_ready``       out    1      north      access done, one cycle, with ``cfg_rdata``
+``cfg_rdata``       out    32     north      read data
+``status_lock``     out    1      north      link locked
+``status_error``    out    1      north      lane error bit
+``scan_en``         in     1      north      shift enable
+``test_mode``       in     1      north      test mode
+``scan_in``         in     2      north      chain inputs
+``scan_out``        out    2      north      chain outputs
+==================  =====  =====  =========  =============================================

@@ -38,17 +38,17 @@ final DEFs), with filler cells left out. Logic includes the scan flops that
 replace the plain ones, and buffers are those added in layout for ports, hold
 and repair.
 
-===============  ==========  ==========  ===========  ============  =====  ==========  ==========
-level            logic       buffers     clock tree   scan lockups  taps   placed      estimate
-===============  ==========  ==========  ===========  ============  =====  ==========  ==========
-``tpg_lane``     19,756      1,163       133          2             1,311  22,365      26,000
-``coupar_tpg``   4,592       7,144       136          1             5,478  17,351       14,000
-                                                                           and 16
-                                                                           macros
-block            162,640     16,448      1,200        17            15,966 196,271      222,000
-                                                                           and 16
-                                                                           macros
-===============  ==========  ==========  ===========  ============  =====  ==========  ==========
+===============  ==========  ==========  ===========  ============  ======  ==========  ==========
+level            logic       buffers     clock tree   scan lockups  taps    placed      estimate
+===============  ==========  ==========  ===========  ============  ======  ==========  ==========
+``tpg_lane``     19,756      1,163       133          2             1,311   22,365      26,000
+``coupar_tpg``   4,592       7,144       136          1             5,478   17,351      14,000
+                                                                            and 16
+                                                                            macros
+block            162,640     16,448      1,200        17            15,966  196,271     222,000
+                                                                            and 16
+                                                                            macros
+===============  ==========  ==========  ===========  ============  ======  ==========  ==========
 
 The lane is 14% under its estimate with every unit complete and the buffer
 at the largest accepted depth, so the gap lies in the estimate and not in
@@ -70,15 +70,15 @@ registers and one template SRAM per lane, and sums and compresses the towers.
 Clocks and modes
 ================
 
-=================  ==============  =============  ================  ======
-SDC clock          port            period (SDC)   uncertainty       mode
-                                                  setup / hold
-=================  ==============  =============  ================  ======
-``core_clk``       ``core_clk``    998 ps         30 / 10 ps        func
-``rx_clk0``..7     ``rx_clk[7:0]`` 3118 ps        95 / 10 ps        func
-``apb_clk``        ``apb_clk``     10 ns          300 / 10 ps       func
-``scan_clk``       ``scan_clk``    10 ns          300 / 10 ps       shift
-=================  ==============  =============  ================  ======
+=================  ===============  =============  ================  ======
+SDC clock          port             period (SDC)   uncertainty       mode
+                                                   setup / hold
+=================  ===============  =============  ================  ======
+``core_clk``       ``core_clk``     998 ps         30 / 10 ps        func
+``rx_clk0``..7     ``rx_clk[7:0]``  3118 ps        95 / 10 ps        func
+``apb_clk``        ``apb_clk``      10 ns          300 / 10 ps       func
+``scan_clk``       ``scan_clk``     10 ns          300 / 10 ps       shift
+=================  ===============  =============  ================  ======
 
 The core and link clocks are frequency locked with unknown phase. A crossing
 lasts 24,950 ps, which is 25 core cycles of 998 ps or 8 link words of
@@ -104,24 +104,24 @@ A frame is eight 64-bit words, sent in order word 0 to word 7, one word per
 ``rx_clk`` rising edge. Numbering the frame's 512 bits F[511:0] with word w in
 F[511-64w : 448-64w], the fields are:
 
-===================  ============================  =====================
-field                bits of F                     notes
-===================  ============================  =====================
-sync pattern         F[511:504] (word 0 [63:56])   always ``8'hBC``
-crossing tag         F[503:496] (word 0 [55:48])   crossing count mod 256
-channel c, c = 0..23 F[495-20c : 476-20c]          20 bits each
-CRC-16               F[15:0] (word 7 [15:0])       over F[511:16]
-===================  ============================  =====================
+====================  ============================  =====================
+field                 bits of F                     notes
+====================  ============================  =====================
+sync pattern          F[511:504] (word 0 [63:56])   always ``8'hBC``
+crossing tag          F[503:496] (word 0 [55:48])   crossing count mod 256
+channel c, c = 0..23  F[495-20c : 476-20c]          20 bits each
+CRC-16                F[15:0] (word 7 [15:0])       over F[511:16]
+====================  ============================  =====================
 
 Each channel field holds, from its most significant bit:
 
-=============  ======  ================================================
-part           bits    meaning
-=============  ======  ================================================
-charge code    [19:12] nonlinear charge code (below)
-rising TDC     [11:6]  rising-edge time in 0.5 ns steps; 63 means no edge
-falling TDC    [5:0]   falling-edge time; 63 means the pulse had not ended
-=============  ======  ================================================
+=============  =======  ================================================
+part           bits     meaning
+=============  =======  ================================================
+charge code    [19:12]  nonlinear charge code (below)
+rising TDC     [11:6]   rising-edge time in 0.5 ns steps; 63 means no edge
+falling TDC    [5:0]    falling-edge time; 63 means the pulse had not ended
+=============  =======  ================================================
 
 The CRC is CRC-16/CCITT: polynomial ``0x1021``, initial value ``0xFFFF``, no
 reflection and no final XOR, taken over the 496 bits F[511:16] with F[511]
@@ -376,16 +376,18 @@ captures a 1 and RD the release delay register (12 bits, in core cycles). Then:
   ``tp_valid`` stays low.
 
 ``bc_zero`` marks crossing 0, the crossing that the front end tags 0. RD must
-be set so that the slowest lane has loaded the frame before its release. With
-the latest frame 0 whole at the lane's buffer input at time A after ``bc_zero``
-counted as the first core edge A after its word 7 is at the ``rx_data`` pins,
-RD is the
-smallest value with B + RD + 2 >= A + 15 (capture and staging, one word of pointer
-synchronization and the load take at least 11 cycles, so 15 leaves 4 cycles
-of margin). The release may come up to about 60 cycles later than that at
-``BUFFER_DEPTH`` 24 before the earliest lane's buffer overflows.
-The testbench and the integration notes use this rule. It spans link latencies
-up to 4,095 cycles.
+be set so that the slowest lane has loaded the frame before its release. Let A
+be the first core edge after word 7 of the latest lane's frame 0 is at the
+``rx_data`` pins. RD is the smallest value with B + RD + 2 >= A + 15 (capture
+and staging, one word of pointer synchronization and the load take at least 11
+cycles, so 15 leaves 4 cycles of margin). The release may come up to about 75
+cycles later than that at ``BUFFER_DEPTH`` 30 with no lane skew, and about
+three cycles less for each word of skew, before the earliest lane's buffer
+overflows. The integration notes use this rule. The testbench takes A two link
+words later, at the first core edge after word 7 has been staged for the
+buffer, and allows a whole link word for the lane's clock phase, so its release
+delay is 6 to 10 cycles above the smallest value. The rule spans link
+latencies (A - B) up to 4,082 cycles.
 
 Pipeline and latency
 ====================
@@ -477,16 +479,16 @@ run through its reset, that domain's state, and anything derived from it in
 another domain (such as the lock bit), is undefined. At power-up every clock
 must therefore run for the minimum length below while its reset is asserted.
 
-==============  =======  ====================================================
-reset           minimum  what it must cover
-==============  =======  ====================================================
-``core_rst_n``  40 ns    three ``apb_clk`` cycles for the APB side to see it,
-                         three core cycles, and two link cycles for the link
-                         side to hold its pointer
-``apb_rst_n``   30 ns    three ``apb_clk`` cycles
-``rx_rst_n[i]`` 16 ns    three link cycles, and three core cycles for the core
-                         side to see it
-==============  =======  ====================================================
+===============  =======  ====================================================
+reset            minimum  what it must cover
+===============  =======  ====================================================
+``core_rst_n``   40 ns    three ``apb_clk`` cycles for the APB side to see it,
+                          three core cycles, and two link cycles for the link
+                          side to hold its pointer
+``apb_rst_n``    30 ns    three ``apb_clk`` cycles
+``rx_rst_n[i]``  16 ns    three link cycles, and three core cycles for the core
+                          side to see it
+===============  =======  ====================================================
 
 Core reset alone
 ----------------
@@ -556,34 +558,36 @@ Floorplan
 =========
 
 The die is 2:1 with the long side south. Lanes stand as columns along the
-south edge, lane 0 at the west, with 4 um plain channels between them. A 5 um
-strip along the south edge holds the port buffers and the link clock muxes. A
-north strip of 52 um holds each lane's SRAM right above it, the strip and
-template registers, and the APB and bunch-count logic in the middle under their
-pins. An east column of 36 um holds the tower summation and the ``tp_data``
-registers next to their pins. Inside a lane, data flows north from the link
-logic at the south edge, through the buffer, to the channel pipeline at the
-north edge.
+south edge, lane 0 at the west, with 4.32 um plain channels between them. A
+5.4 um strip along the south edge holds the port buffers and the link clock
+muxes. A north strip of 52 um holds each lane's SRAM right above it, the strip
+and template registers, and the APB and bunch-count logic in the middle under
+their pins. An east column of 38.3 um holds the ``tp_data`` port buffers next
+to their pins. Inside a lane, data flows north from the link logic at the
+south edge, through the buffer, to the channel pipeline at the north edge.
 
 The plan's first sizing assumed about 5,300 scan flops (0.36 um2) and 20,700
 other cells (0.08 um2) per lane, 3,550 um2 of cells, which at 58% gave
 6,100 um2 drawn as 43 x 145 um and a core of about 412 x 206 um.
 
 The first synthesis at ``BUFFER_DEPTH`` 30 gave 5,339 registers and 19,730
-cells per lane. With scan flops the lane holds about 3,320 um2 of cells, so
-at 58% the lane is 40.608 x 141.48 um (60.2% of its free core once taps are
-in). The top's width is then eight lanes, eight channels and the east
-column, 8 x 40.608 + 8 x 4.32 + 38.3 = 397.76 um, and its height the lane,
-the south strip and the north strip, 141.48 + 5.4 + 52.0 = 198.88 um, which
-is 2:1. The plain channels are 4.32 um rather than 4 um, because the lane
-pitch must be a multiple of the top's 0.432 um M5 track pitch for the lane
-pins to sit on tracks. The south strip is two rows (5.4 um) so that the
-lanes' rails line up with the top's. This outline is frozen with the RTL.
+cells per lane. With scan flops the lane holds about 3,320 um2 of cells, so at
+58% the lane is 40.608 x 141.48 um (60.2% of its free core once taps are in).
+The top's height is then the lane, the south strip and the north strip,
+141.48 + 5.4 + 52.0 = 198.88 um, and its width is twice that, 397.76 um. Eight
+lanes and eight channels take 8 x 40.608 + 8 x 4.32 = 359.424 um of the width,
+and the east column takes the remaining 38.336 um (36 um planned). The plain
+channels are 4.32 um rather than 4 um, because the lane pitch must be a
+multiple of the top's 0.432 um M5 track pitch for the lane pins to sit on
+tracks. The south strip is two rows (5.4 um) so that the lanes' rails line up
+with the top's. This outline is frozen with the RTL.
 
-Each lane's tower summation sits in the north strip above its lane, next to
-the lane's energy port, and only the ``tp_data`` registers sit in the east
-column beside their pins. The one long hop, from compression (edge 14) to
-``tp_data`` (edge 15), crosses at most 360 um of M7 in a full cycle.
+Each lane's tower summation sits next to the lane's energy port, in the north
+strip above the lane (lane 7's at the west edge of the east column). The
+``tp_data`` registers are left to the placer, which puts those of lanes 5 to 7
+in the east column and the others along the way to the pins. The one long hop,
+from compression (edge 14) to ``tp_data`` (edge 15), crosses at most 360 um of
+M7 in a full cycle.
 
 =================  ===============================  ==================================
 layer use          lane                             top
@@ -613,9 +617,16 @@ rx i     south pin, mux in the south strip, lane pin, lane    350 ps       80 ps
 
 We aim the core tree at about 450 ps (200 ps top, 250 ps lane) and 25 ps of
 skew at each level, because 5% OCV on the unshared branches takes 40 to 50 ps
-of the 100 ps at SS. Each lane's strip registers, template port and SRAM hang
-on that lane's own branch of the trunk. SLVT cells stay at or under 25% of
-cells at each level.
+of the 100 ps at SS. Each lane's strip registers and template port hang on
+that lane's own branch of the trunk. Each template SRAM is clocked by a buffer
+of its own, hung on the core tree net above the leaf buffer of its template
+port's nearest register, so that the SRAM is clocked together with the
+registers of its port. SLVT cells stay at or under 25% of cells at each level.
+
+Timed flat at SS with 5% OCV, the built core tree has 438.0 ps of insertion
+and 59.8 ps of skew through the hierarchy, of which 111.3 to 140.5 ps lies
+inside the lane. The link trees have 235.1 to 237.7 ps of insertion and at
+most 45.4 ps of skew.
 
 Lane port budgets
 =================
