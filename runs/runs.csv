@@ -15,3 +15,7 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 010,lane,ECO after routing,+35.2,0,+8.9,0,0,n/a,010-eco-stage
 011,top,"flat core skew 89.1 to 59.8 ps",n/a,n/a,n/a,n/a,n/a,n/a,011-core-skew
 012,lane,"sign-off rtl, no retimed entry",n/a,n/a,n/a,n/a,n/a,n/a,012-register-names
+013,lane,"clean sign-off, FAIL (record)",+38.9,0,+7.5,0,0,"3,457",013-release
+013,lane,"release sign-off, PASS",+38.9,0,+7.5,0,0,"3,457",013-release
+013,top,"release sign-off, PASS",+72.3,0,+19.5,0,0,"1,335",013-release
+013,lane and top,"flat, own checks",+35.2,0,+8.9,0,0,n/a,013-release
