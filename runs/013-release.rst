@@ -161,7 +161,16 @@ relock  SS      1     pass    48.0 us    161 s       0                 1,272
 relock  FF      1     pass    48.0 us    162 s       0                 499
 skew8   SS      1     pass    47.0 us    134 s       0                 882
 skew8   FF      1     pass    47.0 us    125 s       0                 257
+relock  SS      2     pass    49.0 us    195 s       0                 1,152
+relock  FF      2     pass    49.0 us    174 s       0                 860
+skew8   SS      2     pass    47.0 us    136 s       0                 35
+skew8   FF      2     pass    47.0 us    129 s       0                 14
 ======  ======  ====  ======  =========  ==========  ================  ==========
+
+Seed 1 ran inside ``make signoff``; seed 2 ran after it on the same build with
+``make gatesim-sdf GATESIM_OPTIONS="--seed 2"``. At seed 2 relock ran its 20
+relocks (numbered 0 to 19) with 304 crossings checked and 0 errors, and skew8
+checked 223 crossings with 0 errors.
 
 A run with lane 0's core clock made 300 ps late in its SDF fails with 1,305
 judged violations, so the annotation acts.
