@@ -64,14 +64,16 @@ step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test, run by `.ci/run`: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant and output-reset checks, the lane flow through placement with its checks, a repeated GDS stream, equivalence of the placed lane, and early sign-off of both placed levels |
+| `make ci` | the landing test, run by `.ci/run`: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant and output-reset checks, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels |
 | `make synth` | synthesis of both levels |
 | `make gds` | every level through floorplan, placement, clock trees, routing, ECO and the final stage to GDS, with the lane's views and pictures |
 | `make signoff` | `make gds`, the sign-off command on the lane and then the top, the own post-layout checks (flat timing, clock trees, Gray buses, SLVT share, scan shift), the timed netlist runs, the own RTL checks and the pin order |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest, and the check that reads it as the chip would |
 | `make gatesim-sdf` | `test=relock` and `test=skew8` on the final netlists with SDF delays at SS and FF |
 
-Make `build/` a link to a folder outside the checkout before a long run.
+The release was made with `make signoff SIGNOFF_ARGS=--release` and then
+`make handoff`, from a clean checkout with an empty build folder. Make
+`build/` a link to a folder outside the checkout before a long run.
 Every stage is redone when the content of one of its inputs changes, and the
 same inputs give the same databases and GDS byte for byte.
 
