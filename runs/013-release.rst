@@ -7,6 +7,11 @@ empty build folder linked under ``/var/cache``::
     make signoff SIGNOFF_ARGS=--release
     make handoff
 
+After the hand-off, ``signoff run --release`` was run again on each level of
+the same build, each whole and with its own output folder, and passed with
+the same verdicts (``SIGNOFF PASS tpg_lane: 28 passed``,
+``SIGNOFF PASS coupar_tpg: 30 passed``).
+
 ``make signoff`` built both levels from synthesis to GDS, ran the sign-off
 command with ``--release`` on the lane and then on the top (the release bars,
 with the locked limits compared and nothing pending), and then the project's
