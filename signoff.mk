@@ -7,7 +7,7 @@ POSTCHECK_ENV = LAYOUT_STAGE=$(LAYOUT_STAGE) THREADS=4
 SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
 
 .PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift \
-	shift-false-paths pins
+	shift-false-paths gds-boundary pins
 
 signoff: signoff-lane signoff-top postcheck gatesim-sdf ci-own pins
 	@echo "signoff: every level and check ran; see build/signoff and the lines above"
@@ -36,7 +36,9 @@ scan-shift: gds
 	$(POSTCHECK_ENV) scripts/scan_shift
 shift-false-paths: gds
 	$(POSTCHECK_ENV) PNR=$(PNR) scripts/shift_false_paths
-postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift shift-false-paths
+gds-boundary: gds
+	$(foreach block,$(BLOCKS),scripts/gds_boundary build/$(block)/final/$(block).gds build/$(block)/final/$(block).def &&) true
+postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift shift-false-paths gds-boundary
 
 # pin order for integration, from the final top
 pins: gds

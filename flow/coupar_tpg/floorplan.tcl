@@ -29,7 +29,7 @@ puts [format "floorplan: die %.3f x %.3f um, north strip %.3f um, east column %.
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -core_area [list 0 $row_margin $width [expr {$height - $row_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 # lanes

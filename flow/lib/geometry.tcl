@@ -16,3 +16,8 @@ set height_step 0.54
 # SRAM rows: four rows, the common step of rows and M4 tracks (0.048), so that
 # the SRAM's M4 pins lie on the top's tracks wherever the lane height ends.
 set sram_step 2.16
+
+# Rows start one row in from the south and north edges. Cells and rails drawn
+# on a row edge reach up to 23 nm past it, so rows on the die edge put shapes
+# outside the die. A whole row keeps the rails on the common row grid.
+set row_margin 0.27

@@ -17,7 +17,7 @@ puts [format "floorplan: cells %.1f um2 with scan flops, lane %.3f x %.3f um" $c
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -core_area [list 0 $row_margin $width [expr {$height - $row_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 # taps
