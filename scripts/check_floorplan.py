@@ -126,7 +126,9 @@ def check_placement(block, design, sizes, geometry, faults):
             macros.append((name, comp, width, height))
         else:
             cell_area += width * height
-    utilization = cell_area / ((x1 - x0) * (y1 - y0) - sum(w * h for _, _, w, h in macros))
+    margin = float(geometry["row_margin"])
+    core_area = (x1 - x0) * (y1 - y0 - 2 * margin)
+    utilization = cell_area / (core_area - sum(w * h for _, _, w, h in macros))
     print(f"utilization {utilization:.1%} of the free core")
     if block == "tpg_lane" and not LANE_UTILIZATION[0] <= utilization <= LANE_UTILIZATION[1]:
         faults.append(f"lane utilization {utilization:.1%} is outside {LANE_UTILIZATION}")
@@ -167,8 +169,8 @@ def check_placement(block, design, sizes, geometry, faults):
             continue
         width, height = sizes.get(comp["master"], (0.0, 0.0))
         for macro, box, macro_width, macro_height in macros:
-            if (comp["x"] < box["x"] + macro_width + halo and box["x"] - halo < comp["x"] + width
-                    and comp["y"] < box["y"] + macro_height + halo and box["y"] - halo < comp["y"] + height):
+            if (comp["x"] < box["x"] + macro_width + halo - 1e-6 and box["x"] - halo < comp["x"] + width - 1e-6
+                    and comp["y"] < box["y"] + macro_height + halo - 1e-6 and box["y"] - halo < comp["y"] + height - 1e-6):
                 faults.append(f"{name} stands in the keep-out of {macro}")
                 break
 
