@@ -100,7 +100,13 @@ if {$misses > 0} {
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+  set shared {}
+  if {$mode eq "shift"} {
+    set shared [isolate_scan_inputs $eco_hold_margin]
+    estimate_parasitics -global_routing
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
+  release_scan_inputs $shared
   if {[info procs eco_edits] ne ""} {
     eco_edits
   }

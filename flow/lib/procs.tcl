@@ -91,3 +91,39 @@ proc area_with_scan {} {
   }
   return $area
 }
+
+# Scan-in branches that miss the shift hold margin
+# Hold repair buffers a net after its driver and moves every load behind the
+# buffer, functional loads too. A register output that feeds the next scan-in
+# and functional logic would then carry the hold cells on its functional
+# paths. A scan-in that misses hold and shares its net is given a buffer of its
+# own, and the shared net is kept from the repair, so that the hold cells go
+# on the scan branch alone. Returns the shared nets, to be released after the
+# repair.
+proc isolate_scan_inputs {margin} {
+  set shared {}
+  foreach pin [get_pins -quiet */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack == "INF" || $slack >= $margin} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < 2} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name scan_branch -net_name scan_branch
+    lappend shared [get_full_name $net]
+  }
+  foreach name $shared {
+    set_dont_touch [get_nets $name]
+  }
+  puts "shift: [llength $shared] scan inputs given a branch of their own"
+  return $shared
+}
+
+proc release_scan_inputs {shared} {
+  foreach name $shared {
+    unset_dont_touch [get_nets $name]
+  }
+}
