@@ -210,7 +210,17 @@ $(LANE_FINAL)/$(LANE)_%.lib: build/$(LANE)/6_final.odb $(SDC_$(LANE)) flow/lib/v
 	@test -s $@
 
 # the abstract is written in the slow view's session
-$(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_slow.lib ;
+$(LANE_FINAL)/$(LANE).abstract.lef: $(LANE_FINAL)/$(LANE)_slow.lib ;
+
+# The written abstract covers the pins with the block's own obstructions, so
+# they are cut back around each pin and its way to the edge, and the result is
+# checked before the top reads it. M6 stays closed over the pins: with it open
+# the top's router dropped vias onto neighbouring pins inside the lane's edge
+# and left end-of-line faults between their M6 stubs.
+$(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE).abstract.lef flow/lib/open_pins.py scripts/lef_pin_access
+	$(PYTHON) flow/lib/open_pins.py --cover M6 $< $@.new
+	scripts/lef_pin_access $@.new
+	mv $@.new $@
 
 # Continuous integration: the lane through global placement, with its checks
 .PHONY: ci-layout

@@ -13,7 +13,7 @@ Deliverables
 ``make handoff`` builds the hand-off folder ``build/handoff/`` from the final
 databases of both levels, then runs the hand-off check below. The folder is not
 committed. The PHY timing view and the pin order are committed in ``views/``,
-and the check's netlist and constraints in ``tests/cases/``, and the folder
+and the checks' netlists and constraints in ``tests/cases/``, and the folder
 holds copies of them. ``manifest.txt`` lists every file with its SHA-256 hash
 and its size in bytes.
 
@@ -25,6 +25,8 @@ file                                       contents
 ``coupar_tpg.lef``                         abstract of the top
 ``coupar_tpg_{slow,fast,typical}.lib``     timing model of the top, functional mode, at SS,
                                            FF and TT
+``coupar_tpg_shift_{slow,fast}.lib``       timing model of the top, scan shift mode, at SS
+                                           and FF
 ``tpg_lane_{slow,fast,typical}.lib``       the lane's timing models, which the top's netlist
                                            needs for timing at block level
 ``coupar_tpg.v``, ``tpg_lane.v``           final netlists, the top with each lane as an
@@ -38,6 +40,8 @@ file                                       contents
 ``coupar_tpg_pins.csv``                    pin order, from ``views/``
 ``phy_link_check.{v,sdc}``                 one PHY link on lane 0, as the hand-off check
                                            times it
+``scan_shift_check.{v,sdc}``               the scan chains between chip scan flops, as the
+                                           hand-off check times them
 =========================================  ==================================================
 
 The abstract has the 750 signal pins on M5 as they are placed, and ``VDD`` and
@@ -52,10 +56,13 @@ free. M8 and M9 are blocked between the straps, so the chip routes nothing over
 the block.
 
 The timing models are written as the lane's are, one corner a session with the
-lanes' models and the SRAM's view of that corner, and without port drivers. They
-hold the functional mode only. The scan shift mode is given by its constraints
-and the netlist. The models leave out path exceptions that name ``-through`` or
-``-to`` points, so they may be tighter than the block's own timing.
+lanes' models and the SRAM's view of that corner, and without port drivers. The
+shift models are written the same way from the shift constraints, and their
+libraries are named ``coupar_tpg_shift_slow`` and ``coupar_tpg_shift_fast``, so
+a chip session can read them beside the functional ones (``coupar_tpg_slow``
+and so on), whose cell has the same name. The models leave out path exceptions
+that name ``-through`` or ``-to`` points, so they may be tighter than the
+block's own timing.
 
 The parasitics come from the final extraction with the kit's rules file. The
 ASAP7 rules hold one RC corner, and an extraction uses one model of the rules,
@@ -113,6 +120,13 @@ with it. It fails unless every part passes:
    64 bits must be timed and meet setup and hold at SS and at FF. A copy of the
    slow PHY view that launches ``rx_data`` at 2.0 ns, 750 ps past the budget, must
    then fail setup, with exactly 750 ps less slack.
+#. The scan chains are timed from the shift models: ``scan_shift_check.v`` puts
+   an ASAP7 scan flop ahead of every ``scan_in`` bit and another after every
+   ``scan_out`` bit, and ``scan_shift_check.sdc`` clocks them and the block's
+   ``scan_clk`` with one 100 MHz clock with the block's uncertainty, and holds
+   ``scan_en`` and ``test_mode`` at 1. All 16 chains must meet setup and hold in both directions at SS and at
+   FF. A copy of the constraints that clocks the launching flops 10 ns late
+   must then fail setup into ``scan_in``, with exactly 10,000 ps less slack.
 
 On the current final databases the link reads as follows.
 
@@ -129,6 +143,24 @@ budget, and the block's constraints give ``rx_data0`` 316.7 ps of setup slack
 at SS on the netlist, so the model reads 14 ps short of it. Hold has almost half
 a link period to spare, because the PHY changes ``rx_data`` at the rising edge
 of ``rx_clk`` and the block captures at the falling edge.
+
+The scan chains read as follows, worst of the 16 bits.
+
+===============================================  ==========
+scan chains                                      slack (ps)
+===============================================  ==========
+``scan_in`` setup at SS                          4,703.2
+``scan_in`` hold at FF                           4,801.1
+``scan_out`` setup at SS                         8,875.4
+``scan_out`` hold at FF                          279.4
+``scan_in`` setup at SS, launch 10 ns late       -5,296.8
+===============================================  ==========
+
+Every chain starts in registers on the falling edge of ``scan_clk``, so
+``scan_in`` has half a scan period of margin either way. The check clocks the
+chip's flops at the block's ``scan_clk`` pin. Any delay that the chip's tree
+adds to the clock of the flop after ``scan_out`` comes off the 279 ps of hold
+at FF.
 
 Outline and pins
 ================

@@ -252,8 +252,9 @@ if {[catch {
 
   # obstructions
   # Within the edge band the abstract keeps the block's shapes as drawn, as the
-  # lane's does: M5 wires that leave the signal pins, and the rails' half width
-  # past the die edge. Those are counted here but not judged.
+  # lane's does, but for each signal pin's keep-out on M5. Overlaps with pins
+  # and shapes past the die edge are counted here, and lef_pin_access judges
+  # the pins' access.
   set obstructions [lmap box [$master getObstructions] {lef_rect $box $units}]
   set outside 0
   foreach rect [concat $obstructions $signal_shapes $supply_shapes] {

@@ -15,5 +15,5 @@ read_spef $out_dir/final/$design.spef
 
 write_timing_model -library_name ${design}_$::env(VIEW) $out_dir/final/${design}_$::env(VIEW).lib
 if {$::env(VIEW) eq "slow"} {
-  hook_abstract_lef $out_dir/final/$design.lef
+  hook_abstract_lef $out_dir/final/$design.abstract.lef
 }
