@@ -230,3 +230,4 @@ include ci.mk
 include signoff.mk
 include handoff.mk
 include gatesim.mk
+include paths.mk
