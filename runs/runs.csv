@@ -19,3 +19,5 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 013,lane,"release sign-off, PASS",+38.9,0,+7.5,0,0,"3,457",013-release
 013,top,"release sign-off, PASS",+72.3,0,+19.5,0,0,"1,335",013-release
 013,lane and top,"flat, own checks",+35.2,0,+8.9,0,0,n/a,013-release
+014,lane,"worst paths, release build",+35.2,n/a,+7.6,n/a,n/a,"3,457",014-power-and-paths
+014,top,"worst paths, release build",+63.8,n/a,+15.8,n/a,n/a,"1,335",014-power-and-paths
