@@ -23,6 +23,7 @@ ci-own:
 	scripts/buffer_depths
 	scripts/reset_xcheck
 	scripts/mutant_overflow
+	scripts/mutant_survivors
 	scripts/reset_outputs
 
 # the placed lane netlist against the RTL

@@ -183,3 +183,37 @@ now part of the Coupar-TPG specification, and each row names the bench run
      - The specification requires every clock to run through its reset at
        power-up, and states that a domain is undefined until then.
      - sign-off's netlist simulation from random starts (gatesim)
+
+Mutants that the sign-off draws leave alive
+-------------------------------------------
+
+The release draws of sign-off's mutant check left nine mutants alive. Each is
+now killed by a bench run or shown to change no port of the block, by
+``scripts/mutant_survivors``, which builds a one-line copy of the RTL for each
+and runs its test on the RTL and on the copy, or proves the copy equal to the
+RTL at its ports.
+
+====  ===================================================  ===========================================
+      mutant                                               answer
+====  ===================================================  ===========================================
+1     ``tpg_lane_config.sv:102``, bit 2 of an error        ``test=saturation`` (65,539 CRC errors,
+      counter inverted in its saturation compare           counter must read 0xFFFF). The run is too
+                                                           long for the sign-off list of twelve, so
+                                                           this mutant still survives the draw.
+2     ``tpg_reset_sync.sv:12``, first stage of the lane's  ``test=config``: STATUS bit 2 must clear at
+      core-side link reset synchronizer stuck at 1         the second core edge after ``rx_rst_n``
+                                                           rises
+3, 4  ``tpg_lane_config.sv:114``, error clear inverted     ``test=link_errors``: only a STATUS write
+      or stuck at 1                                        with bit 1 set clears the error bit
+5, 6  ``tpg_lane_align.sv:94`` and ``:96``, bad-header     no port changes: the count is read only at a
+      count bit 1 inverted, or stuck at 1 after HUNT       header in lock, where it equals the RTL's
+                                                           (proof)
+7     ``tpg_tower_sum.sv:51``, ``strip_valid`` stuck at 1  no port changes in ``u_tower1``: extra
+      in ``u_tower1``                                      completions reload the same code (proof,
+                                                           with the core reset's two-edge minimum)
+8     ``tpg_lane_align.sv:133``, ``frame_open`` stuck at   ``test=link_errors``: no word of a bad or
+      1 in ``u_lane6``                                     hunting frame may reach the buffer
+9     ``tpg_lane_reader.sv:127``, older idle tag choice    ``test=recover``: STALE_FRAMES of lane 5
+      stuck at 0 in ``u_lane5``                            after a frame completes one cycle before
+                                                           its release
+====  ===================================================  ===========================================

@@ -1228,6 +1228,84 @@ module coupar_tpg_tb;
       end
   endtask
 
+  // Read of lane STATUS with a link reset edge inside it. The read starts once
+  // the handshake of the last transfer is over, at an APB edge 100 to 900 ps
+  // ahead of a core edge, so that the core edges after each of its next APB
+  // edges keep their count. The reset moves to level in the middle of the core
+  // cycle that ends at edge offset, counted from the first core edge after the
+  // setup phase.
+  task automatic status_read_with_reset(int lane, int offset, bit level, output bit [31:0] data);
+    longint setup_edge_time;
+    longint reference;
+    bit slave_error;
+    int outcome;
+
+    repeat (8) @(posedge apb_clk);
+    forever begin
+      @(posedge apb_clk);
+      #(INPUT_DELAY);
+      setup_edge_time = apb_rise_time + APB_PERIOD;
+      reference = cycle;
+      while (time_of_edge(reference) <= setup_edge_time)
+        reference++;
+      if (time_of_edge(reference) - setup_edge_time >= 100 && time_of_edge(reference) - setup_edge_time <= 900)
+        break;
+    end
+    fork
+      apb_transfer(1'b0, lane_address(lane, REG_STATUS), 32'h0, data, slave_error, outcome, 1'b1);
+      begin
+        #(time_of_edge(reference + offset) - core_period / 2 - $time);
+        rx_rst_n[lane] = level;
+      end
+    join
+    if (outcome != 0 || slave_error)
+      fail($sformatf("lane %0d STATUS read: outcome %0d, pslverr %b", lane, outcome, slave_error));
+  endtask
+
+  // Bit 2 of lane STATUS is the link reset as the lane's core side sees it. It
+  // is set as the reset falls and cleared at the second core edge after the
+  // reset rises. The edge at which a read takes its data is found first on
+  // lane 0, as the last one that still sees a reset falling just ahead of it.
+  // The links run no clock here, which the core side does not need.
+  task automatic check_link_reset_status();
+    bit [31:0] data;
+    int low;
+    int high;
+    int sample;
+
+    rx_rst_n = 8'hFF;
+    low = 0;
+    high = 64;
+    while (high - low > 1) begin
+      sample = (low + high) / 2;
+      status_read_with_reset(0, sample, 1'b0, data);
+      #(LINK_RESET_MIN);
+      rx_rst_n[0] = 1'b1;
+      if (data[2])
+        low = sample;
+      else
+        high = sample;
+    end
+    sample = low;
+    $display("a lane STATUS read takes its data at core edge %0d after the APB setup phase", sample);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      status_read_with_reset(lane, sample, 1'b0, data);
+      if (data[2] !== 1'b1)
+        fail($sformatf("lane %0d STATUS 0x%08h, link reset falling before the read edge not seen", lane, data));
+      status_read_with_reset(lane, sample - 1, 1'b1, data);
+      if (data[2] !== 1'b1)
+        fail($sformatf("lane %0d STATUS 0x%08h, link reset seen to end one core edge after it rose", lane, data));
+      status_read_with_reset(lane, sample + 1, 1'b0, data);
+      if (data[2] !== 1'b0)
+        fail($sformatf("lane %0d STATUS 0x%08h, link reset falling after the read edge seen", lane, data));
+      status_read_with_reset(lane, sample - 2, 1'b1, data);
+      if (data[2] !== 1'b0)
+        fail($sformatf("lane %0d STATUS 0x%08h, link reset not seen to end two core edges after it rose", lane, data));
+    end
+    rx_rst_n = 8'h00;
+  endtask
+
   task automatic test_config();
     longint skew[LANES];
     longint phase[LANES];
@@ -1254,6 +1332,7 @@ module coupar_tpg_tb;
       for (int a = REG_CRC_ERRORS; a <= REG_STALE; a++)
         apb_expect(lane_address(lane, a), 32'h0, $sformatf("lane %0d counter %0d", lane, a));
     end
+    check_link_reset_status();
     write_calib(3, 5, 32'hFFFF_FFFF);
     apb_expect(lane_address(3, 5), CALIB_MASK, "CALIB mask");
     write_window(6, 32'hFFFF_FFFF);
@@ -1361,7 +1440,19 @@ module coupar_tpg_tb;
     // an old frame in the place of a new one
     stream[5].inject[now_crossing + 2] = INJECT_STALE;
     set_expect(5, now_crossing + 2, now_crossing + 2, EXPECT_MISSING);
-    // On every lane, three bad headers lose the lock and two do not
+    // Lane 6 loses its lock like lane 4 while its reader holds a frame with the
+    // tag of the first frame written after the relock. No word of the frames
+    // with bad headers, of the hunt or of the verify frames may reach the
+    // buffer, or it would fill up while the reader waits and the frames after
+    // the relock would be lost. The held frame is issued at its release, and the
+    // frame of the same crossing behind it is discarded as stale.
+    stream[6].send_ahead(now_crossing - 1, 11);
+    for (int k = 0; k < 8; k++)
+      stream[6].inject[now_crossing + k] = INJECT_HEADER;
+    set_expect(6, now_crossing - 1, now_crossing + 9, EXPECT_MISSING);
+    // On every lane, three bad headers lose the lock and two do not. A good
+    // header clears the bad count, so two bad ones on each side of it keep the
+    // lock as well, and the frames of that header and the next one are issued.
     for (int lane = 0; lane < LANES; lane++) begin
       for (int k = 12; k <= 14; k++)
         stream[lane].inject[now_crossing + k] = INJECT_HEADER;
@@ -1369,6 +1460,11 @@ module coupar_tpg_tb;
       stream[lane].inject[now_crossing + 20] = INJECT_HEADER;
       stream[lane].inject[now_crossing + 21] = INJECT_HEADER;
       set_expect(lane, now_crossing + 20, now_crossing + 21, EXPECT_MISSING);
+      for (int k = 23; k <= 27; k++)
+        if (k != 25) begin
+          stream[lane].inject[now_crossing + k] = INJECT_HEADER;
+          set_expect(lane, now_crossing + k, now_crossing + k, EXPECT_MISSING);
+        end
     end
 
     first = now_crossing;
@@ -1381,19 +1477,30 @@ module coupar_tpg_tb;
     apb_read(lane_address(4, REG_STATUS), data);
     if (data[0] !== 1'b1)
       fail($sformatf("lane 4 STATUS 0x%08h, lock expected back", data));
-    while (current_release() < now_crossing + 24 - align_first)
+    while (current_release() < now_crossing + 30 - align_first)
       @(negedge core_clk);
 
     apb_expect(lane_address(1, REG_CRC_ERRORS), 1, "lane 1 CRC_ERRORS");
     apb_expect(lane_address(2, REG_CRC_ERRORS), 2, "lane 2 CRC_ERRORS");
     apb_expect(lane_address(5, REG_STALE), 1, "lane 5 STALE_FRAMES");
+    apb_expect(lane_address(6, REG_STALE), 1, "lane 6 STALE_FRAMES");
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane != 1 && lane != 2)
         apb_expect(lane_address(lane, REG_CRC_ERRORS), 0, $sformatf("lane %0d CRC_ERRORS", lane));
-      if (lane != 5)
+      if (lane != 5 && lane != 6)
         apb_expect(lane_address(lane, REG_STALE), 0, $sformatf("lane %0d STALE_FRAMES", lane));
       apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
       check_missing(lane);
+    end
+    check_status(8'hFF, 8'hFF, 1'b1);
+
+    // Only a write of 1 to bit 1 of lane STATUS clears the error bit. A write
+    // with every other bit set, and writes of ones elsewhere in the lane, leave it.
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_write(lane_address(lane, REG_STATUS), 32'hFFFF_FFFD);
+      apb_write(lane_address(lane, random_range(24, 31)), 32'hFFFF_FFFF);
+      apb_write(lane_address(lane, random_range(38, 127)), 32'hFFFF_FFFF);
+      apb_expect(lane_address(lane, REG_STATUS), 32'h3, $sformatf("lane %0d STATUS after writes elsewhere", lane));
     end
     check_status(8'hFF, 8'hFF, 1'b1);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1422,6 +1529,9 @@ module coupar_tpg_tb;
       apb_read(lane_address(lane, REG_MISSING), data);
       if (data == 0)
         fail($sformatf("lane %0d MISSING_FRAMES did not count with too much skew", lane));
+      apb_read(lane_address(lane, REG_STATUS), data);
+      if (data[1] !== 1'b1)
+        fail($sformatf("lane %0d STATUS 0x%08h, error bit not set again after its clear", lane, data));
       relock(lane, -shift, 20000);
       wait_crossings(8);
       check_missing(lane);
@@ -1464,13 +1574,22 @@ module coupar_tpg_tb;
     $display("lane %0d: %0d clears of MISSING_FRAMES over every cycle of the crossing", lane, tries);
   endtask
 
+  task automatic check_realign_counters(int stale, int missing, int crc, string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, REG_STALE), stale, $sformatf("lane %0d STALE_FRAMES after %s", lane, what));
+      apb_expect(lane_address(lane, REG_MISSING), missing, $sformatf("lane %0d MISSING_FRAMES after %s", lane, what));
+      apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES after %s", lane, what));
+      apb_expect(lane_address(lane, REG_CRC_ERRORS), crc, $sformatf("lane %0d CRC_ERRORS after %s", lane, what));
+    end
+  endtask
+
   task automatic test_recover();
     longint skew[LANES];
     longint phase[LANES];
     int latest;
     longint crossing;
     longint edge_number;
-    int delays[4];
+    int delays[6];
     bit [31:0] data;
 
     setup_lanes(1'b1);
@@ -1507,16 +1626,27 @@ module coupar_tpg_tb;
     // each change carry no rising edge, so the towers are zero and the state
     // file is empty whichever crossings the lanes release in between.
     //
-    // The last step shortens the delay by 20 cycles. The running release of
-    // tag 255 would come 5 cycles before the realigning release of tag 0 and
-    // is withheld, so every lane still holds frame 255 at that release, finds
-    // it older and discards it. Frame 0 then follows and is discarded as not
-    // newer than the last released tag, and frame 1 is in time for its release.
-    // Each lane must count exactly two stale frames and one missing frame.
-    delays = '{release_delay + 1, release_delay + 13, release_delay + 40, release_delay + 20};
+    // The fourth delay is 20 cycles shorter than the third. The running
+    // release of tag 255 would come 5 cycles before the realigning release of
+    // tag 0 and is withheld, so every lane still holds frame 255 at that
+    // release, finds it older and discards it. Frame 0 then follows and is
+    // discarded as not newer than the last released tag, and frame 1 is in time
+    // for its release. Each lane must count exactly two stale frames and one
+    // missing frame.
+    //
+    // The sixth delay is again 20 cycles shorter than the fifth, and frame 255
+    // is discarded in the same way. This time the frames of crossings 0 and 1
+    // fail their CRC and the frame of crossing 2 carries tag 1. All 24 words are
+    // in the buffer at the release of tag 0, and the reader takes one per cycle
+    // from the cycle after that release, so the frame with tag 1 is whole one
+    // cycle before its own release and must be issued. A reader that kept frame
+    // 255 for one cycle more would miss that release.
+    delays = '{release_delay + 1, release_delay + 13, release_delay + 40, release_delay + 20,
+               release_delay + 46, release_delay + 26};
     foreach (delays[i]) begin
       longint quiet_first;
-      if (i == 3)
+      longint tag_zero;
+      if (i == 3 || i == 5)
         for (int lane = 0; lane < LANES; lane++)
           clear_counters(lane);
       quiet_first = 0;
@@ -1524,8 +1654,15 @@ module coupar_tpg_tb;
         if (link_crossing_at(lane, $time) + 2 > quiet_first)
           quiet_first = link_crossing_at(lane, $time) + 2;
       edge_number = next_agreeing_edge(cycle + 50);
+      tag_zero = 256 * ((edge_number - bc_zero_edge) / (256 * 25));
       for (int lane = 0; lane < LANES; lane++)
-        stream[lane].set_quiet(quiet_first, 256 * ((edge_number - bc_zero_edge) / (256 * 25)) + 3);
+        stream[lane].set_quiet(quiet_first, tag_zero + 3);
+      if (i == 5)
+        for (int lane = 0; lane < LANES; lane++) begin
+          stream[lane].inject[tag_zero] = INJECT_CRC;
+          stream[lane].inject[tag_zero + 1] = INJECT_CRC;
+          stream[lane].send_ahead(tag_zero + 2, -1);
+        end
       while (current_release() < quiet_first - align_first + 2)
         @(negedge core_clk);
       apb_write(16'h0004, 32'(delays[i]));
@@ -1540,12 +1677,10 @@ module coupar_tpg_tb;
       wait_crossings(6);
       $display("release delay %0d: tower 0 of crossing %0d at edge %0d", delays[i], align_first,
                align_base + 18);
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      apb_expect(lane_address(lane, REG_STALE), 2, $sformatf("lane %0d STALE_FRAMES after the shorter delay", lane));
-      apb_expect(lane_address(lane, REG_MISSING), 1, $sformatf("lane %0d MISSING_FRAMES after the shorter delay", lane));
-      apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
-      apb_expect(lane_address(lane, REG_CRC_ERRORS), 0, $sformatf("lane %0d CRC_ERRORS", lane));
+      if (i == 3)
+        check_realign_counters(2, 1, 0, "the shorter delay");
+      if (i == 5)
+        check_realign_counters(1, 2, 2, "the shorter delay with the reader kept busy");
     end
     apb_read(16'h0008, data);
     if (data[16] !== 1'b1)
@@ -1809,6 +1944,43 @@ module coupar_tpg_tb;
     end
   endtask
 
+  // CRC_ERRORS past its range. Every link sends frames that fail the CRC and
+  // no bc_zero comes, so the readers load and drop frames without releases.
+  // The run is far longer than the sign-off list allows (65,539 crossings,
+  // about 1.6 ms), so it stays out of that list.
+  task automatic test_saturation();
+    longint frames;
+    longint start;
+    longint at[LANES];
+
+    frames = 65540;
+    start = time_of_edge(cycle + 20) + 3 * crossing_ps;
+    for (int lane = 0; lane < LANES; lane++) begin
+      link_origin[lane] = start + floor_div(longint'(lane) * crossing_ps, 64);
+      stream_first[lane] = -2;
+      stream[lane].set_crc_errors(0, frames - 1);
+      link_run[lane] = 1'b1;
+    end
+    wait_crossings(8);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_expect(lane_address(lane, REG_STATUS), 32'h3, $sformatf("lane %0d STATUS with CRC errors", lane));
+
+    // Word 7 of the last frame is never retimed, so frames 0 to frames - 2 count.
+    for (int lane = 0; lane < LANES; lane++)
+      at[lane] = link_edge_time(lane, 16 * frames - 2) + 1;
+    set_links_at(1'b0, at);
+    wait_crossings(2);
+    $display("%0d frames with a CRC error sent on every link", frames - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, REG_CRC_ERRORS), 32'hFFFF, $sformatf("lane %0d CRC_ERRORS saturated", lane));
+      apb_expect(lane_address(lane, REG_STATUS), 32'h3, $sformatf("lane %0d STATUS", lane));
+      for (int a = REG_PARTIAL; a <= REG_STALE; a++)
+        apb_expect(lane_address(lane, a), 32'h0, $sformatf("lane %0d counter %0d", lane, a));
+      apb_write(lane_address(lane, REG_CRC_ERRORS), 32'h0);
+      apb_expect(lane_address(lane, REG_CRC_ERRORS), 32'h0, $sformatf("lane %0d CRC_ERRORS after its clear", lane));
+    end
+  endtask
+
   // Power-up. Every clock runs while its reset is asserted, the link clocks
   // with idle words, because a domain whose clock has not run through its
   // reset keeps its start state. The resets fall at 1 ps so that each reset
@@ -1922,6 +2094,7 @@ module coupar_tpg_tb;
       "recover": test_recover();
       "overflow": test_overflow();
       "core_reset": test_core_reset();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

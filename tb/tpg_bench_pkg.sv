@@ -211,6 +211,8 @@ package tpg_bench_pkg;
     longint ahead_by[longint];
     longint quiet_first;
     longint quiet_last;
+    longint crc_first;
+    longint crc_last;
     longint cached_crossing;
     bit cache_valid;
     bit [63:0] cached_words[8];
@@ -222,6 +224,8 @@ package tpg_bench_pkg;
       cache_valid = 1'b0;
       quiet_first = 1;
       quiet_last = 0;
+      crc_first = 1;
+      crc_last = 0;
     endfunction
 
     // Crossings without any rising edge, used to bring the state file to a
@@ -229,6 +233,14 @@ package tpg_bench_pkg;
     function void set_quiet(longint first, longint last);
       quiet_first = first;
       quiet_last = last;
+      cache_valid = 1'b0;
+    endfunction
+
+    // A long run of frames that all fail the CRC, kept as a range rather than
+    // one entry per crossing
+    function void set_crc_errors(longint first, longint last);
+      crc_first = first;
+      crc_last = last;
       cache_valid = 1'b0;
     endfunction
 
@@ -292,6 +304,8 @@ package tpg_bench_pkg;
       inject_t kind;
       if (!cache_valid || cached_crossing != crossing) begin
         kind = inject.exists(crossing) ? inject[crossing] : INJECT_NONE;
+        if (kind == INJECT_NONE && crossing >= crc_first && crossing <= crc_last)
+          kind = INJECT_CRC;
         case (kind)
           INJECT_HEADER: build(crossing, BAD_SYNC_PATTERN, 8'(crossing), unused, frame);
           INJECT_STALE: build(crossing - 8, SYNC_PATTERN, 8'(crossing - 8), unused, frame);
