@@ -13,6 +13,8 @@ sign-off run, and write only their own folder::
 On two cores the power took 10 s and the paths 20 s in the layout tool,
 which ``make`` uses. The same scripts in OpenROAD took 2.5 and 4.5 minutes.
 
+The reports that the two scripts wrote are kept in ``runs/reports/1.0/``.
+
 Power
 -----
 
