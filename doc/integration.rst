@@ -47,13 +47,13 @@ file                                       contents
 The abstract has the 750 signal pins on M5 as they are placed, and ``VDD`` and
 ``VSS`` as their straps on M8 and M9, where the chip's grid lands. M1 to M7 are
 closed inside a band of 1 um along the edge, and in that band the block's
-shapes are kept as drawn, as in the lane's abstract. M5 obstructions therefore
-reach over the signal pins where the block's own wires leave them, and wire
-ends and the rails' half width reach up to 23 nm past the die edge. The top's
-router reads the lane's abstract of the same kind without violations, but a
-router that takes an obstruction over a pin for a short will need the pins cut
-free. M8 and M9 are blocked between the straps, so the chip routes nothing over
-the block.
+shapes are kept as drawn, as in the lane's abstract, but for the pins. Each
+signal pin is free on M5, with no obstruction within 0.072 um of it (the kit's
+spacing to a wide shape, because its technology LEF has obstructions read at
+their real width) and an open way to the die edge, so a router reaches it on
+M5 from outside. M6 stays closed over these keep-outs, so that no via lands on
+a pin inside the block's edge. Every obstruction lies inside the die. M8 and M9
+are blocked between the straps, so the chip routes nothing over the block.
 
 The timing models are written as the lane's are, one corner a session with the
 lanes' models and the SRAM's view of that corner, and without port drivers. The
@@ -101,6 +101,11 @@ with it. It fails unless every part passes:
    obstructed everywhere inside the edge band. Pins and obstructions cover M8 and
    M9 completely, and no obstruction there overlaps a supply pin. Shapes in the
    edge band are counted but not judged.
+#. Every signal pin of the top's abstract and of the lane's has no
+   obstruction of its layer within that layer's clearance and an open way to
+   the die edge (``scripts/lef_pin_access``, which fails on the 1.0
+   abstracts, where M5 obstructions covered 748 of 750 top pins and 217 of 223
+   lane pins).
 #. Each mode's constraints are read in ``sta`` at SS and at FF alone, with the
    top's netlist, the lanes' models and the parasitics from the folder. Reading
    gives no message, and every reference pin is a register's clock pin on its

@@ -546,6 +546,12 @@ registers first and its core registers after a lockup latch. The APB registers
 sit on one top segment behind a lockup latch of their own. No chain ends on a
 synchronizer's first stage, and the reset synchronizers are off the chains.
 
+Hold cells of the shift mode go on the scan-in branch only. Where a register's
+output feeds both the next flop's SI and functional logic, and that SI misses
+the shift hold margin, the SI gets a buffer of its own before the repair, and
+the shared net is kept from it. Without this the repair buffered the shared
+net and put up to 160 ps of hold cells ahead of the tower sum's adder chain.
+
 In the shift mode every scan flop takes SI. The kit's scan flop computes
 QN = !(SE ? SI : D), so with ``scan_en`` held at 1 no value on D reaches a
 register. The shift constraints therefore cut the hold checks of the
@@ -572,7 +578,11 @@ other cells (0.08 um2) per lane, 3,550 um2 of cells, which at 58% gave
 
 The first synthesis at ``BUFFER_DEPTH`` 30 gave 5,339 registers and 19,730
 cells per lane. With scan flops the lane holds about 3,320 um2 of cells, so at
-58% the lane is 40.608 x 141.48 um (60.2% of its free core once taps are in).
+58% the lane is 40.608 x 141.48 um. At both levels the rows start one row
+(0.27 um) inside the south and north edges, because cells and rails drawn on a
+row edge reach up to 23 nm past it. The lane's 522 rows make a core of
+40.608 x 140.94 um, which its cells fill to 58.0% at the floorplan (58.7% with
+the taps, 60.5% once placed).
 The top's height is then the lane, the south strip and the north strip,
 141.48 + 5.4 + 52.0 = 198.88 um, and its width is twice that, 397.76 um. Eight
 lanes and eight channels take 8 x 40.608 + 8 x 4.32 = 359.424 um of the width,
