@@ -220,5 +220,36 @@ bit.
 Power
 =====
 
+On the bench's workload run the block draws 72.5 mW at TT (0.7 V, 25 C). The
+figures come from ``make power-breakdown`` on the release 1.0.1 build, with
+the activity of sign-off's workload run.
+
+===============================  ======  ========  =========  =======  =====
+part (mW)                        count   internal  switching  leakage  total
+===============================  ======  ========  =========  =======  =====
+lanes, 5.89 mW each              8       36.31     10.65      0.17     47.12
+template SRAMs, 2.83 mW each     8       21.57     0.07       1.03     22.66
+top registers and gates          12,074  1.38      0.18       0.01     1.57
+top clock tree                   140     0.49      0.69       0.00     1.18
+top nets driven by the lanes             0.00      0.01       0.00     0.01
+total                                    59.74     11.60      1.21     72.55
+===============================  ======  ========  =========  =======  =====
+
+The run lasts 51.7 us. The bench first configures the block over APB for
+about 40 us with the link clocks stopped, then sends traffic on all eight
+links for 11.5 us. The figure is the mean over both phases, so the power while
+traffic flows is higher. It was not measured. The design has no clock gates,
+and every clock tree and register clock pin switches on each edge of its
+clock. Each lane is counted with the activity of lane 0.
+
+The SRAM figure is an estimate from the kit's typical-only model, which
+charges 1.345 pJ on every clock edge whether or not the memory is accessed.
+The chip must use the real memory's figure. Glitch power is not counted,
+because the activity comes from a simulation without cell delays, and leakage
+is at 25 C only.
+
 Static drop is shared as 1.0% of the supply inside a lane and 2.0% in the
-top's own grid, with 2 mW for each template SRAM.
+top's own grid. The specification budgets 2 mW for each template SRAM.
+Sign-off adds that 2 mW to each SRAM's Liberty figure, so it computes the drop
+with 4.83 mW for each SRAM, and a memory of up to 4.8 mW is covered. The same
+16 mW is in the 88.2 mW that the sign-off report gives as the block's power.

@@ -41,23 +41,23 @@ and repair.
 ===============  ==========  ==========  ===========  ============  ======  ==========  ==========
 level            logic       buffers     clock tree   scan lockups  taps    placed      estimate
 ===============  ==========  ==========  ===========  ============  ======  ==========  ==========
-``tpg_lane``     19,756      1,163       133          2             1,311   22,365      26,000
-``coupar_tpg``   4,592       7,144       136          1             5,478   17,351      14,000
+``tpg_lane``     19,778      1,383       132          2             1,306   22,601      26,000
+``coupar_tpg``   4,603       7,480       130          1             5,468   17,682      14,000
                                                                             and 16
                                                                             macros
-block            162,640     16,448      1,200        17            15,966  196,271     222,000
+block            162,827     18,544      1,186        17            15,916  198,490     222,000
                                                                             and 16
                                                                             macros
 ===============  ==========  ==========  ===========  ============  ======  ==========  ==========
 
-The lane is 14% under its estimate with every unit complete and the buffer
+The lane is 13% under its estimate with every unit complete and the buffer
 at the largest accepted depth, so the gap lies in the estimate and not in
 the function: the lane's logic maps into fewer cells than planned, and
-nothing is left to add without padding the design. The top is 24% over its estimate
-because of layout cells, not logic: about 2,950 hold buffers for the scan
-shift mode, whose output budgets count from the mean scan clock arrival over
-the whole block, and taps in every row of the strips and channels around the
-lanes.
+nothing is left to add without padding the design. The top is 26% over its estimate
+because of layout cells, not logic: about 4,300 hold cells, most of them for
+the scan shift mode, whose output budgets count from the mean scan clock
+arrival over the whole block (991 of them give a scan input its own branch),
+and taps in every row of the strips and channels around the lanes.
 
 Each lane receives a link on its own recovered clock ``rx_clk[i]``
 (320.63 MHz), finds and checks frames, and writes them into a dual-clock

@@ -11,7 +11,7 @@ KINDS = [
 NAMES = [
     ("clock tree", re.compile(r"(^|/)(clkbuf_|clkload|.*_clock_buffer|.*_clock_delay)")),
     ("port buffer", re.compile(r"(^|/)(input|output)\d+$")),
-    ("repair buffer", re.compile(r"(^|/)(hold|rebuffer|split|wire|max_cap|max_length|load_slew|gate)\d*")),
+    ("repair buffer", re.compile(r"(^|/)(hold|rebuffer|split|wire|max_cap|max_length|load_slew|gate|scan_branch)\d*")),
     ("scan", re.compile(r"(^|/)scan_")),
 ]
 
