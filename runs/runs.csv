@@ -21,3 +21,9 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 013,lane and top,"flat, own checks",+35.2,0,+8.9,0,0,n/a,013-release
 014,lane,"worst paths, release build",+35.2,n/a,+7.6,n/a,n/a,"3,457",014-power-and-paths
 014,top,"worst paths, release build",+63.8,n/a,+15.8,n/a,n/a,"1,335",014-power-and-paths
+015,lane,"final, rows inset",+19.8,0,+8.2,0,0,"3,504",015-boundary-pins-scan-hold
+015,top,"route, M6 open over lane pins",n/a,n/a,n/a,0,12,n/a,015-boundary-pins-scan-hold
+015,top,"final, shift hold cells on scan branches",+85.1,0,+14.6,0,0,n/a,015-boundary-pins-scan-hold
+015,lane,"sign-off, PASS",+26.8,0,+7.8,0,0,"3,466",015-boundary-pins-scan-hold
+015,top,"sign-off, PASS",+88.9,0,+24.8,0,0,"1,382",015-boundary-pins-scan-hold
+015,lane and top,"flat, own checks",+19.8,0,+8.2,0,0,n/a,015-boundary-pins-scan-hold
