@@ -7,7 +7,7 @@ behaviour that the specification gives, or a proof that it changes no port.
 ``scripts/mutant_survivors`` (in ``make ci``) builds a one-line copy of the
 RTL for each, limited to the drawn instance by its hierarchical name, runs the
 answering bench test on the RTL and on the copy, and runs the proofs with sby
-(abc pdr). Its output at commit ``4286617``::
+(abc pdr). An excerpt of its output at commit ``4286617``::
 
    RTL  +test=saturation   bench pass  7.0 s
    RTL  +test=config       bench pass  ...

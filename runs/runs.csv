@@ -27,3 +27,6 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 015,lane,"sign-off, PASS",+26.8,0,+7.8,0,0,"3,466",015-boundary-pins-scan-hold
 015,top,"sign-off, PASS",+88.9,0,+24.8,0,0,"1,382",015-boundary-pins-scan-hold
 015,lane and top,"flat, own checks",+19.8,0,+8.2,0,0,n/a,015-boundary-pins-scan-hold
+017,lane,"release sign-off, PASS",+26.8,0,+7.8,0,0,"3,466",017-release-1.0.1
+017,top,"release sign-off, PASS",+88.9,0,+24.8,0,0,"1,382",017-release-1.0.1
+017,lane and top,"flat, own checks",+19.8,0,+8.2,0,0,n/a,017-release-1.0.1
