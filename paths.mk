@@ -1,4 +1,4 @@
-# Power breakdown and worst paths of the final layouts, from any build folder
+# Power breakdown and worst paths of the final layouts, and the load shares of the register banks
 
 # REPORT_BUILD holds each level's build folder and, under signoff/, the
 # workload activity of the last sign-off run. Both targets only read it, so a
@@ -9,7 +9,7 @@ REPORT_DIR ?= build/postcheck
 REPORT_THREADS ?= 2
 REPORT_CPUS ?= 0-1
 
-.PHONY: power-breakdown worst-paths
+.PHONY: power-breakdown worst-paths register-enables
 
 # They read what make signoff left and rebuild nothing.
 power-breakdown:
@@ -19,3 +19,8 @@ power-breakdown:
 worst-paths:
 	BUILD_DIR=$(REPORT_BUILD) PNR=$(PNR) THREADS=$(REPORT_THREADS) \
 	taskset -c $(REPORT_CPUS) scripts/worst_paths $(REPORT_DIR)/worst_paths
+
+# Load shares of the register banks in the power window, from the RTL workload
+# run with counters bound into the bench
+register-enables:
+	taskset -c $(REPORT_CPUS) scripts/register_enables $(REPORT_DIR)/register_enables

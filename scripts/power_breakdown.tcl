@@ -1,4 +1,4 @@
-# Workload power of one level at TT, split into its parts
+# Workload power of one level at TT in the traffic window, split into its parts
 
 source [file join [file dirname [info script]] postlayout.tcl]
 
@@ -7,6 +7,9 @@ set build_dir [file join $root $::env(BUILD_DIR)]
 set activity_dir [file join $root $::env(ACTIVITY_DIR)]
 set power_dir $::env(POWER_DIR)
 set sram_cell fakeram7_256x32
+set clock_gate_cells ICGx*_ASAP7_75t_*
+set lane_units {u_align u_buffer u_reader u_slots u_calib u_linear u_timing u_state u_config}
+set scan_pins {SI SE}
 
 # The sign-off activity step writes one line a pin or port,
 #   set "::so::activity(NAME)" {RATE DUTY}
@@ -28,6 +31,10 @@ proc read_activity {file} {
 
 proc activity_name {object} {
   return [string map {\\ {} / .} [get_full_name $object]]
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [get_full_name $object]]
 }
 
 # Every input port and cell pin that the run recorded gets its rate and duty.
@@ -57,26 +64,42 @@ proc annotate {activity} {
   return [list $found $missing]
 }
 
-# Bench run, clocks and their cycle counts from the log of the activity run
-proc activity_basis {log} {
-  set test unknown
-  set clocks {}
-  set channel [open $log]
-  while {[gets $channel line] >= 0} {
+# Window and bench periods of the activity run. The window is given to the
+# run on its command line, and the log names each clock port with its period.
+proc activity_basis {folder} {
+  set command [read_file [existing $folder/run.log.cmd]]
+  foreach bound {from to} {
+    if {![regexp "\\+so_${bound}_ns=(\[0-9.\]+)" $command -> value]} {
+      error "the activity run in $folder was given no +so_${bound}_ns"
+    }
+    dict set basis $bound $value
+  }
+  if {[dict get $basis to] <= [dict get $basis from]} {
+    error "the activity window in $folder ends before it starts"
+  }
+  dict set basis test unknown
+  dict set basis periods {}
+  foreach line [split [read_file [existing $folder/run.log]] \n] {
     if {[regexp {^test (.+)$} $line -> words]} {
-      set test $words
-    } elseif {[regexp {^SIGNOFF clock (\S+) (\S+) (\d+)$} $line -> clock period cycles]} {
-      if {$cycles > 0} {
-        dict set clocks $clock [list $period $cycles]
-      }
+      dict set basis test $words
+    } elseif {[regexp {^SIGNOFF clock (\S+) (\S+) \d+$} $line -> port period]} {
+      dict set basis periods $port $period
     }
   }
+  return $basis
+}
+
+proc read_file {file} {
+  set channel [open $file]
+  set text [read $channel]
   close $channel
-  return [list $test $clocks]
+  return $text
 }
 
 # Cells from the clock sources to the register clock pins and the macros:
-# tree buffers and inverters, clock muxes and the SRAM clock drivers
+# tree buffers and inverters, clock muxes, clock gates and the SRAM clock
+# drivers. A clock gate's clock pin counts as a register clock to the timer,
+# so the walk goes on through it to the registers behind it.
 proc clock_tree_cells {sources macros} {
   set cells [dict create]
   # A port's net carries the port's name, and some timers find no net of a port.
@@ -84,10 +107,11 @@ proc clock_tree_cells {sources macros} {
   while {[llength $nets] > 0} {
     set next {}
     foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
-      if {[get_property $pin is_register_clock]} {
+      set cell [get_cells -of_objects $pin]
+      set gate [string match $::clock_gate_cells [get_property $cell ref_name]]
+      if {[get_property $pin is_register_clock] && !$gate} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       if {[dict exists $cells $name] || [get_property $cell ref_name] in $macros} {
         continue
@@ -102,6 +126,18 @@ proc clock_tree_cells {sources macros} {
   return [dict values $cells]
 }
 
+# Registers and latches, without the clock gates and macros
+proc register_cells {macros} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    set master [get_property $cell ref_name]
+    if {$master ni $macros && ![string match $::clock_gate_cells $master]} {
+      lappend registers $cell
+    }
+  }
+  return $registers
+}
+
 # Internal, switching and leakage in watts of each cell, from the timer's table
 proc instance_rows {cells file} {
   set rows {}
@@ -114,7 +150,7 @@ proc instance_rows {cells file} {
     set fields [regexp -all -inline {\S+} $line]
     if {[llength $fields] == 5 && [string is double -strict [lindex $fields 0]]} {
       lassign $fields internal switching leakage total name
-      lappend rows [list $name $internal $switching $leakage]
+      lappend rows [list [string map {\\ {}} $name] $internal $switching $leakage]
     }
   }
   close $channel
@@ -160,10 +196,214 @@ proc scale {power factor} {
   return [lmap value $power {expr {$value * $factor}}]
 }
 
+proc power_total {power} {
+  return [expr [join $power +]]
+}
+
 proc mw_row {label count power} {
   lassign [scale $power 1e3] internal switching leakage
-  return [format "%-36s %6s %10.3f %10.3f %10.3f %10.3f" $label $count \
+  return [format "%-42s %6s %10.3f %10.3f %10.3f %10.3f" $label $count \
     $internal $switching $leakage [expr {$internal + $switching + $leakage}]]
+}
+
+proc mw_header {title} {
+  return [format "%-42s %6s %10s %10s %10s %10s" $title cells internal switching leakage "total (mW)"]
+}
+
+# Clock pin share of the registers' internal power. Their data, scan and
+# output pins are set to zero activity with the recorded duty kept, so what
+# is left of their internal power is what the clock edges cost. The activity
+# stays changed, so this goes last in a session. The duty comes from the run
+# and not from the timer, which would propagate the whole level again after
+# every change. Returns each register's row.
+proc clock_pin_rows {registers activity file} {
+  foreach cell $registers {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock] || [llength [get_nets -quiet -of_objects $pin]] == 0} {
+        continue
+      }
+      set duty 0.5
+      if {[dict exists $activity [activity_name $pin]]} {
+        set duty [lindex [dict get $activity [activity_name $pin]] 1]
+      }
+      set_power_activity -pins $pin -density 0 -duty $duty
+    }
+  }
+  return [instance_rows $registers $file]
+}
+
+# Internal and switching of the rows, without their leakage
+proc clock_pin_power {rows} {
+  lassign [add_rows $rows] internal switching
+  return [list $internal $switching 0.0]
+}
+
+# Cells with a Liberty view, which leaves out fill and tap cells
+proc library_cells {} {
+  set cells {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![info exists known($master)]} {
+      set known($master) [expr {[llength [get_lib_cells -quiet */$master]] > 0}]
+    }
+    if {$known($master)} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# Each register, latch and clock gate belongs to the unit that begins its
+# name. Synthesis flattens the units, so a gate or buffer is charged by its
+# connections instead: to the one unit whose registers both feed it and take
+# its output, else to the one unit that feeds it, else to the one unit that
+# it feeds. Anything else (shared logic, physical cells) stays in "other".
+# Scan pins and clock pins carry no data, so they are not followed.
+proc unit_of_name {name units} {
+  set head [lindex [split [string map {\\ {}} $name] .] 0]
+  if {$head in $units} {
+    return $head
+  }
+  return other
+}
+
+proc single_unit {mask} {
+  return [expr {$mask != 0 && ($mask & ($mask - 1)) == 0}]
+}
+
+proc fanin_units {cell} {
+  global unit_fanin cell_inputs net_driver cell_owner
+  if {[info exists unit_fanin($cell)]} {
+    return $unit_fanin($cell)
+  }
+  set unit_fanin($cell) 0
+  set mask 0
+  foreach net $cell_inputs($cell) {
+    if {![info exists net_driver($net)]} {
+      continue
+    }
+    set source $net_driver($net)
+    if {[info exists cell_owner($source)]} {
+      set mask [expr {$mask | $cell_owner($source)}]
+    } elseif {[info exists cell_inputs($source)]} {
+      set mask [expr {$mask | [fanin_units $source]}]
+    }
+  }
+  set unit_fanin($cell) $mask
+  return $mask
+}
+
+proc fanout_units {cell} {
+  global unit_fanout cell_outputs net_loads cell_owner cell_inputs
+  if {[info exists unit_fanout($cell)]} {
+    return $unit_fanout($cell)
+  }
+  set unit_fanout($cell) 0
+  set mask 0
+  foreach net $cell_outputs($cell) {
+    if {![info exists net_loads($net)]} {
+      continue
+    }
+    foreach {sink data} $net_loads($net) {
+      if {[info exists cell_owner($sink)]} {
+        if {$data} {
+          set mask [expr {$mask | $cell_owner($sink)}]
+        }
+      } elseif {[info exists cell_inputs($sink)]} {
+        set mask [expr {$mask | [fanout_units $sink]}]
+      }
+    }
+  }
+  set unit_fanout($cell) $mask
+  return $mask
+}
+
+proc cell_units {registers tree units} {
+  global unit_fanin unit_fanout cell_inputs cell_outputs net_driver net_loads cell_owner
+  array unset unit_fanin
+  array unset unit_fanout
+  array unset cell_inputs
+  array unset cell_outputs
+  array unset net_driver
+  array unset net_loads
+  array unset cell_owner
+
+  set names [concat $units other]
+  set bit 1
+  foreach unit $names {
+    set unit_bit($unit) $bit
+    set bit_unit($bit) $unit
+    set bit [expr {$bit << 1}]
+  }
+  set result [dict create]
+  foreach cell $tree {
+    set clocked([plain_name $cell]) 1
+  }
+  foreach cell $registers {
+    set name [plain_name $cell]
+    set cell_owner($name) $unit_bit([unit_of_name $name $units])
+    dict set result $name [unit_of_name $name $units]
+  }
+  foreach cell $tree {
+    if {[string match $::clock_gate_cells [get_property $cell ref_name]]} {
+      set cell_owner([plain_name $cell]) $unit_bit([unit_of_name [plain_name $cell] $units])
+    }
+  }
+
+  # connections of every cell that is neither a register nor in the tree
+  foreach cell [library_cells] {
+    set name [plain_name $cell]
+    if {![info exists cell_owner($name)] && ![info exists clocked($name)]} {
+      set cell_inputs($name) {}
+      set cell_outputs($name) {}
+    }
+  }
+  foreach pin [get_pins *] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set net [get_full_name $net]
+    set full [plain_name $pin]
+    set cell [string range $full 0 [expr {[string last / $full] - 1}]]
+    set port [string range $full [expr {[string last / $full] + 1}] end]
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      set net_driver($net) $cell
+      if {[info exists cell_outputs($cell)]} {
+        lappend cell_outputs($cell) $net
+      }
+    } elseif {$direction eq "input"} {
+      if {[info exists cell_inputs($cell)]} {
+        lappend cell_inputs($cell) $net
+        lappend net_loads($net) $cell 0
+      } elseif {[info exists cell_owner($cell)]} {
+        set data [expr {$port ni $::scan_pins && ![get_property $pin is_register_clock]}]
+        lappend net_loads($net) $cell $data
+      }
+    }
+  }
+
+  set rules [dict create "both sides" 0 "fan-in" 0 "fan-out" 0 "neither, so other" 0]
+  foreach cell [array names cell_inputs] {
+    set in [fanin_units $cell]
+    set out [fanout_units $cell]
+    set both [expr {$in & $out}]
+    if {[single_unit $both]} {
+      dict set result $cell $bit_unit($both)
+      dict incr rules "both sides"
+    } elseif {[single_unit $in]} {
+      dict set result $cell $bit_unit($in)
+      dict incr rules "fan-in"
+    } elseif {[single_unit $out]} {
+      dict set result $cell $bit_unit($out)
+      dict incr rules "fan-out"
+    } else {
+      dict set result $cell other
+      dict incr rules "neither, so other"
+    }
+  }
+  return [list $result $rules]
 }
 
 if {[catch {
@@ -188,68 +428,129 @@ if {[catch {
   read_spef [existing $build_dir/$level/spef/$level.final.slow.spef]
   read_mode $level func
 
+  set macros [list $sram_cell $lane_design]
   set sources {}
   foreach clock [all_clocks] {
     lappend sources {*}[get_property $clock sources]
   }
-  set tree [clock_tree_cells $sources [list $sram_cell $lane_design]]
-  set clock_gates [llength [get_cells -quiet * -filter "is_clock_gate == 1"]]
+  set tree [clock_tree_cells $sources $macros]
+  set gates [lsearch -all -inline -glob [lmap cell $tree {get_property $cell ref_name}] $clock_gate_cells]
   set tree_types [dict create]
   foreach cell $tree {
     dict incr tree_types [get_property $cell ref_name]
   }
 
-  # activity
-  set activity_file $activity_dir/$level/activity/activity.tcl
+  # activity of the traffic window
+  set activity_file [existing $activity_dir/$level/activity/activity.tcl]
+  set run [activity_basis [file dirname $activity_file]]
+  set activity [read_activity $activity_file]
+  set from_ns [dict get $run from]
+  set to_ns [dict get $run to]
   set basis {}
-  if {[file isfile $activity_file]} {
-    lassign [activity_basis [existing [file dirname $activity_file]/run.log]] test clocks
-    set window 0.0
-    dict for {port timing} $clocks {
-      lassign $timing period cycles
-      set window [expr {max($window, $period * $cycles)}]
-    }
+  lappend basis "activity $activity_file"
+  lappend basis "bench run: test [dict get $run test]"
+  lappend basis [format "window %s to %s ns (%.2f us), rates counted inside it" $from_ns $to_ns [expr {($to_ns - $from_ns) / 1e3}]]
 
-    # Clock pins keep the rate of their clock whatever is set on them, and the
-    # bench stops the link clocks while it configures the block. Each clock is
-    # therefore made again with the mean period that it had over the run.
-    foreach clock [all_clocks] {
-      set port [get_full_name [lindex [get_property $clock sources] 0]]
-      if {![dict exists $clocks $port]} {
-        error "clock [get_full_name $clock] did not run in the workload"
-      }
-      set cycles [lindex [dict get $clocks $port] 1]
-      create_clock -name [get_full_name $clock] -period [expr {$window * 1e3 / $cycles}] \
-        [get_property $clock sources]
+  # Every clock runs at its bench period in the window, and one that does not
+  # means that the window or the run is wrong.
+  foreach clock [all_clocks] {
+    set port [activity_name [lindex [get_property $clock sources] 0]]
+    if {![dict exists $activity $port]} {
+      error "no activity recorded for clock port $port"
     }
-    set_propagated_clock [all_clocks]
-
-    lassign [annotate [read_activity $activity_file]] found missing
-    lappend basis "activity $activity_file"
-    lappend basis "bench run: test $test"
-    dict for {port timing} $clocks {
-      lassign $timing period cycles
-      set running [expr {$period * $cycles}]
-      lappend basis [format "clock %s: %d cycles of %.4f ns, running %.2f us of the %.2f us run (%.0f%%)" \
-        $port $cycles $period [expr {$running / 1e3}] [expr {$window / 1e3}] [expr {100.0 * $running / $window}]]
+    if {![dict exists $run periods $port]} {
+      error "the activity run names no bench period for clock port $port"
     }
-    lappend basis "pins annotated: $found, connected pins without a recorded rate: $missing"
-  } else {
-    set_power_activity -input -activity 0.1 -duty 0.5
-    lappend basis "no workload activity at $activity_file"
-    lappend basis "default activity: 0.1 toggles per core period at every input, propagated; clocks at their SDC rate"
+    set rate [lindex [dict get $activity $port] 0]
+    if {![string is double -strict $rate] || $rate <= 0} {
+      error "clock port $port did not toggle in the window"
+    }
+    set period [expr {2e9 / $rate}]
+    set bench [dict get $run periods $port]
+    if {abs($period - $bench) > 1e-3 * $bench} {
+      error [format "clock port %s ran at a mean period of %.5f ns in the window, not at its bench period of %s ns" $port $period $bench]
+    }
+    lappend basis [format "clock %s: %.5f ns in the window (bench %s ns)" $port $period $bench]
   }
-  lappend basis "clock gates in the netlist: $clock_gates"
+
+  # The timer gives every pin of a clock network its clock's rate, whatever
+  # is set on it, which would hide what a clock gate saves. With the clocks
+  # deleted every pin takes the rate that the run recorded, and the slews
+  # still come from the layout.
+  delete_clock [all_clocks]
+
+  lassign [annotate $activity] found missing
+  lappend basis "pins annotated: $found, connected pins without a recorded rate: $missing"
+  lappend basis "clock gates: [llength [get_cells -quiet * -filter "is_clock_gate == 1"]] in the netlist, [llength $gates] in the clock tree"
   lappend basis "clock tree cells: [join [lmap {type count} [lsort -stride 2 -index 1 -integer -decreasing $tree_types] {list $count $type}] {, }]"
 
   set groups [group_power $power_dir/$level.groups.rpt]
-  set tree_power [add_rows [instance_rows $tree $power_dir/$level.clock_tree.rpt]]
   set total [dict get $groups Total]
+  set everything [instance_rows [get_cells *] $power_dir/$level.instances.rpt]
+  set everything_power [add_rows $everything]
+  if {abs([power_total $everything_power] - [power_total $total]) > 1e-3 * [power_total $total]} {
+    error "the cells' power adds up to [power_total $everything_power] W, the level's total is [power_total $total] W"
+  }
+  foreach row $everything {
+    set cell_power([lindex $row 0]) [lrange $row 1 3]
+  }
+  set tree_power [add_rows [instance_rows $tree $power_dir/$level.clock_tree.rpt]]
+  set gate_power {0.0 0.0 0.0}
+  foreach cell $tree {
+    if {[string match $clock_gate_cells [get_property $cell ref_name]]} {
+      set gate_power [lmap a $gate_power b $cell_power([plain_name $cell]) {expr {$a + $b}}]
+    }
+  }
+  set registers [register_cells $macros]
+  set register_power [add_rows [instance_rows $registers $power_dir/$level.registers.rpt]]
 
   if {$level eq $lane_design} {
+    # units
+    lassign [cell_units $registers $tree $lane_units] units rules
+    set parts [dict create]
+    foreach unit [concat $lane_units other] {
+      dict set parts $unit [list 0 0 {0.0 0.0 0.0}]
+    }
+    foreach cell [library_cells] {
+      set name [plain_name $cell]
+      if {![dict exists $units $name]} {
+        continue
+      }
+      lassign [dict get $parts [dict get $units $name]] count flops power
+      incr count
+      set power [lmap a $power b $cell_power($name) {expr {$a + $b}}]
+      dict set parts [dict get $units $name] [list $count $flops $power]
+    }
+    foreach cell $registers {
+      set unit [dict get $units [plain_name $cell]]
+      lassign [dict get $parts $unit] count flops power
+      dict set parts $unit [list $count [incr flops] $power]
+    }
+    lappend basis "gates and buffers charged by their connections: [join [lmap {rule count} $rules {format "%d by %s" $count $rule}] {, }]"
+
+    # kinds, clock pins last because they change the activity
+    set clock_rows [clock_pin_rows $registers $activity $power_dir/$level.registers_clock_only.rpt]
+    set clock_pins [clock_pin_power $clock_rows]
+    foreach unit [concat $lane_units other] {
+      set unit_clock_rows($unit) {}
+    }
+    foreach row $clock_rows {
+      lappend unit_clock_rows([dict get $units [lindex $row 0]]) $row
+    }
+    lappend basis "register clock pins: the registers' power again with every data, scan and output pin at zero activity"
+
     set channel [open $power_dir/$level.parts w]
     puts $channel [list lane 1 $total]
     puts $channel [list lane_clock_tree [llength $tree] $tree_power]
+    dict for {unit part} $parts {
+      puts $channel [list unit $unit {*}$part [clock_pin_power $unit_clock_rows($unit)]]
+    }
+    puts $channel [list kind clock_pins [llength $registers] $clock_pins]
+    puts $channel [list kind registers [llength $registers] [subtract $register_power $clock_pins]]
+    puts $channel [list kind tree [llength $tree] $tree_power]
+    puts $channel [list kind gates [llength $gates] $gate_power]
+    puts $channel [list kind logic [expr {[llength [library_cells]] - [llength $registers] - [llength $tree]}] \
+      [subtract $total $register_power $tree_power]]
     foreach line $basis {
       puts $channel [list basis $line]
     }
@@ -273,22 +574,41 @@ if {[catch {
   }
   set top_cells [expr {-[llength $tree]}]
   dict for {master count} $masters {
-    if {$master ni [list $sram_cell $lane_design] && [llength [get_lib_cells -quiet */$master]] > 0} {
+    if {$master ni $macros && [llength [get_lib_cells -quiet */$master]] > 0} {
       incr top_cells $count
     }
   }
+  set clock_pins [clock_pin_power [clock_pin_rows $registers $activity $power_dir/$level.registers_clock_only.rpt]]
 
   set lane_parts [dict create]
+  set lane_units_power [dict create]
+  set lane_kinds [dict create]
   set lane_basis {}
   set channel [open [existing $power_dir/$lane_design.parts]]
   while {[gets $channel line] >= 0} {
-    if {[lindex $line 0] eq "basis"} {
-      lappend lane_basis [lindex $line 1]
-    } else {
-      dict set lane_parts [lindex $line 0] [lrange $line 1 2]
+    switch [lindex $line 0] {
+      basis {lappend lane_basis [lindex $line 1]}
+      unit {dict set lane_units_power [lindex $line 1] [lrange $line 2 5]}
+      kind {dict set lane_kinds [lindex $line 1] [lrange $line 2 3]}
+      default {dict set lane_parts [lindex $line 0] [lrange $line 1 2]}
     }
   }
   close $channel
+  foreach part {lane lane_clock_tree} {
+    if {![dict exists $lane_parts $part]} {
+      error "no $part figure in $power_dir/$lane_design.parts"
+    }
+  }
+  foreach unit [concat $lane_units other] {
+    if {![dict exists $lane_units_power $unit]} {
+      error "no figure for unit $unit in $power_dir/$lane_design.parts"
+    }
+  }
+  foreach kind {clock_pins registers tree gates logic} {
+    if {![dict exists $lane_kinds $kind]} {
+      error "no $kind figure in $power_dir/$lane_design.parts"
+    }
+  }
   lassign [dict get $lane_parts lane] - lane_power
   lassign [dict get $lane_parts lane_clock_tree] lane_tree_count lane_tree_power
   set copies [llength $lanes]
@@ -297,9 +617,10 @@ if {[catch {
     {expr {$a + $b + $c + $d + $e}}]
 
   set lines {}
-  lappend lines "Power at TT (0.7 V, 25 C) of build $build_dir, on the activity listed below"
+  lappend lines "Power at TT (0.7 V, 25 C) of build $build_dir,"
+  lappend lines "in the traffic window $from_ns to $to_ns ns of the workload run"
   lappend lines ""
-  lappend lines [format "%-36s %6s %10s %10s %10s %10s" part count internal switching leakage "total (mW)"]
+  lappend lines [mw_header part]
   lappend lines [mw_row "lane ($lane_design), each" 1 $lane_power]
   lappend lines [mw_row "  of which its clock tree" $lane_tree_count $lane_tree_power]
   lappend lines [mw_row "lanes" $copies $lanes_power]
@@ -311,8 +632,39 @@ if {[catch {
   # the switching of the top's nets that the lane pins drive.
   lappend lines [mw_row "top nets driven by the lanes" $copies $lane_view_power]
   lappend lines [mw_row "total" "" $sum]
+
   lappend lines ""
-  lappend lines [format "%-36s %6s %10s %10s %10s %10s" SRAM "" internal switching leakage "total (mW)"]
+  # The last column is the part of the total that the registers' clock pins take.
+  lappend lines [format "%-42s %6s %6s %10s %10s %10s %10s %10s" "lane by unit" cells flops internal switching leakage "total (mW)" "clock pins"]
+  foreach unit [concat $lane_units other] {
+    lassign [dict get $lane_units_power $unit] count flops power clock_power
+    lassign [scale $power 1e3] internal switching leakage
+    set label [expr {$unit eq "other" ? "other (synchronizers, lockups, shared)" : $unit}]
+    lappend lines [format "%-42s %6d %6d %10.3f %10.3f %10.3f %10.3f %10.3f" $label $count $flops \
+      $internal $switching $leakage [expr {$internal + $switching + $leakage}] [expr {1e3 * [power_total $clock_power]}]]
+  }
+  lassign [scale $lane_tree_power 1e3] internal switching leakage
+  lappend lines [format "%-42s %6d %6s %10.3f %10.3f %10.3f %10.3f" "clock tree" $lane_tree_count "" \
+    $internal $switching $leakage [expr {$internal + $switching + $leakage}]]
+
+  lappend lines ""
+  lappend lines [mw_header "lane by kind"]
+  lappend lines [mw_row "register clock pins" {*}[dict get $lane_kinds clock_pins]]
+  lappend lines [mw_row "registers, the rest" {*}[dict get $lane_kinds registers]]
+  lappend lines [mw_row "clock tree" {*}[dict get $lane_kinds tree]]
+  lappend lines [mw_row "  of which clock gates" {*}[dict get $lane_kinds gates]]
+  lappend lines [mw_row "combinational logic" {*}[dict get $lane_kinds logic]]
+
+  lappend lines ""
+  lappend lines [mw_header "top's own logic by kind"]
+  lappend lines [mw_row "register clock pins" [llength $registers] $clock_pins]
+  lappend lines [mw_row "registers, the rest" [llength $registers] [subtract $register_power $clock_pins]]
+  lappend lines [mw_row "clock tree" [llength $tree] $tree_power]
+  lappend lines [mw_row "  of which clock gates" [llength $gates] $gate_power]
+  lappend lines [mw_row "combinational logic" [expr {$top_cells - [llength $registers]}] [subtract $top_logic $register_power]]
+
+  lappend lines ""
+  lappend lines [mw_header SRAM]
   foreach row [lsort -index 0 $sram_rows] {
     lappend lines [mw_row [lindex $row 0] 1 [lrange $row 1 3]]
   }
@@ -325,6 +677,7 @@ if {[catch {
   foreach line $basis {
     lappend lines "  $line"
   }
+  lappend lines "  register clock pins: the registers' power again with every data, scan and output pin at zero activity"
   set channel [open $power_dir/breakdown.txt w]
   puts $channel [join $lines \n]
   close $channel

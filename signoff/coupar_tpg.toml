@@ -35,7 +35,14 @@ reason = "scan flops, chains and lockup latches are added in layout"
 # rails 25 um apart, where the block's M8 and M9 straps of that rail cross. Each bump
 # is a 16 um pad over its M9 strap, taken as feed points 4 um apart along the strap,
 # where the strap runs (pdngen stops each M9 strap at its last M8 crossing).
+#
+# Power while traffic flows. The workload run at seed 1 prints
+# "crossing 0 released at edge 40618": core edge n falls at 0.499 + 0.998 (n - 1) ns,
+# so the first release is at 40,536.3 ns, when all eight links have delivered frame 0.
+# Traffic and its checks go on until the run ends at 51,678 ns.
 [power]
+from_ns = 40540
+to_ns = 51670
 macro_mw.fakeram7_256x32 = 2.0
 sources.VDD = [["M9", 37.5, 37.5], ["M9", 37.5, 41.5], ["M9", 37.5, 45.5], ["M9", 37.5, 79.5], ["M9", 37.5, 83.5], ["M9", 37.5, 87.5], ["M9", 37.5, 91.5], ["M9", 37.5, 95.5], ["M9", 37.5, 129.5], ["M9", 37.5, 133.5], ["M9", 37.5, 137.5], ["M9", 37.5, 141.5], ["M9", 37.5, 145.5], ["M9", 37.5, 179.5], ["M9", 37.5, 183.5], ["M9", 37.5, 187.5], ["M9", 87.5, 37.5], ["M9", 87.5, 41.5], ["M9", 87.5, 45.5], ["M9", 87.5, 79.5], ["M9", 87.5, 83.5], ["M9", 87.5, 87.5], ["M9", 87.5, 91.5], ["M9", 87.5, 95.5], ["M9", 87.5, 129.5], ["M9", 87.5, 133.5], ["M9", 87.5, 137.5], ["M9", 87.5, 141.5], ["M9", 87.5, 145.5], ["M9", 87.5, 179.5], ["M9", 87.5, 183.5], ["M9", 87.5, 187.5], ["M9", 137.5, 37.5], ["M9", 137.5, 41.5], ["M9", 137.5, 45.5], ["M9", 137.5, 79.5], ["M9", 137.5, 83.5], ["M9", 137.5, 87.5], ["M9", 137.5, 91.5], ["M9", 137.5, 95.5], ["M9", 137.5, 129.5], ["M9", 137.5, 133.5], ["M9", 137.5, 137.5], ["M9", 137.5, 141.5], ["M9", 137.5, 145.5], ["M9", 137.5, 179.5], ["M9", 137.5, 183.5], ["M9", 137.5, 187.5], ["M9", 187.5, 37.5], ["M9", 187.5, 41.5], ["M9", 187.5, 45.5], ["M9", 187.5, 79.5], ["M9", 187.5, 83.5], ["M9", 187.5, 87.5], ["M9", 187.5, 91.5], ["M9", 187.5, 95.5], ["M9", 187.5, 129.5], ["M9", 187.5, 133.5], ["M9", 187.5, 137.5], ["M9", 187.5, 141.5], ["M9", 187.5, 145.5], ["M9", 187.5, 179.5], ["M9", 187.5, 183.5], ["M9", 187.5, 187.5], ["M9", 237.5, 37.5], ["M9", 237.5, 41.5], ["M9", 237.5, 45.5], ["M9", 237.5, 79.5], ["M9", 237.5, 83.5], ["M9", 237.5, 87.5], ["M9", 237.5, 91.5], ["M9", 237.5, 95.5], ["M9", 237.5, 129.5], ["M9", 237.5, 133.5], ["M9", 237.5, 137.5], ["M9", 237.5, 141.5], ["M9", 237.5, 145.5], ["M9", 237.5, 179.5], ["M9", 237.5, 183.5], ["M9", 237.5, 187.5], ["M9", 287.5, 37.5], ["M9", 287.5, 41.5], ["M9", 287.5, 45.5], ["M9", 287.5, 79.5], ["M9", 287.5, 83.5], ["M9", 287.5, 87.5], ["M9", 287.5, 91.5], ["M9", 287.5, 95.5], ["M9", 287.5, 129.5], ["M9", 287.5, 133.5], ["M9", 287.5, 137.5], ["M9", 287.5, 141.5], ["M9", 287.5, 145.5], ["M9", 287.5, 179.5], ["M9", 287.5, 183.5], ["M9", 287.5, 187.5], ["M9", 337.5, 37.5], ["M9", 337.5, 41.5], ["M9", 337.5, 45.5], ["M9", 337.5, 79.5], ["M9", 337.5, 83.5], ["M9", 337.5, 87.5], ["M9", 337.5, 91.5], ["M9", 337.5, 95.5], ["M9", 337.5, 129.5], ["M9", 337.5, 133.5], ["M9", 337.5, 137.5], ["M9", 337.5, 141.5], ["M9", 337.5, 145.5], ["M9", 337.5, 179.5], ["M9", 337.5, 183.5], ["M9", 337.5, 187.5], ["M9", 387.5, 37.5], ["M9", 387.5, 41.5], ["M9", 387.5, 45.5], ["M9", 387.5, 79.5], ["M9", 387.5, 83.5], ["M9", 387.5, 87.5], ["M9", 387.5, 91.5], ["M9", 387.5, 95.5], ["M9", 387.5, 129.5], ["M9", 387.5, 133.5], ["M9", 387.5, 137.5], ["M9", 387.5, 141.5], ["M9", 387.5, 145.5], ["M9", 387.5, 179.5], ["M9", 387.5, 183.5], ["M9", 387.5, 187.5]]
 sources.VSS = [["M9", 12.5, 12.5], ["M9", 12.5, 16.5], ["M9", 12.5, 20.5], ["M9", 12.5, 54.5], ["M9", 12.5, 58.5], ["M9", 12.5, 62.5], ["M9", 12.5, 66.5], ["M9", 12.5, 70.5], ["M9", 12.5, 104.5], ["M9", 12.5, 108.5], ["M9", 12.5, 112.5], ["M9", 12.5, 116.5], ["M9", 12.5, 120.5], ["M9", 12.5, 154.5], ["M9", 12.5, 158.5], ["M9", 12.5, 162.5], ["M9", 62.5, 12.5], ["M9", 62.5, 16.5], ["M9", 62.5, 20.5], ["M9", 62.5, 54.5], ["M9", 62.5, 58.5], ["M9", 62.5, 62.5], ["M9", 62.5, 66.5], ["M9", 62.5, 70.5], ["M9", 62.5, 104.5], ["M9", 62.5, 108.5], ["M9", 62.5, 112.5], ["M9", 62.5, 116.5], ["M9", 62.5, 120.5], ["M9", 62.5, 154.5], ["M9", 62.5, 158.5], ["M9", 62.5, 162.5], ["M9", 112.5, 12.5], ["M9", 112.5, 16.5], ["M9", 112.5, 20.5], ["M9", 112.5, 54.5], ["M9", 112.5, 58.5], ["M9", 112.5, 62.5], ["M9", 112.5, 66.5], ["M9", 112.5, 70.5], ["M9", 112.5, 104.5], ["M9", 112.5, 108.5], ["M9", 112.5, 112.5], ["M9", 112.5, 116.5], ["M9", 112.5, 120.5], ["M9", 112.5, 154.5], ["M9", 112.5, 158.5], ["M9", 112.5, 162.5], ["M9", 162.5, 12.5], ["M9", 162.5, 16.5], ["M9", 162.5, 20.5], ["M9", 162.5, 54.5], ["M9", 162.5, 58.5], ["M9", 162.5, 62.5], ["M9", 162.5, 66.5], ["M9", 162.5, 70.5], ["M9", 162.5, 104.5], ["M9", 162.5, 108.5], ["M9", 162.5, 112.5], ["M9", 162.5, 116.5], ["M9", 162.5, 120.5], ["M9", 162.5, 154.5], ["M9", 162.5, 158.5], ["M9", 162.5, 162.5], ["M9", 212.5, 12.5], ["M9", 212.5, 16.5], ["M9", 212.5, 20.5], ["M9", 212.5, 54.5], ["M9", 212.5, 58.5], ["M9", 212.5, 62.5], ["M9", 212.5, 66.5], ["M9", 212.5, 70.5], ["M9", 212.5, 104.5], ["M9", 212.5, 108.5], ["M9", 212.5, 112.5], ["M9", 212.5, 116.5], ["M9", 212.5, 120.5], ["M9", 212.5, 154.5], ["M9", 212.5, 158.5], ["M9", 212.5, 162.5], ["M9", 262.5, 12.5], ["M9", 262.5, 16.5], ["M9", 262.5, 20.5], ["M9", 262.5, 54.5], ["M9", 262.5, 58.5], ["M9", 262.5, 62.5], ["M9", 262.5, 66.5], ["M9", 262.5, 70.5], ["M9", 262.5, 104.5], ["M9", 262.5, 108.5], ["M9", 262.5, 112.5], ["M9", 262.5, 116.5], ["M9", 262.5, 120.5], ["M9", 262.5, 154.5], ["M9", 262.5, 158.5], ["M9", 262.5, 162.5], ["M9", 312.5, 12.5], ["M9", 312.5, 16.5], ["M9", 312.5, 20.5], ["M9", 312.5, 54.5], ["M9", 312.5, 58.5], ["M9", 312.5, 62.5], ["M9", 312.5, 66.5], ["M9", 312.5, 70.5], ["M9", 312.5, 104.5], ["M9", 312.5, 108.5], ["M9", 312.5, 112.5], ["M9", 312.5, 116.5], ["M9", 312.5, 120.5], ["M9", 312.5, 154.5], ["M9", 312.5, 158.5], ["M9", 312.5, 162.5], ["M9", 362.5, 12.5], ["M9", 362.5, 16.5], ["M9", 362.5, 20.5], ["M9", 362.5, 54.5], ["M9", 362.5, 58.5], ["M9", 362.5, 62.5], ["M9", 362.5, 66.5], ["M9", 362.5, 70.5], ["M9", 362.5, 104.5], ["M9", 362.5, 108.5], ["M9", 362.5, 112.5], ["M9", 362.5, 116.5], ["M9", 362.5, 120.5], ["M9", 362.5, 154.5], ["M9", 362.5, 158.5], ["M9", 362.5, 162.5]]

@@ -108,3 +108,11 @@ reason = "each reset reaches the other domain only through a tpg_reset_sync of t
 scheme = "qualified"
 from = ["u_buffer.storage"]
 reason = "buffer words are read only once the synchronized write pointer covers them, and are not written again before the synchronized read pointer has passed them"
+
+# Power while traffic flows. The workload run at seed 1 prints
+# "crossing 0 released at edge 40618": core edge n falls at 0.499 + 0.998 (n - 1) ns,
+# so the first release is at 40,536.3 ns, when all eight links have delivered frame 0.
+# Traffic and its checks go on until the run ends at 51,678 ns.
+[power]
+from_ns = 40540
+to_ns = 51670
