@@ -9,7 +9,10 @@ the clock and power plans, and the design's own hazards. Only faults that
 could be shown with a failing case were kept. R1 to R11 come from the first
 review and R12 to R15 from a second review of the revised plan. R16 to R18
 were found later by the testbench and by netlist simulation, and the
-specification carries their fixes too. Every fix is
+specification carries their fixes too. R19 to R23 and R25 were raised against
+the clock gating plan of release 1.1 before its RTL was written, and R24, R26
+and R27 were found in the first synthesis and layout of the gated design.
+Every fix is
 now part of the Coupar-TPG specification, and each row names the bench run
 (``test=NAME``) or flow check that covers it.
 
@@ -183,6 +186,93 @@ now part of the Coupar-TPG specification, and each row names the bench run
      - The specification requires every clock to run through its reset at
        power-up, and states that a domain is undefined until then.
      - sign-off's netlist simulation from random starts (gatesim)
+   * - R19
+     - A register behind a clock gate whose enable is low misses the scan
+       clock's edges, so the chain through it loses its bits in the shift
+       mode.
+     - high
+     - Every gate is the kit's integrated clock gate behind
+       ``tpg_clock_gate``, with ``test_mode`` on its test enable. The tester
+       holds ``test_mode`` at 1 through shift and capture, so every gate
+       passes every scan clock edge.
+     - ``scripts/scan_shift`` (every chain flushed on the final netlists) and
+       sign-off's shift-mode timing
+   * - R20
+     - The timer passes no clock edge through an integrated gate whose test
+       enable is held at 1. With the shift SDC's ``test_mode`` of 1, every
+       register behind a gate was untimed in the layout flow's shift sessions
+       (no path to ``u_buffer.storage`` on the synthesized lane), so their
+       shift hold would not be repaired.
+     - high
+     - The flow's shift sessions and the project's own shift-mode reports
+       free ``test_mode`` again after the SDC. Only ``scan_clk`` is defined in
+       that mode, so the clock muxes that ``test_mode`` also selects see no
+       other clock. Sign-off times these registers itself.
+     - shift hold in the flow's reports and in sign-off's slack check
+   * - R21
+     - The state file, the calibration words, the window and the error
+       counters reset synchronously. Gated on their write enables alone, a
+       core reset would not reach them, and a lane would leave reset with the
+       spill state of the previous run.
+     - high
+     - Each of these gates also opens while ``core_rst_n`` is low.
+     - ``test=resets``, ``scripts/reset_xcheck`` (four-state) and sign-off's
+       netlist simulation from random starts
+   * - R22
+     - The enable of each reader word gate comes from the store decision,
+       which the buffer's first-word bit reaches from the link clock. Without
+       an exception, synthesis timed that bit into the gate at the closest
+       pair of core and link edges (-282 ps).
+     - medium
+     - The buffer-word exception of two core periods also covers the reader
+       gates' enable pins, for the same reason as the reader's D inputs: a
+       word is read only two core edges after its pointer has crossed.
+     - sign-off's crossings and exceptions checks, ``test=skewmax`` and
+       ``test=relock``
+   * - R23
+     - A gate at the root of its bank sees the clock one subtree earlier than
+       the bank's registers, so its enable has that much less setup time than
+       a D input, and an enable that changed while the clock is high would
+       cut the gated pulse.
+     - medium
+     - Enables come from registers through at most a 5-bit compare and an
+       AND, and the integrated cell's latch holds the enable while the clock
+       is high. Clock-gating setup and hold are timed at SS and FF in both
+       modes.
+     - sign-off's slack check (clock-gating checks)
+   * - R24
+     - The placer left each gate beside its enable logic, up to 25 um from
+       its bank, so the gated net, which toggles on every enabled edge, ran
+       that far and the tree builder balanced the banks coarsely (22.6 ps of
+       core skew in the lane at the tree stage).
+     - low
+     - Each gate is moved to the centre of its bank before the tree is built
+       (12.2 ps).
+     - ``scripts/clock_tree_report``
+   * - R25
+     - An error counter saturates at 0xFFFF. A counter gate that opened on
+       every event would let a saturated counter wrap to 0 on its next error.
+     - medium
+     - The counter gate's enable keeps the saturation compare.
+     - ``test=saturation`` (outside the sign-off list, see the mutant table
+       below)
+   * - R26
+     - The top's tree step hangs each template SRAM on the leaf of the
+       nearest register of its port. With the capture register gated, that
+       register could sit behind the gate, and the SRAM of ``u_template3``
+       was clocked only when a register read was captured.
+     - high
+     - The hook-up takes only registers that no gate serves.
+     - sign-off's netlist simulation (template reads in every run) and the
+       tree log
+   * - R27
+     - The synthesis reader turned each array written by several gated
+       processes into a memory with a write port per clock, which sign-off's
+       register check could not map to registers.
+     - medium
+     - The gated banks are packed vectors, so every word is a register of its
+       own.
+     - sign-off's rtl check
 
 Mutants that the sign-off draws leave alive
 -------------------------------------------
