@@ -97,9 +97,10 @@ set_false_path -hold -from $lock -to $lock_sync
 # buffer words
 # A word and the write pointer that covers it leave on the same link edge. The reader
 # loads the word no earlier than two core edges after the pointer reaches its first
-# synchronizer stage, so the words get two core periods.
+# synchronizer stage, so the words get two core periods. The same holds for the enables
+# of the reader's word gates, which the first-word bit reaches.
 set buffer_words [get_pins u_buffer.storage*/CLK]
-set reader_inputs [get_pins u_reader.*/D]
+set reader_inputs [get_pins {u_reader.*/D u_reader.*/ENA}]
 set_max_delay 1996 -ignore_clock_latency -from $buffer_words -to $reader_inputs
 set_false_path -hold -from $buffer_words -to $reader_inputs
 

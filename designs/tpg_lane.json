@@ -3,6 +3,7 @@
  "files": [
   "rtl/tpg_sync.sv",
   "rtl/tpg_reset_sync.sv",
+  "rtl/tpg_clock_gate.sv",
   "rtl/tpg_lane_align.sv",
   "rtl/tpg_lane_buffer.sv",
   "rtl/tpg_lane_reader.sv",

@@ -174,6 +174,7 @@ module coupar_tpg (
   tpg_apb_regs u_apb_regs (
     .apb_clk          (apb_clock),
     .apb_rst_n        (apb_reset_n),
+    .test_mode        (test_mode),
     .core_active_n    (core_active_apb_n),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
@@ -449,6 +450,7 @@ module coupar_tpg (
   tpg_template_port u_template0 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[0]),
     .tpl_addr     (tpl_addr[0]),
     .tpl_frac     (tpl_frac[0]),
@@ -463,6 +465,7 @@ module coupar_tpg (
   tpg_template_port u_template1 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[1]),
     .tpl_addr     (tpl_addr[1]),
     .tpl_frac     (tpl_frac[1]),
@@ -477,6 +480,7 @@ module coupar_tpg (
   tpg_template_port u_template2 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[2]),
     .tpl_addr     (tpl_addr[2]),
     .tpl_frac     (tpl_frac[2]),
@@ -491,6 +495,7 @@ module coupar_tpg (
   tpg_template_port u_template3 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[3]),
     .tpl_addr     (tpl_addr[3]),
     .tpl_frac     (tpl_frac[3]),
@@ -505,6 +510,7 @@ module coupar_tpg (
   tpg_template_port u_template4 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[4]),
     .tpl_addr     (tpl_addr[4]),
     .tpl_frac     (tpl_frac[4]),
@@ -519,6 +525,7 @@ module coupar_tpg (
   tpg_template_port u_template5 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[5]),
     .tpl_addr     (tpl_addr[5]),
     .tpl_frac     (tpl_frac[5]),
@@ -533,6 +540,7 @@ module coupar_tpg (
   tpg_template_port u_template6 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[6]),
     .tpl_addr     (tpl_addr[6]),
     .tpl_frac     (tpl_frac[6]),
@@ -547,6 +555,7 @@ module coupar_tpg (
   tpg_template_port u_template7 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .tpl_valid    (tpl_valid[7]),
     .tpl_addr     (tpl_addr[7]),
     .tpl_frac     (tpl_frac[7]),

@@ -9,6 +9,7 @@ module tpg_apb_regs (
   // APB side
   input  logic              apb_clk,
   input  logic              apb_rst_n,
+  input  logic              test_mode,
   input  logic              core_active_n,
   input  logic              apb_psel,
   input  logic              apb_penable,
@@ -93,12 +94,19 @@ module tpg_apb_regs (
   logic [31:0] hold_wdata;
   logic        hold_write;
 
-  always_ff @(posedge apb_clk) begin
-    if (apb_psel && !apb_penable) begin
-      hold_addr <= apb_paddr[15:2];
-      hold_wdata <= apb_pwdata;
-      hold_write <= apb_pwrite;
-    end
+  logic hold_clk;
+
+  tpg_clock_gate u_hold_gate (
+    .clk         (apb_clk),
+    .enable      (apb_psel && !apb_penable),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr <= apb_paddr[15:2];
+    hold_wdata <= apb_pwdata;
+    hold_write <= apb_pwrite;
   end
 
   // APB state machine
@@ -176,12 +184,19 @@ module tpg_apb_regs (
   logic        command_write;
   logic        command_load;
 
-  always_ff @(posedge core_clk) begin
-    if (command_load) begin
-      command_addr <= hold_addr;
-      command_wdata <= hold_wdata;
-      command_write <= hold_write;
-    end
+  logic command_clk;
+
+  tpg_clock_gate u_command_gate (
+    .clk         (core_clk),
+    .enable      (command_load),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_addr <= hold_addr;
+    command_wdata <= hold_wdata;
+    command_write <= hold_write;
   end
 
   // address decode
@@ -300,12 +315,21 @@ module tpg_apb_regs (
   // read data
   // No reset here: an answer that the core finished just before its own reset must
   // still reach the bus intact.
-  always_ff @(posedge core_clk) begin
+  logic read_clk;
+
+  tpg_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (core_state inside {CORE_DECODE, CORE_LANE, CORE_TEMPLATE}),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (core_state == CORE_DECODE) begin
       core_rdata <= select_top ? top_rdata : 32'd0;
     end else if (core_state == CORE_LANE) begin
       core_rdata <= cfg_rdata[access_lane];
-    end else if (core_state == CORE_TEMPLATE) begin
+    end else begin
       core_rdata <= tpl_access_rdata[access_lane];
     end
   end

@@ -102,6 +102,7 @@ module tpg_lane #(
     .rx_clk          (rx_clk),
     .rx_rst_n        (rx_reset_n),
     .rx_core_rst_n   (rx_core_reset_n),
+    .test_mode       (test_mode),
     .write_valid     (write_valid),
     .write_word      (write_word),
     .write_full      (write_full),
@@ -126,6 +127,7 @@ module tpg_lane #(
   tpg_lane_reader u_reader (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .test_mode           (test_mode),
     .core_link_rst_n     (core_link_reset_n),
     .rel_valid           (rel_valid),
     .rel_tag             (rel_tag),
@@ -228,6 +230,7 @@ module tpg_lane #(
   tpg_lane_state u_state (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .read_enable   (state_read_enable),
     .read_channel  (state_read_channel),
     .read_data     (state_read_data),
@@ -245,6 +248,7 @@ module tpg_lane #(
   tpg_lane_calib u_calib (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .write_enable  (calib_write_enable),
     .write_channel (calib_write_channel),
     .write_data    (calib_write_data),
@@ -262,6 +266,7 @@ module tpg_lane #(
   tpg_lane_config u_config (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .test_mode           (test_mode),
     .cfg_valid           (cfg_valid),
     .cfg_write           (cfg_write),
     .cfg_addr            (cfg_addr),

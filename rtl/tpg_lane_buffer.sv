@@ -2,7 +2,8 @@
 // Each pointer counts through the middle 2 x BUFFER_DEPTH codes of the 6-bit reflected Gray
 // code, so every step, the wrap included, changes one bit, and crosses in Gray code through
 // tpg_sync. Each side holds its pointer at the first code while its own domain or the other
-// side is in reset, so both come out of any reset with the buffer empty.
+// side is in reset, so both come out of any reset with the buffer empty. Each word has its
+// own clock gate, opened by the write that addresses it.
 
 module tpg_lane_buffer #(
   parameter int BUFFER_DEPTH = 30
@@ -10,6 +11,7 @@ module tpg_lane_buffer #(
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic        rx_core_rst_n,
+  input  logic        test_mode,
   input  logic        write_valid,
   input  logic [65:0] write_word,
   output logic        write_full,
@@ -49,7 +51,7 @@ module tpg_lane_buffer #(
     return value;
   endfunction
 
-  logic [65:0] storage [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][65:0] storage;
 
   // pointers
   logic                    write_hold;
@@ -87,9 +89,19 @@ module tpg_lane_buffer #(
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (write_valid) begin
-      storage[write_address] <= write_word;
+  // storage words
+  logic [BUFFER_DEPTH-1:0] word_clk;
+
+  for (genvar word = 0; word < BUFFER_DEPTH; word++) begin : g_word
+    tpg_clock_gate u_word_gate (
+      .clk         (rx_clk),
+      .enable      (write_valid && write_address == ADDRESS_BITS'(word)),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk[word])
+    );
+
+    always_ff @(posedge word_clk[word]) begin
+      storage[word] <= write_word;
     end
   end
 

@@ -2,6 +2,7 @@
 module tpg_lane_calib (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic             write_enable,
   input  logic [4:0]       write_channel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -11,13 +12,23 @@ module tpg_lane_calib (
 );
 
   // {enable, depth, gain, pedestal}
-  logic [22:0] stored [24];
+  logic [23:0][22:0] stored;
 
-  always_ff @(posedge core_clk) begin
-    for (int channel = 0; channel < 24; channel++) begin
+  // One clock gate a channel, open for its write and during reset
+  logic [23:0] channel_clk;
+
+  for (genvar channel = 0; channel < 24; channel++) begin : g_channel
+    tpg_clock_gate u_channel_gate (
+      .clk         (core_clk),
+      .enable      (!core_rst_n || (write_enable && write_channel == 5'(channel))),
+      .test_enable (test_mode),
+      .gated_clk   (channel_clk[channel])
+    );
+
+    always_ff @(posedge channel_clk[channel]) begin
       if (!core_rst_n) begin
         stored[channel] <= 23'd0;
-      end else if (write_enable && write_channel == 5'(channel)) begin
+      end else begin
         stored[channel] <= {write_data[31], write_data[21:0]};
       end
     end

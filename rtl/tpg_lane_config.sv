@@ -6,6 +6,7 @@
 module tpg_lane_config (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic             cfg_valid,
   input  logic             cfg_write,
   input  logic [6:0]       cfg_addr,
@@ -76,11 +77,20 @@ module tpg_lane_config (
   assign calib_write_data = request_data;
 
   // Window
-  always_ff @(posedge core_clk) begin
+  logic window_clk;
+
+  tpg_clock_gate u_window_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || (write_access && window_select)),
+    .test_enable (test_mode),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (!core_rst_n) begin
       window_lo <= 6'd0;
       window_hi <= 6'd49;
-    end else if (write_access && window_select) begin
+    end else begin
       window_lo <= request_data[5:0];
       window_hi <= request_data[13:8];
     end
@@ -89,17 +99,28 @@ module tpg_lane_config (
   // Counters: CRC_ERRORS, PARTIAL_FRAMES, MISSING_FRAMES, STALE_FRAMES
   // A write clears the counter and takes precedence over a count in the same cycle.
   logic [3:0]  count_event;
-  logic [15:0] counter [4];
+  logic [3:0]  counter_clear;
+  logic [3:0]  counter_step;
+  logic [3:0]  counter_clk;
+  logic [3:0][15:0] counter;
 
   assign count_event = {event_stale_frame, event_missing_frame, event_partial_frame, event_crc_error};
 
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (!core_rst_n) begin
+  for (genvar k = 0; k < 4; k++) begin : g_counter
+    assign counter_clear[k] = write_access && counter_select[k];
+    assign counter_step[k] = count_event[k] && counter[k] != 16'hFFFF;
+
+    tpg_clock_gate u_counter_gate (
+      .clk         (core_clk),
+      .enable      (!core_rst_n || counter_clear[k] || counter_step[k]),
+      .test_enable (test_mode),
+      .gated_clk   (counter_clk[k])
+    );
+
+    always_ff @(posedge counter_clk[k]) begin
+      if (!core_rst_n || counter_clear[k]) begin
         counter[k] <= 16'd0;
-      end else if (write_access && counter_select[k]) begin
-        counter[k] <= 16'd0;
-      end else if (count_event[k] && counter[k] != 16'hFFFF) begin
+      end else begin
         counter[k] <= counter[k] + 16'd1;
       end
     end

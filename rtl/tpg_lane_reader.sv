@@ -9,6 +9,7 @@
 module tpg_lane_reader (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         test_mode,
   input  logic         core_link_rst_n,
 
   input  logic         rel_valid,
@@ -75,23 +76,34 @@ module tpg_lane_reader (
   // Frame bits F[503:16] are kept, which holds the tag and the 24 channel fields but not the
   // sync pattern or the CRC. Bank bit i holds F[i + 16], so that each bank register is named
   // from bit 0 in synthesis and in the reference read alike.
-  logic [487:0] bank_frame [2];
+  logic [1:0][487:0] bank_frame;
   logic          active_bank;
 
-  always_ff @(posedge core_clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (store && (active_bank != 1'(b))) begin
-        case (store_position)
-          3'd0: bank_frame[b][487:432] <= word_data[55:0];
-          3'd1: bank_frame[b][431:368] <= word_data;
-          3'd2: bank_frame[b][367:304] <= word_data;
-          3'd3: bank_frame[b][303:240] <= word_data;
-          3'd4: bank_frame[b][239:176] <= word_data;
-          3'd5: bank_frame[b][175:112] <= word_data;
-          3'd6: bank_frame[b][111:48] <= word_data;
-          default: bank_frame[b][47:0] <= word_data[63:16];
-        endcase
+  // Each word of each bank has its own clock gate, opened by the store that fills it.
+  logic [7:0] word_clk [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar position = 0; position < 8; position++) begin : g_word
+      tpg_clock_gate u_word_gate (
+        .clk         (core_clk),
+        .enable      (store && active_bank != 1'(b) && store_position == 3'(position)),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk[b][position])
+      );
+    end
+
+    always_ff @(posedge word_clk[b][0]) begin
+      bank_frame[b][487:432] <= word_data[55:0];
+    end
+
+    for (genvar position = 1; position < 7; position++) begin : g_middle
+      always_ff @(posedge word_clk[b][position]) begin
+        bank_frame[b][495 - 64 * position -: 64] <= word_data;
       end
+    end
+
+    always_ff @(posedge word_clk[b][7]) begin
+      bank_frame[b][47:0] <= word_data[63:16];
     end
   end
 

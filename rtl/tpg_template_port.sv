@@ -3,6 +3,7 @@
 module tpg_template_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // lane side
   input  logic        tpl_valid,
@@ -61,10 +62,17 @@ module tpg_template_port (
   end
 
   // The capture register keeps the SRAM output lightly loaded for the lane's read path.
-  always_ff @(posedge clk) begin
-    if (access_capture) begin
-      access_rdata <= sram_read_data;
-    end
+  logic capture_clk;
+
+  tpg_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (access_capture),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    access_rdata <= sram_read_data;
   end
 
 endmodule
