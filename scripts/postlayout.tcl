@@ -101,10 +101,16 @@ proc read_level {block corner} {
 
 # Mode constraints. The placed stage has no clock tree, so its clocks stay
 # ideal there.
+# In the shift mode test_mode is freed again after the SDC, as the layout
+# flow does, since the timer passes no clock edge through a clock gate whose
+# test enable is held at 1.
 proc read_mode {block mode} {
   global root stage
   set ::clock_tree_built [expr {$stage eq "final"}]
   read_sdc [existing $root/constraints/$block.$mode.sdc]
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+  }
 }
 
 # The lane's own timing exceptions for every lane copy of a flat session.

@@ -8,6 +8,16 @@ set tree_options {
   -max_skew 25
 }
 
+# Sizing targets at SS, in ps: register and macro clock pins, tree buffer
+# inputs, spread of arrivals. The core trunk crosses the north strip through
+# a dozen repeaters on long wires. At the lane's 40 ps each of them shrank and
+# the top's registers came about 40 ps later, so the trunk is held to 25 ps.
+set clock_sizing {55 25 10}
+
+# The clock gates of the APB hold, command, read data and template capture
+# registers stand at the centres of their banks (place_clock_gates), so that
+# each gated net is a short star and the core tree sees one sink per bank.
+#
 # The tree builder puts SRAMs and hardened blocks on one macro tree and would
 # clock each SRAM far ahead of the registers beside it. The SRAM clock pins are
 # taken off before the tree and each is hung afterwards in its lane's branch of
@@ -18,6 +28,7 @@ proc before_clock_tree {} {
       [$inst findITerm clk] disconnect
     }
   }
+  place_clock_gates
 }
 
 # Latency inside the lane from its core clock pin to its registers, from the
@@ -33,6 +44,19 @@ proc lane_internal_latency {} {
     error "clock tree: no core_clk tree latency in the lane's slow view"
   }
   return $latency
+}
+
+# Sizing counts a lane's registers with the tree inside the lane. The core
+# clock's latency serves every lane pin, since each rx tree has one sink.
+proc clock_sink_latency {pin} {
+  global lane_latency
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "tpg_lane"} {
+    return 0.0
+  }
+  if {![info exists lane_latency]} {
+    set lane_latency [lane_internal_latency]
+  }
+  return $lane_latency
 }
 
 # Mean latest arrival at the clock pins of the top's own core registers
@@ -92,11 +116,12 @@ proc after_clock_tree {} {
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
 
-    # nearest register of the same template port
+    # nearest register of the same template port that no clock gate serves
     set best ""
     set best_distance 0
     foreach inst [$block getInsts] {
-      if {![string match "$port.*" [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+      if {![string match "$port.*" [$inst getName]] || [$inst findITerm CLK] eq "NULL" ||
+          [is_clock_gate $inst] || [behind_clock_gate $inst]} {
         continue
       }
       lassign [$inst getLocation] x y
@@ -134,5 +159,19 @@ proc after_clock_tree {} {
       -location [list [microns [lindex [$best getLocation] 0]] [microns [lindex [$best getLocation] 1]]] \
       -buffer_name $sram_buffer -net_name "${sram_buffer}_out"
     puts "clock tree: [$sram getName] clocked from [$net getName] through $sram_buffer, [format %.1f [microns $best_distance]] um from [$best getName]"
+  }
+
+  # Scan clock
+  # The functional mode holds scan_clk at 0, so neither the tree builder nor the
+  # repair sees its net from the pin to the ten clock muxes (about 75 fF across
+  # the die), and its input buffer, a BUFx2, gave 630 ps edges at the muxes in
+  # the shift mode. That buffer becomes a BUFx16f.
+  set port_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      $buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      puts "clock tree: scan_clk pin buffer [$buffer getName] is a BUFx16f"
+    }
   }
 }

@@ -40,13 +40,22 @@ proc scan_source {chain} {
 # clock trees: flow/coupar_tpg/clock_tree.tcl
 
 # timing repair
-set setup_margin 10
+# Repair aims at the sign-off setup slack of release 1.0.1 (+88.9 ps), so that
+# no later recovery of area gives it away.
+set setup_margin 95
 set hold_margin 4
 # The shift outputs count from the scan clock's mean arrival, which over the
 # flat design (lane registers included) is later than over the top's own
 # registers; flat timing missed output hold by 4.7 ps with a 5 ps margin and
-# by 16.9 ps at FF with 30 ps.
-set shift_hold_margin 70
+# by 16.9 ps at FF with 30 ps. The outputs keep 70 ps. Register inputs get the
+# ECO's 30 ps (flow/coupar_tpg/eco.tcl) from the start. Inputs that reach only
+# the top's own registers need no allowance for the flat design, where the later
+# mean arrival only eases their hold, and keep 10 ps: at 70 ps the hold buffers
+# on bc_zero took the same path's functional setup down to +24 ps.
+set shift_hold_margin 30
+set shift_output_hold_margin 70
+set shift_input_hold_margin 10
+set shift_margin_inputs {bc_zero apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
 
 # routing
 set route_adjustment_layers M2-M7

@@ -22,6 +22,10 @@ if {[info procs after_clock_tree] ne ""} {
   after_clock_tree
 }
 
+# Tree buffers sized from their loads
+source $flow_dir/lib/clock_sizing.tcl
+size_clock_buffers {*}$clock_sizing
+
 # Clock buffers sit where the tree builder put them and only move for legality.
 detailed_placement
 global_connect

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # stays with the functional sessions, which time the result again.
 set ::clock_tree_built 1
 load_stage 4_2_timing {ss ff} $::env(SHIFT_SDC)
+shift_port_margins $shift_hold_margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_hold_slack 4_3_shift_before

@@ -25,6 +25,9 @@ set eco_hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : $hold_margin}
 if {[file exists $flow_dir/$block/eco.tcl]} {
   source $flow_dir/$block/eco.tcl
 }
+if {$mode eq "shift"} {
+  shift_port_margins $eco_hold_margin
+}
 
 # Extracted parasitics at both corners, then slack and electrical misses.
 # Returns the number of things to repair.
@@ -98,7 +101,7 @@ if {$misses > 0} {
   estimate_parasitics -global_routing
   if {$mode eq "func"} {
     repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   }
   set shared {}
   if {$mode eq "shift"} {

@@ -127,3 +127,93 @@ proc release_scan_inputs {shared} {
     unset_dont_touch [get_nets $name]
   }
 }
+
+# Integrated clock gates
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# A register whose clock comes through a clock gate, found back through the
+# tree's buffers and inverters
+proc behind_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[is_clock_gate $driver]} {
+      return 1
+    }
+    set inputs [lmap iterm [$driver getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
+# Each clock gate moves to the centre of the registers that it clocks, the
+# root of its bank's subtree, and the placement is legalized again. The placer
+# leaves a gate beside its enable logic, up to 25 um from its bank, where the
+# gated net, which toggles on every enabled edge, would run that far again.
+proc place_clock_gates {} {
+  set moved 0
+  set distance 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "clock tree: clock gate [$inst getName] drives nothing"
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  if {$moved > 0} {
+    detailed_placement
+    puts [format "clock tree: %d clock gates placed at their banks, %.1f um moved on average" \
+      $moved [expr {[microns $distance] / $moved}]]
+  }
+  return $moved
+}
+
+# Shift sessions repair hold to one margin, and ports get margins of their
+# own: the outputs' minimum delay is lowered by what their margin exceeds the
+# repair margin, and the listed inputs' raised by what theirs falls short of
+# it, against the same reference as the SDC's.
+proc shift_port_margins {repair_margin} {
+  global shift_output_hold_margin shift_input_hold_margin shift_margin_inputs
+  set reference [at_mean_arrival scan_clk]
+  set extra [expr {$shift_output_hold_margin - $repair_margin}]
+  if {$extra > 0} {
+    set_output_delay {*}$reference -min [expr {-$extra}] [all_outputs]
+    puts "shift: outputs held to $shift_output_hold_margin ps against a repair margin of $repair_margin ps"
+  }
+  set spare [expr {$repair_margin - $shift_input_hold_margin}]
+  if {$spare > 0 && [llength $shift_margin_inputs] > 0} {
+    set_input_delay {*}$reference -min $spare [get_ports $shift_margin_inputs]
+    puts "shift: inputs [join $shift_margin_inputs] held to $shift_input_hold_margin ps"
+  }
+}

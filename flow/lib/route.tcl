@@ -17,8 +17,10 @@ estimate_parasitics -global_routing
 report_clock_slack 5_1_global_route
 
 # repair on global-route estimates
+# Setup repair takes out no buffer: the functional session can't see the hold
+# buffers that the shift mode needs.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -56,8 +56,9 @@ proc scan_swap {scan_enable} {
   return $count
 }
 
-# Clock root of a flop: the net reached back through buffers and inverters,
-# which is the clock port's net in a lane and a clock mux output at the top
+# Clock root of a flop: the net reached back through buffers, inverters and
+# clock gates, which is the clock port's net in a lane and a clock mux output
+# at the top
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -69,6 +70,10 @@ proc clock_root {inst} {
     }
     if {$driver eq ""} {
       return [$net getName]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     set inputs {}
     foreach iterm [$driver getITerms] {

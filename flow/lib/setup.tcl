@@ -56,6 +56,20 @@ proc read_physical {} {
   }
 }
 
+# Shift sessions free test_mode after the SDC. The timer passes no clock edge
+# through a clock gate whose test enable is held at 1, which would leave every
+# register behind a gate untimed. Only scan_clk is defined in that mode, so the
+# clock muxes that test_mode also selects still see no other clock.
+proc free_gate_test_enable {sdc} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^\s*set_case_analysis 1 \[get_ports test_mode\]} $text]} {
+    unset_case_analysis [get_ports test_mode]
+    puts "constraints: test_mode left free for the clock gates' test enables"
+  }
+}
+
 # Timing set-up after the design is loaded
 # The 5% OCV derate is set ahead of the SDC, so that a derate in the SDC wins.
 # A session reads one mode's SDC only. Both modes in one session would stack
@@ -68,6 +82,7 @@ proc read_constraints {{sdc ""}} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   read_sdc_checked $sdc
+  free_gate_test_enable $sdc
   source $platform/setRC.tcl
   hook_extraction_rules $platform/rcx_patterns.rules
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}

@@ -6,11 +6,18 @@
 #   configuration registers and the core side of every crossing.
 # - rx_clk enters at the south-edge pin under the link strip and clocks the
 #   aligner, the buffer's write side and the link-side synchronizers.
-# - Both trees use BUFx4 to BUFx12f in LVT on M4 to M6, sized on M5 wire
-#   values (cts.tcl), with a BUFx16f root at the pin.
+# - Both trees are built from BUFx4 to BUFx12f in LVT on M4 to M6, on M5 wire
+#   values (cts.tcl), and each buffer is then sized down to what its loads
+#   need (clock_sizing.tcl).
 # - The target skew is 25 ps per tree, a quarter of the chip's 100 ps core
 #   budget and of the 80 ps link budget, so that the top's trunk can spend the
 #   rest. Bounding it keeps the builder from spending skew on timing.
+# - Clock gates: each buffer word (rx_clk), reader bank word, calibration word,
+#   state file entry, error counter and the window register (core_clk) has its
+#   own gate. Each gate is moved to the centre of its bank before the tree
+#   (place_clock_gates), so the gate is the root of its bank's subtree: the
+#   gated net, which toggles on every enabled edge, stays a short star, and the
+#   builder balances one sink per bank against the free registers.
 # - Sink groups: the builder clusters the sinks of each clock by location.
 #   The groups below are reported before the tree and their insertion after
 #   it, so that a unit that lands on a branch of its own shows.
@@ -20,6 +27,15 @@ set tree_options {
   -root_buf BUFx16f_ASAP7_75t_L
   -max_skew 25
 }
+
+# Sizing targets at SS, in ps: slew at register clock pins, slew at tree
+# buffer inputs, and the spread of arrivals that sizing may leave.
+# Sign-off holds clock pins to 60 ps at TT. We hold them to 55 ps at SS, which
+# leaves room for routing and reads about 42 ps at TT. The trunk is held
+# tighter because a small trunk buffer shifts a whole branch when its load
+# changes. A 10 ps spread keeps the tree inside its 25 ps with the builder's
+# reserve for routing.
+set clock_sizing {55 40 10}
 
 # clock, the edge its pin must stand on, and its sink groups by instance name
 set tree_plan {
@@ -48,6 +64,7 @@ proc tree_sink_groups {clock} {
 
 proc before_clock_tree {} {
   global tree_plan
+  place_clock_gates
   set block [ord::get_db_block]
   set die [$block getDieArea]
   foreach {clock edge groups} $tree_plan {

@@ -31,11 +31,16 @@ proc scan_source {chain} {
 # clock trees: flow/tpg_lane/clock_tree.tcl
 
 # timing repair
-# Hold inside a lane reads a few ps worse in flat timing than alone, so the
-# lane keeps more hold margin than the top.
-set setup_margin 10
+# Repair aims 10 ps above the sign-off setup slack of release 1.0.1 (+26.8 ps),
+# so that no later recovery of area gives it away. Hold inside a lane reads a
+# few ps worse in flat timing than alone, so the lane keeps more hold margin
+# than the top.
+set setup_margin 40
 set hold_margin 8
 set shift_hold_margin 5
+set shift_output_hold_margin 5
+set shift_input_hold_margin 5
+set shift_margin_inputs {}
 
 # routing
 set route_adjustment_layers M2-M6
