@@ -100,7 +100,7 @@ set_false_path -hold -from $lock -to $lock_sync
 # synchronizer stage, so the words get two core periods. The same holds for the enables
 # of the reader's word gates, which the first-word bit reaches.
 set buffer_words [get_pins u_buffer.storage*/CLK]
-set reader_inputs [get_pins {u_reader.*/D u_reader.*/ENA}]
+set reader_inputs [concat [get_pins u_reader.*/D] [get_pins u_reader.*/ENA]]
 set_max_delay 1996 -ignore_clock_latency -from $buffer_words -to $reader_inputs
 set_false_path -hold -from $buffer_words -to $reader_inputs
 

@@ -63,6 +63,17 @@ if {[catch {
   }
   set_propagated_clock [all_clocks]
 
+  # A clock gate sits at the root of its bank's subtree, ahead of its
+  # registers by that subtree, and its enable check is a path check, timed as
+  # such. Skew counts between registers, so the gates' enable checks are left
+  # out of this session.
+  set clock_gates [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"]
+  if {[llength $clock_gates] > 0} {
+    set_disable_timing -from CLK -to ENA $clock_gates
+    set_disable_timing -from CLK -to SE $clock_gates
+  }
+  puts "clock gates left out of the skew: [llength $clock_gates]"
+
   file mkdir [file dirname $report_base]
   report_clock_latency -digits 2 > $report_base.latency.rpt
   report_clock_skew -setup -digits 2 > $report_base.skew.rpt

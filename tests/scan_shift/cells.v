@@ -45,3 +45,12 @@ module DLLx1_ASAP7_75t_R (Q, D, CLK);
   input D, CLK;
   always_latch if (!CLK) Q = D;
 endmodule
+
+// Integrated clock gate: the latch is open while CLK is low.
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
