@@ -97,6 +97,45 @@ the core and APB muxes sit at the top beside their pins, and each link mux sits
 at the top between the ``rx_clk[i]`` pin and lane i. Inside a lane, the shift
 SDC defines ``scan_clk`` on both lane clock ports.
 
+Clock gating
+------------
+
+A register bank that loads on few of its clock's edges has a clock gate of
+its own. Every gate is a ``tpg_clock_gate``, which wraps the kit's integrated
+clock gate (ICGx1): a latch, open while the clock is low, holds the enable
+through the high phase, and an AND passes the edge. A gated register has no
+enable in its data path, because its gate carries the enable that the bank
+had. Banks with a synchronous reset also open their gates while
+``core_rst_n`` is low. The test enable of every gate is ``test_mode``, so in
+the ``shift`` mode, and in capture, every gate passes every ``scan_clk`` edge.
+
+The share of edges enabled below was counted by ``scripts/register_enables``
+on the workload run at seed 1, in the traffic window from 40,540 to 51,670 ns.
+
+===========================  =======  ==============================================  ==========  =====  ==========
+bank                         clock    enable                                          flops       gates  share of
+                                                                                                         edges
+===========================  =======  ==============================================  ==========  =====  ==========
+buffer word                  rx       ``write_valid`` and ``write_address`` = word    66 x 30     30     1 in 30
+frame register word          core     store into the idle bank at that position       64 x 14,    16     1 in 50
+                                                                                      56, 48
+state file entry             core     write of that channel, or core reset            32 x 24     24     1 in 25
+calibration word             core     write of that channel, or core reset            23 x 24     24     0
+error counter                core     event below 0xFFFF, clear, or core reset        16 x 4      4      0
+window register              core     window write, or core reset                     12          1      0
+APB hold registers (top)     apb      setup phase (``apb_psel`` and not enable)       47          1      1 in 34
+command registers (top)      core     ``command_load``                                47          1      1 in 338
+read data (top)              core     core side in decode, lane or template state     32          1      1 in 86
+template capture (top)       core     ``access_capture``                              32 x 8      8      0
+===========================  =======  ==============================================  ==========  =====  ==========
+
+In a lane the gates serve 4,352 of 5,340 registers. Registers that load on
+most edges (pointers, the slot, pipeline and tower registers) stay free, and so
+do banks of fewer than about eight flops, where a gate rarely pays. Each gate
+stands at the centre of its bank, at the root of the bank's subtree, and its
+enable comes from a register through at most a 5-bit compare and an AND. The
+clock-gating setup and hold checks are timed at SS and FF in both modes.
+
 Frame format
 ============
 
