@@ -116,3 +116,9 @@ reason = "buffer words are read only once the synchronized write pointer covers 
 [power]
 from_ns = 40540
 to_ns = 51670
+
+# Release 1.1's own target, not a locked limit: lane power in the traffic window
+# at least 25% below the 8.025 mW that this check gives the 1.0.1 layout.
+[[goal]]
+figure = "power_mw"
+max = 6.01
