@@ -359,8 +359,9 @@ proc cell_units {registers tree units} {
     }
   }
   foreach pin [get_pins *] {
+    # The layout tool gives NULL for an output pin that drives no net.
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0} {
+    if {[llength $net] == 0 || $net eq "NULL"} {
       continue
     }
     set net [get_full_name $net]
