@@ -163,9 +163,10 @@ proc after_clock_tree {} {
 
   # Scan clock
   # The functional mode holds scan_clk at 0, so neither the tree builder nor the
-  # repair sees its net from the pin to the ten clock muxes (about 75 fF across
-  # the die), and its input buffer, a BUFx2, gave 630 ps edges at the muxes in
-  # the shift mode. That buffer becomes a BUFx16f.
+  # repair sees its net from the pin to the ten clock muxes, which spans the die:
+  # its pin buffer, a BUFx2, gave 630 ps edges at the muxes in the shift mode,
+  # and the rx muxes 376 ps of delay. For this session the pin is a clock of its
+  # own: the pin buffer becomes a BUFx16f and the long wires get repeaters.
   set port_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
   foreach iterm [$port_net getITerms] {
     set buffer [$iterm getInst]
@@ -174,4 +175,12 @@ proc after_clock_tree {} {
       puts "clock tree: scan_clk pin buffer [$buffer getName] is a BUFx16f"
     }
   }
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  unset_case_analysis [get_ports scan_clk]
+  create_clock -name scan_repeaters -period 10000 [get_ports scan_clk]
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 100
+  puts "clock tree: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] repeaters on the scan clock"
+  delete_clock [get_clocks scan_repeaters]
+  set_case_analysis 0 [get_ports scan_clk]
 }

@@ -100,8 +100,10 @@ if {$misses > 0} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   if {$mode eq "func"} {
+    set kept [keep_hold_buffers]
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    release_hold_buffers $kept
   }
   set shared {}
   if {$mode eq "shift"} {

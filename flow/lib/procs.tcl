@@ -217,3 +217,20 @@ proc shift_port_margins {repair_margin} {
     puts "shift: inputs [join $shift_margin_inputs] held to $shift_input_hold_margin ps"
   }
 }
+
+# Hold buffers stay as they are through functional setup repair, which can't
+# see the shift mode that many of them serve: resized on a routed top, those
+# on bc_zero lost 16 ps of shift hold.
+proc keep_hold_buffers {} {
+  set buffers [get_cells -quiet hold*]
+  if {[llength $buffers] > 0} {
+    set_dont_touch $buffers
+  }
+  return $buffers
+}
+
+proc release_hold_buffers {buffers} {
+  if {[llength $buffers] > 0} {
+    unset_dont_touch $buffers
+  }
+}

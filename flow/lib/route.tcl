@@ -17,10 +17,12 @@ estimate_parasitics -global_routing
 report_clock_slack 5_1_global_route
 
 # repair on global-route estimates
-# Setup repair takes out no buffer: the functional session can't see the hold
-# buffers that the shift mode needs.
+# Setup repair takes out no buffer and leaves the hold buffers alone: the
+# functional session can't see the shift mode that many of them serve.
+set kept [keep_hold_buffers]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+release_hold_buffers $kept
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
