@@ -175,12 +175,26 @@ proc after_clock_tree {} {
       puts "clock tree: scan_clk pin buffer [$buffer getName] is a BUFx16f"
     }
   }
+  # Only the nets up to the clock muxes take repeaters: the clock of this
+  # session reaches every tree behind the muxes too, whose nets are held.
+  set scan_nets [list [$port_net getName]]
+  foreach iterm [$port_net getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend scan_nets [[$output getNet] getName]
+      }
+    }
+  }
+  set held [get_nets -quiet *]
+  set_dont_touch $held
+  unset_dont_touch [get_nets $scan_nets]
   set cells_before [llength [[ord::get_db_block] getInsts]]
   unset_case_analysis [get_ports scan_clk]
   create_clock -name scan_repeaters -period 10000 [get_ports scan_clk]
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length 100
-  puts "clock tree: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] repeaters on the scan clock"
+  puts "clock tree: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] repeaters on the scan clock nets [join $scan_nets {, }]"
   delete_clock [get_clocks scan_repeaters]
   set_case_analysis 0 [get_ports scan_clk]
+  unset_dont_touch [get_nets -quiet *]
 }

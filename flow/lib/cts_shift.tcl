@@ -8,7 +8,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # stays with the functional sessions, which time the result again.
 set ::clock_tree_built 1
 load_stage 4_2_timing {ss ff} $::env(SHIFT_SDC)
-shift_port_margins $shift_hold_margin
+# The listed inputs get their hold cells in the ECO alone, on routed
+# parasitics: placement estimates asked twice their need (bc_zero kept 34 ps at
+# FF against its 10 ps), and each cell there costs the same path's setup.
+shift_port_margins $shift_hold_margin -1000
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_hold_slack 4_3_shift_before

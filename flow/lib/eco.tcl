@@ -102,7 +102,7 @@ if {$misses > 0} {
   if {$mode eq "func"} {
     set kept [keep_hold_buffers]
     repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp
     release_hold_buffers $kept
   }
   set shared {}

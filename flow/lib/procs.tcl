@@ -203,18 +203,21 @@ proc place_clock_gates {} {
 # own: the outputs' minimum delay is lowered by what their margin exceeds the
 # repair margin, and the listed inputs' raised by what theirs falls short of
 # it, against the same reference as the SDC's.
-proc shift_port_margins {repair_margin} {
+proc shift_port_margins {repair_margin {input_margin ""}} {
   global shift_output_hold_margin shift_input_hold_margin shift_margin_inputs
+  if {$input_margin eq ""} {
+    set input_margin $shift_input_hold_margin
+  }
   set reference [at_mean_arrival scan_clk]
   set extra [expr {$shift_output_hold_margin - $repair_margin}]
   if {$extra > 0} {
     set_output_delay {*}$reference -min [expr {-$extra}] [all_outputs]
     puts "shift: outputs held to $shift_output_hold_margin ps against a repair margin of $repair_margin ps"
   }
-  set spare [expr {$repair_margin - $shift_input_hold_margin}]
+  set spare [expr {$repair_margin - $input_margin}]
   if {$spare > 0 && [llength $shift_margin_inputs] > 0} {
     set_input_delay {*}$reference -min $spare [get_ports $shift_margin_inputs]
-    puts "shift: inputs [join $shift_margin_inputs] held to $shift_input_hold_margin ps"
+    puts "shift: inputs [join $shift_margin_inputs] held to $input_margin ps"
   }
 }
 

@@ -18,10 +18,12 @@ report_clock_slack 5_1_global_route
 
 # repair on global-route estimates
 # Setup repair takes out no buffer and leaves the hold buffers alone: the
-# functional session can't see the shift mode that many of them serve.
+# functional session can't see the shift mode that many of them serve. It
+# changes no clock tree either, which aiming at the top's 95 ps it did, moving
+# a tower register's clock 150 ps past the skew budget.
 set kept [keep_hold_buffers]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 release_hold_buffers $kept
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
