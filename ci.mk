@@ -24,6 +24,7 @@ ci-own:
 	scripts/reset_xcheck
 	scripts/mutant_overflow
 	scripts/mutant_survivors
+	scripts/gate_mutants
 	scripts/reset_outputs
 
 # the placed lane netlist against the RTL
