@@ -307,3 +307,44 @@ RTL at its ports.
       stuck at 0 in ``u_lane5``                            after a frame completes one cycle before
                                                            its release
 ====  ===================================================  ===========================================
+
+Clock gate enables stuck open or closed
+---------------------------------------
+
+A gated register has no enable in its data path, so a gate stuck open
+usually overwrites its bank on every edge and a bench run sees it. Not
+always: a register can reload the value it already holds, and then the gate
+changes power only. ``scripts/gate_mutants`` sticks the enable of one
+instance of each gate at 1 and at 0 in one-line copies of the RTL, runs the
+sign-off bench list until a run fails, and proves the survivors with SBY
+(``abc pdr``, both clocks, a latch-and-AND model of the gate cell).
+
+==================================  =========  =============================================
+gate                                stuck      answer
+==================================  =========  =============================================
+buffer word, reader word, state     1 and 0    ``test=relock``
+file entry, calibration word,
+window
+error counter                       1, 0       ``test=skewmax``, ``test=recover``
+APB hold registers                  0          ``test=apb_reset``
+APB hold registers                  1          proof: every port of ``tpg_apb_regs`` agrees,
+                                               as long as the APB master holds its fields
+                                               through a transfer and an APB clock period
+                                               spans four core edges or more
+command registers                   0          ``test=apb_reset``
+command registers                   1          proof: the command fields agree whenever a
+                                               lane or a template port takes them, assuming
+                                               no setup phase arrives while the core side is
+                                               busy
+read data                           1 and 0    ``test=apb_reset``
+template capture                    0          ``test=config``
+template capture                    1          proof: the SRAM's inputs, ``tpl_frac`` and
+                                               ``access_done`` agree, and the read data
+                                               whenever ``access_done`` is high
+==================================  =========  =============================================
+
+The command proof's assumption holds in the design by a margin, not by a
+proof: after an APB reset (30 ns, at least 40 core cycles) a transfer that the
+core side took ends within about 30 core cycles. No test covers that margin.
+The testbench reads APB data as 2-state values, so a register that was never
+clocked reads as 0 and not as unknown.
