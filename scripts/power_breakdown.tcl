@@ -435,6 +435,10 @@ if {[catch {
     lappend sources {*}[get_property $clock sources]
   }
   set tree [clock_tree_cells $sources $macros]
+  set clock_trees [dict create]
+  foreach clock [all_clocks] {
+    dict set clock_trees [get_full_name $clock] [clock_tree_cells [get_property $clock sources] $macros]
+  }
   set gates [lsearch -all -inline -glob [lmap cell $tree {get_property $cell ref_name}] $clock_gate_cells]
   set tree_types [dict create]
   foreach cell $tree {
@@ -496,6 +500,20 @@ if {[catch {
     set cell_power([lindex $row 0]) [lrange $row 1 3]
   }
   set tree_power [add_rows [instance_rows $tree $power_dir/$level.clock_tree.rpt]]
+
+  # each clock's own tree, clock gates and the cells behind them included
+  set tree_rows {}
+  dict for {clock cells} $clock_trees {
+    set power {0.0 0.0 0.0}
+    set gate_count 0
+    foreach cell $cells {
+      set power [lmap a $power b $cell_power([plain_name $cell]) {expr {$a + $b}}]
+      if {[string match $clock_gate_cells [get_property $cell ref_name]]} {
+        incr gate_count
+      }
+    }
+    lappend tree_rows [list $clock [llength $cells] $gate_count $power]
+  }
   set gate_power {0.0 0.0 0.0}
   foreach cell $tree {
     if {[string match $clock_gate_cells [get_property $cell ref_name]]} {
@@ -552,6 +570,9 @@ if {[catch {
     puts $channel [list kind gates [llength $gates] $gate_power]
     puts $channel [list kind logic [expr {[llength [library_cells]] - [llength $registers] - [llength $tree]}] \
       [subtract $total $register_power $tree_power]]
+    foreach row $tree_rows {
+      puts $channel [list tree {*}$row]
+    }
     foreach line $basis {
       puts $channel [list basis $line]
     }
@@ -584,6 +605,7 @@ if {[catch {
   set lane_parts [dict create]
   set lane_units_power [dict create]
   set lane_kinds [dict create]
+  set lane_tree_rows {}
   set lane_basis {}
   set channel [open [existing $power_dir/$lane_design.parts]]
   while {[gets $channel line] >= 0} {
@@ -591,6 +613,7 @@ if {[catch {
       basis {lappend lane_basis [lindex $line 1]}
       unit {dict set lane_units_power [lindex $line 1] [lrange $line 2 5]}
       kind {dict set lane_kinds [lindex $line 1] [lrange $line 2 3]}
+      tree {lappend lane_tree_rows [lrange $line 1 4]}
       default {dict set lane_parts [lindex $line 0] [lrange $line 1 2]}
     }
   }
@@ -633,6 +656,15 @@ if {[catch {
   # the switching of the top's nets that the lane pins drive.
   lappend lines [mw_row "top nets driven by the lanes" $copies $lane_view_power]
   lappend lines [mw_row "total" "" $sum]
+
+  lappend lines ""
+  lappend lines [mw_header "clock trees (gates included)"]
+  foreach {prefix rows} [list "lane " $lane_tree_rows "top " $tree_rows] {
+    foreach row $rows {
+      lassign $row clock count gate_count power
+      lappend lines [mw_row "$prefix$clock ($gate_count clock gates)" $count $power]
+    }
+  }
 
   lappend lines ""
   # The last column is the part of the total that the registers' clock pins take.
