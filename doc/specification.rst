@@ -41,22 +41,23 @@ and repair.
 ===============  ==========  ==========  ===========  ============  ======  ==========  ==========
 level            logic       buffers     clock tree   scan lockups  taps    placed      estimate
 ===============  ==========  ==========  ===========  ============  ======  ==========  ==========
-``tpg_lane``     19,778      1,383       132          2             1,306   22,601      26,000
-``coupar_tpg``   4,603       7,480       130          1             5,468   17,682      14,000
+``tpg_lane``     11,118      2,550       440          2             1,146   15,256      26,000
+``coupar_tpg``   3,763       6,284       177          1             5,244   15,485      14,000
                                                                             and 16
                                                                             macros
-block            162,827     18,544      1,186        17            15,916  198,490     222,000
+block            92,707      26,684      3,697        17            14,412  137,533     222,000
                                                                             and 16
                                                                             macros
 ===============  ==========  ==========  ===========  ============  ======  ==========  ==========
 
-The lane is 13% under its estimate with every unit complete and the buffer
-at the largest accepted depth, so the gap lies in the estimate and not in
-the function: the lane's logic maps into fewer cells than planned, and
-nothing is left to add without padding the design. The top is 26% over its estimate
-because of layout cells, not logic: about 4,300 hold cells, most of them for
-the scan shift mode, whose output budgets count from the mean scan clock
-arrival over the whole block (991 of them give a scan input its own branch),
+Release 1.0.1 placed 22,601 instances per lane and 198,490 in all. The clock
+gates of release 1.1 replaced the enable multiplexers in front of 4,352 of a
+lane's flops, so the lane is now 41% under its estimate with every unit
+complete and the buffer at the largest accepted depth. The gap lies in the
+estimate and not in the function, and nothing is left to add without padding
+the design. Logic includes the 110 clock gates (99 in each lane and 11 at the
+top), which the RTL instantiates. The top is 11% over its estimate because
+of layout cells, not logic: hold cells, most of them for the scan shift mode,
 and taps in every row of the strips and channels around the lanes.
 
 Each lane receives a link on its own recovered clock ``rx_clk[i]``
@@ -605,9 +606,9 @@ Floorplan
 The die is 2:1 with the long side south. Lanes stand as columns along the
 south edge, lane 0 at the west, with 4.32 um plain channels between them. A
 5.4 um strip along the south edge holds the port buffers and the link clock
-muxes. A north strip of 52 um holds each lane's SRAM right above it, the strip
+muxes. A north strip of 52.9 um holds each lane's SRAM right above it, the strip
 and template registers, and the APB and bunch-count logic in the middle under
-their pins. An east column of 38.3 um holds the ``tp_data`` port buffers next
+their pins. An east column of 36.7 um holds the ``tp_data`` port buffers next
 to their pins. Inside a lane, data flows north from the link logic at the
 south edge, through the buffer, to the channel pipeline at the north edge.
 
@@ -616,27 +617,30 @@ other cells (0.08 um2) per lane, 3,550 um2 of cells, which at 58% gave
 6,100 um2 drawn as 43 x 145 um and a core of about 412 x 206 um.
 
 The first synthesis at ``BUFFER_DEPTH`` 30 gave 5,339 registers and 19,730
-cells per lane. With scan flops the lane holds about 3,320 um2 of cells, so at
-58% the lane is 40.608 x 141.48 um. At both levels the rows start one row
-(0.27 um) inside the south and north edges, because cells and rails drawn on a
-row edge reach up to 23 nm past it. The lane's 522 rows make a core of
-40.608 x 140.94 um, which its cells fill to 58.0% at the floorplan (58.7% with
-the taps, 60.5% once placed).
-The top's height is then the lane, the south strip and the north strip,
-141.48 + 5.4 + 52.0 = 198.88 um, and its width is twice that, 397.76 um. Eight
-lanes and eight channels take 8 x 40.608 + 8 x 4.32 = 359.424 um of the width,
-and the east column takes the remaining 38.336 um (36 um planned). The plain
+cells per lane, and at 58% a lane of 40.608 x 141.48 um. Release 1.1 gates
+the seldom-loaded banks (see Clock gating), which removes the enable
+multiplexers in front of 4,352 of the lane's flops: synthesis now gives the
+5,340 registers in 11,078 cells. With scan flops the lane holds
+2,637 um2 of cells, so at 58% it is 36.72 x 124.2 um. At both levels the rows
+start one row (0.27 um) inside the south and north edges, because cells and
+rails drawn on a row edge reach up to 23 nm past it. The lane's 458 rows make
+a core of 36.72 x 123.66 um, which its cells fill to 58.1% at the floorplan
+(58.8% with the taps, 60.4% once placed).
+The top's height is then the lane, the south strip of 5.4 um and the north
+strip, and its width is twice that: 365.04 x 182.52 um. Eight lanes and eight
+channels take 8 x 36.72 + 8 x 4.32 = 328.32 um of the width, and the east
+column takes the remaining 36.72 um. The plain
 channels are 4.32 um rather than 4 um, because the lane pitch must be a
 multiple of the top's 0.432 um M5 track pitch for the lane pins to sit on
 tracks. The south strip is two rows (5.4 um) so that the lanes' rails line up
-with the top's. This outline is frozen with the RTL.
+with the top's. This outline follows the RTL of release 1.1.
 
 Each lane's tower summation sits next to the lane's energy port, in the north
 strip above the lane (lane 7's at the west edge of the east column). The
 ``tp_data`` registers are left to the placer, which puts those of lanes 5 to 7
 in the east column and the others along the way to the pins. The one long hop,
 from compression (edge 14) to ``tp_data`` (edge 15), crosses at most 360 um of
-M7 in a full cycle.
+M7 in a full cycle (330 um since release 1.1).
 
 =================  ===============================  ==================================
 layer use          lane                             top
@@ -672,10 +676,23 @@ of its own, hung on the core tree net above the leaf buffer of its template
 port's nearest register, so that the SRAM is clocked together with the
 registers of its port. SLVT cells stay at or under 25% of cells at each level.
 
-Timed flat at SS with 5% OCV, the built core tree has 438.0 ps of insertion
-and 59.8 ps of skew through the hierarchy, of which 111.3 to 140.5 ps lies
-inside the lane. The link trees have 235.1 to 237.7 ps of insertion and at
-most 45.4 ps of skew.
+Each clock gate stands at the root of its bank's subtree, a subtree ahead of
+the bank's registers. The gates make the lane's trees about 60 ps deeper, and
+the top's tree follows the lanes. Timed flat at SS with 5% OCV, the built
+core tree has 487.1 ps of insertion and 73.5 ps of skew between registers
+through the hierarchy. The link trees have 321.4 to 322.7 ps of insertion and
+at most 63.6 ps of skew. Skew counts between registers: a gate's enable check
+is timed as a path, and ``scripts/clock_tree_report`` leaves it out.
+
+Each tree's buffers are sized after the tree is built (``clock_sizing.tcl``):
+the smallest size that keeps 55 ps at the clock pins at SS (sign-off holds
+them to 60 ps at TT), with 40 ps at tree buffer inputs in a lane and 25 ps at
+the top, within the tree's own spread of arrivals. Buffers behind a gate keep
+the sizes that the tree builder gave them, since they switch only on enabled
+edges, and a tree that sizing would spread beyond its limit keeps the
+builder's sizes as a whole. The scan clock's net from its pin to the ten
+clock muxes has its own repeaters, since the functional mode holds it at 0
+and neither the tree builder nor the repair sees it.
 
 Lane port budgets
 =================
