@@ -95,6 +95,13 @@ if {!$reference} {
   write_sdc -no_timestamp $::env(RESOLVED_SDC)
 }
 
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, so both readings free test_mode in the shift mode before they
+# are timed, as the flow does (the integration notes say so).
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 with_output_to_variable setup_check [list check_setup -verbose]
 foreach line [split [string trim $setup_check] \n] {
   puts "check_setup: $line"

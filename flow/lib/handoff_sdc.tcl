@@ -10,6 +10,9 @@ read_db $out_dir/final/$design.odb
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/final/$design.spef
 }
+# The hand-off keeps the authored case values: the flow frees test_mode in its
+# shift sessions for its own timer only.
+set ::keep_case_values 1
 read_constraints
 
 set file $::env(HANDOFF_SDC)

@@ -82,7 +82,9 @@ proc read_constraints {{sdc ""}} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   read_sdc_checked $sdc
-  free_gate_test_enable $sdc
+  if {![info exists ::keep_case_values] || !$::keep_case_values} {
+    free_gate_test_enable $sdc
+  }
   source $platform/setRC.tcl
   hook_extraction_rules $platform/rcx_patterns.rules
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
