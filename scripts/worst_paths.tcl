@@ -160,6 +160,19 @@ if {[catch {
 
   puts [format "path %-10s %-5s %-5s %-4s %9s %5d %8s %8s %7s  %s -> %s" $level $mode $check \
     [dict get {slow SS fast FF} $corner] $slack $depth $launch_clock $capture_clock $skew $startpoint $endpoint]
+
+  # worst clock-gating check, on the enables of the integrated gates
+  set enables [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+  if {[llength $enables] > 0} {
+    set gate_paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -to $enables]
+    if {[llength $gate_paths] == 0} {
+      error "no $check check on the [llength $enables] clock gate enables"
+    }
+    set gate_path [lindex $gate_paths 0]
+    puts [format "gate %-10s %-5s %-5s %-4s %9.1f  %d enables, worst at %s" $level $mode $check \
+      [dict get {slow SS fast FF} $corner] [expr {[get_property $gate_path slack] * 1.0}] [llength $enables] \
+      [get_full_name [get_property $gate_path endpoint]]]
+  }
 } message]} {
   fail "worst $check path of $level in $mode mode: $message"
 }
