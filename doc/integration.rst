@@ -169,7 +169,8 @@ at FF.
 Outline and pins
 ================
 
-The block is 397.76 x 198.88 um, long side south. Lane i's group sits on the
+The block is 365.04 x 182.52 um, long side south (397.76 x 198.88 um up to
+release 1.0.1). Lane i's group sits on the
 south edge inside lane i's column, west to east in the PHY row's order:
 ``rx_rst_n[i]``, ``rx_clk[i]``, then ``rx_data<i>[63]`` down to
 ``rx_data<i>[0]``. ``tp_valid`` and ``tp_data[95]`` to ``tp_data[0]`` follow
@@ -179,7 +180,8 @@ position of each pin, and is made from the final DEF.
 
 Signal routing uses M1 to M7. M8 and M9 carry the power mesh, which must meet
 the chip's bumps: each rail on a 50 um grid, with the two rails offset by
-25 um.
+25 um. The feed points that sign-off's drop check uses for them are generated
+from the final DEF by ``scripts/bump_sources.py``.
 
 Clocks and resets
 =================
@@ -189,6 +191,16 @@ times the bunch clock, and each link's recovered clock on ``rx_clk[i]``. The
 two must stay frequency locked (3118.75 ps per link word), or the lane
 buffers drift. ``apb_clk`` is 100 MHz and free. ``scan_clk`` is used in the
 shift mode only, with ``test_mode`` and ``scan_en`` high.
+
+Since release 1.1 the block holds 803 integrated clock gates (99 in each lane
+and 11 at the top), each on a bank of registers that loads on few edges.
+``test_mode`` is their test enable, so in the shift mode every gate passes
+every ``scan_clk`` edge. A static timer passes no clock edge through a gate
+whose test enable a case value holds at 1, and then leaves every register
+behind the gates untimed. The chip's shift-mode timing must therefore leave
+``test_mode`` free after reading ``coupar_tpg.shift.sdc``, as the hand-off
+check does. Only ``scan_clk`` is defined in that mode, so the clock muxes
+that ``test_mode`` also selects see no other clock.
 
 Each reset input is asynchronous and synchronized inside. The minimum
 lengths are 40 ns for ``core_rst_n``, 30 ns for ``apb_rst_n`` and 16 ns for
