@@ -231,36 +231,45 @@ bit.
 Power
 =====
 
-On the bench's workload run the block draws 72.5 mW at TT (0.7 V, 25 C). The
-figures come from ``make power-breakdown`` on the release 1.0.1 build, with
-the activity of sign-off's workload run.
+While traffic flows the block draws 57.2 mW at TT (0.7 V, 25 C), 38% less
+than release 1.0.1's 91.7 mW on the same window. The figures come from
+``make power-breakdown`` on the release 1.1 build, with the activity of
+sign-off's workload run (``test=workload``, seed 1) counted from the first
+release at 40,540 ns to the end of traffic at 51,670 ns, when all eight links
+deliver frames and every clock runs at its bench period. The bench spends the
+40 us before that window configuring the block with the link clocks stopped.
 
-===============================  ======  ========  =========  =======  =====
-part (mW)                        count   internal  switching  leakage  total
-===============================  ======  ========  =========  =======  =====
-lanes, 5.89 mW each              8       36.31     10.65      0.17     47.12
-template SRAMs, 2.83 mW each     8       21.57     0.07       1.03     22.66
-top registers and gates          12,074  1.38      0.18       0.01     1.57
-top clock tree                   140     0.49      0.69       0.00     1.18
-top nets driven by the lanes             0.00      0.01       0.00     0.01
-total                                    59.74     11.60      1.21     72.55
-===============================  ======  ========  =========  =======  =====
+===============================  ======  ==========  ==========  =====
+part (mW)                        count   1.0.1       1.1         less
+===============================  ======  ==========  ==========  =====
+lanes, each                      8       8.09        3.88        52%
+of which its clock trees         8       1.87        0.83        56%
+template SRAMs, Liberty          8       22.91       22.92       0%
+top registers and gates                  2.77        2.18        21%
+top clock tree                           1.24        0.95        24%
+top nets driven by the lanes             0.06        0.05
+total                                    91.70       57.16       38%
+===============================  ======  ==========  ==========  =====
 
-The run lasts 51.7 us. The bench first configures the block over APB for
-about 40 us with the link clocks stopped, then sends traffic on all eight
-links for 11.5 us. The figure is the mean over both phases, so the power while
-traffic flows is higher. It was not measured. The design has no clock gates,
-and every clock tree and register clock pin switches on each edge of its
-clock. Each lane is counted with the activity of lane 0.
+In the lane the registers' clock pins fell from 4.36 to 1.02 mW and the clock
+trees from 1.87 to 0.83 mW (core tree 1.51 to 0.73 mW, link tree 0.35 to
+0.10 mW). The gated banks load on few edges: a buffer word on 1 in 30 link
+edges, a frame register word on 1 in 50 core edges, a state file entry on 1 in
+25 and the calibration words never while traffic flows. Sign-off's own power
+check gives the lane 3.85 mW on this window, against 8.02 mW for release
+1.0.1, and its block figure of 72.8 mW adds 2 mW to each SRAM.
 
 The SRAM figure is an estimate from the kit's typical-only model, which
 charges 1.345 pJ on every clock edge whether or not the memory is accessed.
-The chip must use the real memory's figure. Glitch power is not counted,
-because the activity comes from a simulation without cell delays, and leakage
-is at 25 C only.
+The chip must use the real memory's figure. Each lane is counted with the
+activity of lane 0. Glitch power is not counted, because the activity comes
+from a simulation without cell delays, and leakage is at 25 C only. The
+tables of the traffic window, by lane unit, by kind and by clock tree, are in
+``runs/reports/1.1/power_baseline.txt`` (release 1.0.1) and
+``power_after.txt`` (release 1.1).
 
 Static drop is shared as 1.0% of the supply inside a lane and 2.0% in the
 top's own grid. The specification budgets 2 mW for each template SRAM.
 Sign-off adds that 2 mW to each SRAM's Liberty figure, so it computes the drop
-with 4.83 mW for each SRAM, and a memory of up to 4.8 mW is covered. The same
-16 mW is in the 88.2 mW that the sign-off report gives as the block's power.
+with about 4.9 mW for each SRAM, and a memory of up to that much is covered.
+The same 16 mW is in the block figure that sign-off reports.

@@ -96,3 +96,56 @@ of link skew, because the timer counts a gate's enable check as a register
 pair and each gate stands a subtree ahead of its bank. The report now leaves
 those checks out, since they are path checks; between registers the skew is
 73.5 ps core and 63.6 ps link.
+
+Sign-off
+--------
+
+Whole sign-off runs with ``--record`` on the working build of commit
+``c8a55c2``::
+
+   SIGNOFF PASS tpg_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS coupar_tpg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ==========  ==========  ==========  ==========
+worst slack (ps)                       lane 1.0.1  lane 1.1    top 1.0.1   top 1.1
+=====================================  ==========  ==========  ==========  ==========
+func setup SS                          +26.8       +61.5       +88.9       +116.4
+func hold FF                           +7.8        +7.9        +24.8       +18.7
+shift setup SS                         +2,524.5    +2,552.0    +631.5      +645.3
+shift hold FF                          +7.8        +7.9        +33.2       +26.8
+clock-gating setup SS / hold FF        none        +158 / +91  none        +468 / +61
+=====================================  ==========  ==========  ==========  ==========
+
+The clock-gating line comes from ``make worst-paths``, the rest from
+sign-off. At the top the hold figures are lower than in 1.0.1, though met:
+the APB hold registers are now clocked a gate later than the APB inputs'
+reference, and ``bc_zero``'s shift hold cells were cut back for the same
+path's setup.
+
+Power in the traffic window at TT:
+
+=================================  ==========  ==========
+part (mW)                          1.0.1       1.1
+=================================  ==========  ==========
+lane, sign-off                     8.025       3.846
+lane, breakdown                    8.090       3.882
+lane register clock pins           4.362       1.020
+lane registers, the rest           0.562       0.894
+lane core clock tree               1.514       0.733
+lane link clock tree               0.354       0.096
+lane combinational logic           1.298       1.140
+top registers and gates            2.773       2.178
+top clock tree                     1.244       0.947
+SRAMs (Liberty)                    22.905      22.924
+block, breakdown                   91.703      57.160
+=================================  ==========  ==========
+
+The lane's goal, 25% below 1.0.1 in the same window (6.01 mW), is met with
+52% less in one attempt. The registers' other power rose because a gated
+register's D input now follows its bus on every edge: the link word reaches
+all 30 buffer words, where the enable multiplexer used to hold it.
+
+The flat clock report reads 487.1 ps and 73.5 ps for the core tree through
+the hierarchy (limits 600 and 100) and 322.7 ps and 63.6 ps for the worst link
+tree (350 and 80). The per-tree figures before and after are in
+``runs/reports/1.1/clock_trees.txt``.

@@ -30,3 +30,7 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 017,lane,"release sign-off, PASS",+26.8,0,+7.8,0,0,"3,466",017-release-1.0.1
 017,top,"release sign-off, PASS",+88.9,0,+24.8,0,0,"1,382",017-release-1.0.1
 017,lane and top,"flat, own checks",+19.8,0,+8.2,0,0,n/a,017-release-1.0.1
+018,lane,"sign-off power, 1.0.1 layout, traffic window",n/a,n/a,n/a,n/a,n/a,"3,466",018-traffic-power-baseline
+019,lane,"sign-off, PASS, gated",+61.5,0,+7.9,0,0,"2,944",019-clock-gating
+019,top,"sign-off, PASS, gated",+116.4,0,+18.7,0,0,"1,211",019-clock-gating
+019,lane and top,"flat, own checks",+57.5,0,+8.1,0,0,n/a,019-clock-gating

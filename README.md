@@ -14,151 +14,149 @@ the towers into 8 x 12-bit trigger primitives. The design is described in
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: release 1.0.1. Both levels are signed off by the sign-off command with its release bars (`SIGNOFF PASS tpg_lane: 28 passed`, `SIGNOFF PASS coupar_tpg: 30 passed`) on one commit, from a clean checkout and an empty build folder, and every own post-layout check, the timed netlist runs and the hand-off check pass on the same build. 1.0.1 keeps every shape inside the die, opens the abstracts' signal pins, adds shift-mode timing views of the top, moves the shift hold cells off the functional paths and adds tests for the mutants that the 1.0 draws left alive. What it leaves open is listed below.**
+**Status: release 1.1, on commit `c8a55c2`. Release 1.1 puts clock gates on the register banks that load on few edges, sizes the clock trees from their loads and measures power while traffic flows: the lane draws 3.85 mW in the traffic window against 8.02 mW for release 1.0.1 (52% less). Both levels are signed off by the sign-off command with its release bars (`SIGNOFF PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`) from a clean checkout and an empty build folder, see record [runs/020-release-1.1.rst](runs/020-release-1.1.rst). Release 1.0.1 stays buildable from commit `0903d92` and release 1.0 from `00e05ba`. What 1.1 leaves open is listed below.**
 
 ## Targets and results
 
-Figures come from the release run of commit `0903d92` (record
-[runs/017-release-1.0.1.rst](runs/017-release-1.0.1.rst)), made from a clean
-checkout and an empty build folder. "sign-off" and the make targets in the
-last column name that run's steps. Timing is at SS, 0.63 V, 100 C with 5% OCV,
-hold at FF. Figures on SRAM paths are estimates, because the SRAM has a
-typical timing view only.
+Figures come from the release run of commit `c8a55c2` (record
+[runs/020-release-1.1.rst](runs/020-release-1.1.rst)), made from a clean
+checkout and an empty build folder, and from the own reports on the working
+build of the same commit, which the release build repeats byte for byte.
+"sign-off" and the make targets in the last column name the steps. Timing is
+at SS, 0.63 V, 100 C with 5% OCV, hold at FF. Figures on SRAM paths are
+estimates, because the SRAM has a typical timing view only. The 1.0.1 column
+is that release's record 017.
 
-| target | requirement | lane | top or through the hierarchy | run |
-|---|---|---|---|---|
-| core clock, setup at SS, func | 998 ps, 30 ps uncertainty | +26.8 ps, TNS 0 | +88.9 ps, TNS 0; flat +19.8 ps | sign-off; `make flat-timing` |
-| link clocks, setup at SS | 3,118 ps, 95 ps uncertainty | in the above | flat +309.6 ps (worst lane) | `make flat-timing` |
-| APB clock, setup at SS | 10 ns, 300 ps uncertainty | | flat +4,039.9 ps | `make flat-timing` |
-| hold at FF, func | 10 ps uncertainty | +7.8 ps | +24.8 ps; flat +8.2 ps | sign-off; `make flat-timing` |
-| hold at FF, shift (scan clock 100 MHz) | 10 ps uncertainty | +7.8 ps | +33.2 ps; flat +8.2 ps | sign-off; `make flat-timing` |
-| setup at SS, shift | 10 ns | +2,524.5 ps | +631.5 ps; flat +2,349.2 ps | sign-off; `make flat-timing` |
-| lane data valid 1,250 ps after `rx_clk` | no negative slack | timed at the pin, in setup and hold above | PHY view into the top view: setup SS +306.8 ps, hold FF +1,420.3 ps | sign-off; `make handoff` |
-| trigger-primitive output, 450 ps output delay | no negative slack | | +128.3 ps at SS | sign-off |
-| core insertion / skew through the hierarchy | 600 ps / 100 ps | 140.7 / 19.9 ps inside the lane | 422.8 / 56.7 ps | `make clock-tree` |
-| link insertion / skew | 350 ps / 80 ps | 140.6 / 18.5 ps inside the lane | 241.5 / 45.8 ps (worst lane) | `make clock-tree` |
-| Gray pointer buses, both corners | 800 ps, 150 ps bit skew | | 126.8 ps, 53.9 ps skew at SS (every lane alike) | `make gray-bus` |
-| SLVT share | 25% or less | 5.5% | 5.9% | `make slvt-share` |
-| static IR drop, per rail | 3% in all, shared 1% lane and 2% top | VDD 0.33%, VSS 0.27% | VDD 1.43%, VSS 1.40% | sign-off |
-| throughput | 192 channels per crossing | | 192 | bench, `test=workload` |
-| latency, slot issue to `tp_data` | 16 cycles at most | | 15 | bench, `test=workload` |
-| eight lanes release each crossing in one core cycle with 8 words of skew | every crossing | | pass on RTL and on the final netlists with SDF at SS and FF | bench `test=skew8`; `make gatesim-sdf` |
-| same latency over 20 relocks with random clock phase | every relock | | pass on RTL and on the final netlists with SDF at SS and FF | bench `test=relock`; `make gatesim-sdf` |
-| outline | 2:1, long side south | 40.608 x 141.48 um | 397.76 x 198.88 um | final DEF; sign-off goals |
-| every shape inside the die | | pass | pass | `make gds-boundary` |
-| lane utilization at the start of placement | 58% | 58.0% of the rows (58.7% with taps), 60.5% placed | | floorplan |
-| plain channels between partitions | 12 um or less | | 4.32 um | floorplan |
-| layers | lanes M1 to M6, top M7, M8 and M9 power | M1 to M6 | M1 to M7, power on M8 and M9 | sign-off routing |
-| placed instances (estimate) | 26,000 per lane, 14,000 top | 22,601 | 17,682 and 16 macros; 198,490 in all against 222,000 | `scripts/cell_counts.py` |
-| scan shift through every chain | intact | 2 chains | 16 chains | `make scan-shift` |
-| DRC, LVS, router | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 | sign-off |
-| abstract pin access | every signal pin free on its layer, open to the edge | 223 of 223 | 750 of 750 | `scripts/lef_pin_access` in the flow and `make handoff` |
-| power, workload at TT | | 5.89 mW | 72.5 mW: lanes 47.1, SRAMs 22.7 (estimate), top logic 1.6, top clock tree 1.2; sign-off's 88.2 mW adds 2 mW to each SRAM | `make power-breakdown`; sign-off |
+| target | requirement | lane | top or through the hierarchy | 1.0.1 (lane; top) | run |
+|---|---|---|---|---|---|
+| core clock, setup at SS, func | 998 ps, 30 ps uncertainty; not below 1.0.1 | +61.5 ps, TNS 0 | +116.4 ps, TNS 0; flat +57.5 ps | +26.8; +88.9 | sign-off; `make flat-timing` |
+| link clocks, setup at SS | 3,118 ps, 95 ps uncertainty | in the above | flat +376.2 ps (worst lane) | | `make flat-timing` |
+| APB clock, setup at SS | 10 ns, 300 ps uncertainty | | flat +3,912.1 ps | | `make flat-timing` |
+| hold at FF, func | 10 ps uncertainty; not below 1.0.1 | +7.9 ps | +18.7 ps; flat +8.4 ps | +7.8; +24.8 | sign-off; `make flat-timing` |
+| hold at FF, shift (scan clock 100 MHz) | 10 ps uncertainty; not below 1.0.1 | +7.9 ps | +26.8 ps; flat +8.1 ps | +7.8; +33.2 | sign-off; `make flat-timing` |
+| setup at SS, shift | 10 ns | +2,552.0 ps | +645.3 ps; flat +2,393.6 ps | +2,524.5; +631.5 | sign-off; `make flat-timing` |
+| clock-gating checks (enable of each gate), SS and FF, both modes | no negative slack | setup +158.2, hold +90.5 ps | setup +468.3, hold +61.2 ps | no gates | `make worst-paths` |
+| trigger-primitive output, 450 ps output delay | no negative slack | | +175.6 ps at SS | ; +128.3 | sign-off |
+| core insertion / skew through the hierarchy | 600 ps / 100 ps | 211.0 / 44.8 ps inside the lane | 487.1 / 73.5 ps | 422.8 / 56.7 | `make clock-tree` |
+| link insertion / skew | 350 ps / 80 ps | 225.3 / 44.1 ps inside the lane | 322.7 / 63.6 ps (worst lane) | 241.5 / 45.8 | `make clock-tree` |
+| Gray pointer buses, both corners | 800 ps, 150 ps bit skew | | 124.3 ps, 23.0 ps skew at SS (every lane alike) | 126.8, 53.9 | `make gray-bus` |
+| SLVT share | 25% or less | 2.3% | 5.5% | 5.5%; 5.9% | `make slvt-share` |
+| static IR drop, per rail | 3% in all, shared 1% lane and 2% top | VDD 0.21%, VSS 0.22% | VDD 1.63%, VSS 1.30% | 0.33/0.27%; 1.43/1.40% | sign-off |
+| lane power in the traffic window, TT | 25% below 1.0.1 (6.01 mW), the release's own goal | 3.85 mW (52% below) | | 8.02 | sign-off goal |
+| block power in the traffic window, TT | | | 57.2 mW: lanes 8 x 3.88, SRAMs 22.9 (estimate), top logic 2.2, top clock tree 0.9 | 91.7 | `make power-breakdown` |
+| throughput | 192 channels per crossing | | 192 | 192 | bench, `test=workload` |
+| latency, slot issue to `tp_data` | 16 cycles at most | | 15 | 15 | bench, `test=workload` |
+| eight lanes release each crossing in one core cycle with 8 words of skew | every crossing | | pass on RTL and on the final netlists with SDF at SS and FF | pass | bench `test=skew8`; `make gatesim-sdf` |
+| same latency over 20 relocks with random clock phase | every relock | | pass on RTL and on the final netlists with SDF at SS and FF | pass | bench `test=relock`; `make gatesim-sdf` |
+| outline | 2:1, long side south | 36.72 x 124.2 um | 365.04 x 182.52 um | 40.608 x 141.48; 397.76 x 198.88 | final DEF; sign-off goals |
+| every shape inside the die | | pass | pass | pass | `make gds-boundary` |
+| lane utilization at the start of placement | 58% | 58.1% of the rows (58.8% with taps), 60.4% placed | | 58.0% | floorplan |
+| plain channels between partitions | 12 um or less | | 4.32 um | 4.32 | floorplan |
+| layers | lanes M1 to M6, top M7, M8 and M9 power | M1 to M6 | M1 to M7, power on M8 and M9 | same | sign-off routing |
+| placed instances (estimate) | 26,000 per lane, 14,000 top | 15,256 | 15,485 and 16 macros; 137,533 in all against 222,000 | 22,601; 17,682 | `scripts/cell_counts.py` |
+| scan shift through every chain | intact | 2 chains | 16 chains | same | `make scan-shift` |
+| DRC, LVS, router | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 | same | sign-off |
+| abstract pin access | every signal pin free on its layer, open to the edge | 223 of 223 | 750 of 750 | same | `scripts/lef_pin_access` in the flow and `make handoff` |
 
 ## Using the repository
 
 The project needs the installed `signoff` command (the project's sign-off;
 only its `SIGNOFF PASS` counts as signed off), the ASAP7 platform of the open
-flow in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with pytest, and
-the synthesis, layout, simulation and equivalence tools named in
+flow in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, SBY, Python 3 with
+pytest, and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test, run by `.ci/run`: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant, surviving-mutant and output-reset checks, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels |
+| `make ci` | the landing test, run by `.ci/run`: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant, surviving-mutant, clock gate mutant and output-reset checks, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels |
 | `make synth` | synthesis of both levels |
 | `make gds` | every level through floorplan, placement, clock trees, routing, ECO and the final stage to GDS, with the lane's views and pictures |
 | `make signoff` | `make gds`, the sign-off command on the lane and then the top, the own post-layout checks (flat timing, clock trees, Gray buses, SLVT share, scan shift, shift-mode false paths, shapes inside the die), the timed netlist runs, the own RTL checks and the pin order |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest, and the check that reads it as the chip would (abstract, pin access, constraints, one PHY link, the scan chains through the shift views) |
 | `make gatesim-sdf` | `test=relock` and `test=skew8` on the final netlists with SDF delays at SS and FF |
-| `make power-breakdown`, `make worst-paths` | workload power at TT by part, and the worst setup and hold path of each level and mode, from the build in `REPORT_BUILD` (default `build`) into `build/postcheck/` |
+| `make power-breakdown`, `make worst-paths`, `make register-enables` | power in the traffic window at TT by part, unit, kind and clock tree; the worst setup, hold and clock-gating check of each level and mode; each register bank's share of loading edges on the RTL bench. From the build in `REPORT_BUILD` (default `build`) into `build/postcheck/` |
 
 The release was made with `make signoff SIGNOFF_ARGS=--release` and then
 `make handoff`, from a clean checkout with an empty build folder. Make
-`build/` a link to a folder outside the checkout before a long run.
-Every stage is redone when the content of one of its inputs changes, and the
-same inputs give the same databases and GDS byte for byte.
+`build/` a link to a folder outside the checkout before a long run, and keep
+`THREADS` at its default of 8: the stage keys hold it, so another value
+rebuilds every stage (with the same result). Every stage is redone when the
+content of one of its inputs changes, and the same inputs give the same
+databases and GDS byte for byte.
 
 ## What is closed and what is open
 
-Closed in release 1.0.1 (commit `0903d92`, record 017):
+Closed in release 1.1 (commit `c8a55c2`, records 018 to 020):
 
 * Sign-off of both levels with the release bars on one commit from a clean
-  checkout: `SIGNOFF PASS tpg_lane: 28 passed` and
-  `SIGNOFF PASS coupar_tpg: 30 passed`. The not-applicable checks are the
-  frozen list, rebuilt views, antennas (the kit has no rules), faults, and at
-  the lane macros and levels.
-* Every shape of every layer inside the die at both levels: the rows start one
-  row inside the south and north edges (`make gds-boundary`, record 015).
-* Abstracts that chip integration can take as delivered: every signal pin of
-  the lane's and the top's abstract is free on its layer and open to the die
-  edge, M6 stays closed over the pins, and no obstruction lies outside the die
-  (`scripts/lef_pin_access`, in the flow before the top reads the lane and in
-  the hand-off check).
-* Shift-mode Liberty of the top at SS and FF in the hand-off, and a check that
-  times all 16 chains through them from chip scan flops at 100 MHz.
-* Shift hold cells go on the scan-in branch and no longer on functional paths;
-  the top's worst setup path gained 16.6 ps (record 015).
-* The workload power by part (record 014 for 1.0 and the integration notes for
-  1.0.1), and the worst setup and hold paths of each level and mode in
-  `runs/reports/`.
-* Tests for the nine mutants that the 1.0 draws left alive: six are killed by
-  bench checks and three are proved to change no port (`scripts/mutant_survivors`,
-  record 016).
-* The own checks on the final databases: flat timing in both modes at SS and
-  FF, insertion and skew through the hierarchy, the Gray-bus report at both
-  corners, SLVT share, scan shift through all 2 + 16 chains, the proof of the
-  shift-mode hold false paths, the buffer depth sweep (16, 24, 25, 30), the
-  four-state reset check, the buffer-full mutant check and the output reset
-  check.
-* `test=relock` and `test=skew8` on the final netlists with SDF delays at SS
-  and FF (`make gatesim-sdf`).
-* The flow: content-keyed stages from synthesis to GDS, an ECO stage on the
-  routed database, a clock file per block and a GDS writer without
-  timestamps, so that the same inputs give the same DEF and GDS byte for byte.
-  RTL freeze is at `30bd064`, with one change after it for a report (record
-  012).
+  checkout, on the gated design with the testbench unchanged (its locked copy
+  compares equal).
+* Power while traffic flows: sign-off's power check counts the workload run
+  from the first release to the end of traffic (40,540 to 51,670 ns), and
+  `make power-breakdown` splits it by part, lane unit, kind and clock tree
+  (records 018 and 019, `runs/reports/1.1/`). The lane's goal of 6.01 mW is
+  met with 3.85 mW.
+* 110 clock gates behind `tpg_clock_gate` on the buffer words, frame register
+  words, state file entries, calibration words, error counters and window of
+  each lane and the APB hold, command, read data and template capture
+  registers of the top, with `test_mode` as their test enable. The gated
+  banks and their share of enabled edges are in the specification's clocking
+  section, and the review rows R19 to R27 in the design review.
+* Clock gates at the centres of their banks, trees sized from their loads
+  where sizing keeps them within their spread, repeaters on the scan clock's
+  net to the clock muxes, and shift hold cells placed so that the top's
+  functional setup ends above release 1.0.1's (record 019).
+* Every own check on the gated netlists: flat timing, clock trees, Gray
+  buses, SLVT share, scan shift through all 2 + 16 chains (which fails with a
+  gate model that ignores its test enable), the shift-mode false paths, the
+  four-state reset check, equivalence, the timed netlist runs and the
+  hand-off check.
+* Mutants: the sign-off draws, the nine 1.0 survivors again
+  (`scripts/mutant_survivors`), and 20 clock gate enables stuck at 1 and at 0
+  (`scripts/gate_mutants`): 17 caught by the bench, 3 proved to change no port
+  that reads them.
 
-Open, and what 1.0.1 does not meet:
+Open, and what 1.1 does not meet:
 
-* The SRAM is the kit's `fakeram7_256x32`, typical-only and without layout.
-  Its cell in the GDS is empty and every SRAM path figure is an estimate. Its
-  model charges 2.83 mW at the workload, above the 2 mW that the
-  specification budgets for the drop.
-* The kit's extraction rules hold one RC corner, so the slow, fast and typical
-  parasitics of the hand-off are one extraction.
-* Power. The 72.5 mW is the mean over a run whose first 40 us configure the
-  block with the link clocks stopped; the power while traffic flows was not
-  measured, lanes 1 to 7 take lane 0's activity, and glitch power is not
-  counted. Sign-off's 88.2 mW adds the 2 mW per SRAM of its drop setting to
-  each SRAM's Liberty figure, and its drop check runs at 4.83 mW per SRAM.
-  Record 008's 41.3 mW left the lanes out (record 014).
-* Mutant 1 of the 1.0 lane draw (an error counter's saturation compare) is
-  killed only by `test=saturation`, which is too long for the sign-off list of
-  twelve runs, so the draw still finds it alive. Mutants 5 to 7 change no port
-  and survive every test by their nature.
-* Other test weaknesses. The buffer-full test sees the stuck-at-0 read pointer
-  bit only through the write side's one-cycle-later view of a drain, which
-  rests on the write latency that the specification states. It runs without
-  lane skew. The core reset test asserts the reset at two phases only. No test
-  runs at the smallest release delay that the specification allows, since the
-  bench sets its release delay 6 to 10 cycles above it. The sign-off bench
-  list holds twelve runs at most, so `test=core_reset` runs in
-  `scripts/reset_outputs` only and the second `skewmax` seed left the list.
-  The kills of mutants 2 and 9 are one cycle wide by design.
-* Timed netlist runs: violations at a synchronizer's first stage resolve to a
-  random level, later reset synchronizer stages, scan inputs behind a lockup
-  latch and reset assertions are reported but not judged, and LVT and SLVT
-  cells use the RVT models' function under their own names (tools/README.rst).
-* The lane's setup slack fell from +38.9 to +26.8 ps on the new placement,
-  where the global-route repair sized cells for area down to its 10 ps margin
-  (record 015). It is met, with less in hand than in 1.0.
-* The hand-off's shift check assumes an ideal chip scan clock; `scan_out` hold
-  at FF has 262.7 ps, which a chip scan tree later than the block's latest
-  registers would eat.
+* Hold at the top is lower than in release 1.0.1, though met: functional
+  hold at FF +18.7 ps against +24.8 (APB inputs into the gated APB hold
+  registers, whose clock now comes a gate later), and shift hold at FF
+  +26.8 ps against +33.2 (`bc_zero`, whose shift hold cells were cut back
+  to bring the same path's functional setup to +116.4 ps). The lane's hold is
+  not lower (+7.9 ps against +7.8).
+* Clock trees: the gated lane's trees are about 60 ps deeper, so link
+  insertion is 322.7 ps of its 350 ps budget. Sizing keeps the builder's
+  sizes on the lane's core tree, where it would spread the arrivals, and the
+  tree builder gives each gated net a BUFx16f root driven by an ICGx1, whose
+  edge reaches 112 ps at SS inside the tree (the register clock pins stay at
+  29 to 39 ps at TT, sign-off's limit 60 ps).
+* Top static drop on VDD is 1.63% of its 2.0% share (1.43% in 1.0.1): the
+  smaller die lost the top row of VDD bumps.
+* Power: the SRAMs are 22.9 of the block's 57.2 mW and get no clock gate; the
+  figure is the kit model's 1.345 pJ per edge, an estimate. A gated register's
+  D input now follows its bus on every edge, which costs 0.33 mW per lane in
+  the registers' other power. Glitch power, lanes 1 to 7's own activity and
+  hot leakage are not counted.
+* The clock gate mutants: the command gate's proof assumes that no APB setup
+  phase arrives while the core side is busy; after an APB reset this holds by
+  about 10 core cycles, not by proof, and no test covers it. The testbench
+  reads APB data as 2-state values.
+* The testbench weakness listed in [signoff/pending](signoff/pending):
+  `states_known(lane)` checks every lane, and the two simulators disagree on
+  it. The testbench is locked for this release.
+* From earlier releases: the SRAM is the kit's typical-only
+  `fakeram7_256x32` without layout; one RC corner; mutant 1 of the 1.0 draw is
+  killed only by `test=saturation`, outside the twelve-run list; the buffer-full
+  test runs without lane skew, the core reset test asserts at two phases only,
+  and no test runs at the smallest release delay; the timed netlist runs judge
+  no violation at a synchronizer's first stage, later reset synchronizer
+  stages, scan inputs behind a lockup latch or reset assertions, and use the
+  RVT models' function for LVT and SLVT cells; the hand-off's shift check
+  assumes an ideal chip scan clock.
 
 [signoff/pending](signoff/pending) lists what sign-off or the project's own
-checks still fail, each with its figure and cause. It is empty at release
-1.0.1. Run records are in [runs/](runs/) with their table in
+checks still fail, each with its figure and cause. At release 1.1 it holds
+only the testbench row, whose name no sign-off configuration takes. Run
+records are in [runs/](runs/) with their table in
 [runs/runs.rst](runs/runs.rst).
