@@ -348,3 +348,30 @@ proof: after an APB reset (30 ns, at least 40 core cycles) a transfer that the
 core side took ends within about 30 core cycles. No test covers that margin.
 The testbench reads APB data as 2-state values, so a register that was never
 clocked reads as 0 and not as unknown.
+
+Release 1.1 draws
+-----------------
+
+The release draws of sign-off's mutant check on the gated RTL caught 28 of 30
+and 17 of 20 in the lane, and 30 of 30 and 20 of 20 at the top. Five lane
+mutants stayed alive:
+
+=====  ==========================================  ===============================================
+draw   mutant                                      answer
+=====  ==========================================  ===============================================
+7      ``tpg_clock_gate.sv:11``, the clock of the  no port changes, by reasoning only: the gate then
+       frame register's word 5 gate (bank 0)       opens in the high phase and the word loads at the
+       inverted                                    falling edge of the cycle whose rising edge would
+                                                   have loaded it, with the same buffer word on its
+                                                   inputs. A timer would see the half-cycle path.
+28     a write address constant of                 not explained
+       ``u_linear.valid`` inverted
+91     ``tpg_lane_config.sv:110``, the clear of    a testbench weakness, listed in
+       PARTIAL_FRAMES stuck off                    ``signoff/pending``: no run clears that counter
+                                                   after it has counted
+100,   ``tpg_lane_align.sv:94`` and ``:96``,       mutants 5 and 6 above (proofs)
+112    bad-header count
+=====  ==========================================  ===============================================
+
+At the top, ``u_tower1``'s ``strip_valid`` (mutant 7 above) and an APB decode
+condition were set aside by the check.
