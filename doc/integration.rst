@@ -133,14 +133,14 @@ with it. It fails unless every part passes:
    FF. A copy of the constraints that clocks the launching flops 10 ns late
    must then fail setup into ``scan_in``, with exactly 10,000 ps less slack.
 
-On the release 1.0.1 databases the link reads as follows.
+On the release 1.1 databases the link reads as follows.
 
 ==================================  ==========
 ``rx_data0`` from the PHY view      slack (ps)
 ==================================  ==========
-setup at SS, launch at 1.25 ns      306.8
-hold at FF, launch at 0 ns          1,420.3
-setup at SS, launch at 2.0 ns       -443.2
+setup at SS, launch at 1.25 ns      376.4
+hold at FF, launch at 0 ns          1,388.0
+setup at SS, launch at 2.0 ns       -373.7
 ==================================  ==========
 
 Both the check and the block's own constraints count from the same 1.25 ns
@@ -153,17 +153,17 @@ The scan chains read as follows, worst of the 16 bits.
 ===============================================  ==========
 scan chains                                      slack (ps)
 ===============================================  ==========
-``scan_in`` setup at SS                          4,723.8
-``scan_in`` hold at FF                           4,805.5
-``scan_out`` setup at SS                         8,872.6
-``scan_out`` hold at FF                          262.7
-``scan_in`` setup at SS, launch 10 ns late       -5,276.2
+``scan_in`` setup at SS                          4,794.3
+``scan_in`` hold at FF                           4,766.2
+``scan_out`` setup at SS                         8,766.8
+``scan_out`` hold at FF                          309.1
+``scan_in`` setup at SS, launch 10 ns late       -5,205.7
 ===============================================  ==========
 
 Every chain starts in registers on the falling edge of ``scan_clk``, so
 ``scan_in`` has half a scan period of margin either way. The check clocks the
 chip's flops at the block's ``scan_clk`` pin. Any delay that the chip's tree
-adds to the clock of the flop after ``scan_out`` comes off the 263 ps of hold
+adds to the clock of the flop after ``scan_out`` comes off the 309 ps of hold
 at FF.
 
 Outline and pins

@@ -34,3 +34,6 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 019,lane,"sign-off, PASS, gated",+61.5,0,+7.9,0,0,"2,944",019-clock-gating
 019,top,"sign-off, PASS, gated",+116.4,0,+18.7,0,0,"1,211",019-clock-gating
 019,lane and top,"flat, own checks",+57.5,0,+8.1,0,0,n/a,019-clock-gating
+020,lane,"release sign-off, PASS",+61.5,0,+7.9,0,0,"2,944",020-release-1.1
+020,top,"release sign-off, PASS",+116.4,0,+18.7,0,0,"1,211",020-release-1.1
+020,lane and top,"flat, own checks",+57.5,0,+8.1,0,0,n/a,020-release-1.1

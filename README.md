@@ -112,10 +112,11 @@ Closed in release 1.1 (commit `c8a55c2`, records 018 to 020):
   gate model that ignores its test enable), the shift-mode false paths, the
   four-state reset check, equivalence, the timed netlist runs and the
   hand-off check.
-* Mutants: the sign-off draws, the nine 1.0 survivors again
-  (`scripts/mutant_survivors`), and 20 clock gate enables stuck at 1 and at 0
-  (`scripts/gate_mutants`): 17 caught by the bench, 3 proved to change no port
-  that reads them.
+* Mutants: the release draws caught 28 of 30 and 17 of 20 in the lane and
+  all 30 and 20 at the top; the nine 1.0 survivors are caught or proved again
+  (`scripts/mutant_survivors`); and of 20 clock gate enables stuck at 1 and at 0
+  (`scripts/gate_mutants`) the bench catches 17 and 3 are proved to change no
+  port that reads them.
 
 Open, and what 1.1 does not meet:
 
@@ -142,9 +143,14 @@ Open, and what 1.1 does not meet:
   phase arrives while the core side is busy; after an APB reset this holds by
   about 10 core cycles, not by proof, and no test covers it. The testbench
   reads APB data as 2-state values.
-* The testbench weakness listed in [signoff/pending](signoff/pending):
-  `states_known(lane)` checks every lane, and the two simulators disagree on
-  it. The testbench is locked for this release.
+* Of the lane's release draw, one mutant (a write address constant of
+  `u_linear.valid`) is not explained, and one (the inverted clock of a frame
+  register gate) is explained by reasoning only (design review).
+* Two testbench weaknesses, listed in [signoff/pending](signoff/pending): no
+  run clears the PARTIAL_FRAMES counter after it has counted, so the lane
+  draw's mutant of that clear survives; and `states_known(lane)` checks every
+  lane, on which the two simulators disagree. The testbench is locked for this
+  release, so neither is mended.
 * From earlier releases: the SRAM is the kit's typical-only
   `fakeram7_256x32` without layout; one RC corner; mutant 1 of the 1.0 draw is
   killed only by `test=saturation`, outside the twelve-run list; the buffer-full
@@ -157,6 +163,6 @@ Open, and what 1.1 does not meet:
 
 [signoff/pending](signoff/pending) lists what sign-off or the project's own
 checks still fail, each with its figure and cause. At release 1.1 it holds
-only the testbench row, whose name no sign-off configuration takes. Run
+only the two testbench rows, whose name no sign-off configuration takes. Run
 records are in [runs/](runs/) with their table in
 [runs/runs.rst](runs/runs.rst).
