@@ -179,15 +179,23 @@ def check_chains(block, design, faults):
     """Trace each chain back from its scan output, through buffers, flops (SI)
     and lockup latches (D), to the port or lane pin where it must start."""
     masters = {name: comp["master"] for name, comp in design["components"].items()}
-    net_of, driver = {}, {}
+    net_of, driver, gate_of = {}, {}, {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
             net_of[(inst, pin)] = net
+            if pin == "GCLK" and masters.get(inst, "").startswith("ICG"):
+                gate_of[net] = inst
             is_output = (pin in ("QN", "Q", "Y") or inst == "PIN" and pin.startswith("scan_in")
                          or inst.startswith("u_lane") and pin.startswith("scan_out"))
             if is_output:
                 driver[net] = (inst, pin)
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+
+    # A flop behind a clock gate is on the clock of the gate's own clock pin.
+    def clock_root(net):
+        while net in gate_of:
+            net = net_of.get((gate_of[net], "CLK"))
+        return net
     seen = set()
     for chain in range(SCAN_CHAINS[block]):
         if block == "tpg_lane":
@@ -199,10 +207,10 @@ def check_chains(block, design, faults):
             inst, pin = driver[net]
             master = masters.get(inst, "")
             if master.startswith("SDF"):
-                order.append((inst, net_of.get((inst, "CLK")), "flop"))
+                order.append((inst, clock_root(net_of.get((inst, "CLK"))), "flop"))
                 net = net_of.get((inst, "SI"))
             elif master.startswith("DLL"):
-                order.append((inst, net_of.get((inst, "CLK")), "latch"))
+                order.append((inst, clock_root(net_of.get((inst, "CLK"))), "latch"))
                 net = net_of.get((inst, "D"))
             elif master.startswith(("BUF", "INV", "HB")):
                 net = net_of.get((inst, "A"))
