@@ -93,3 +93,11 @@ Not checked
 
 No second standalone ``signoff run --release`` was made after the hand-off;
 ``make signoff`` ran the same command on the same build.
+
+``make ci`` is not part of the release run. On a clean checkout it stopped in
+the lane's placement checks: ``scripts/check_floorplan.py`` compared the
+flops' clock nets at placement, where a gated register's net is its gate's
+output, and failed both lane chains. The check was mended after the release
+commit (``f02a610``), and the steps of ``make ci`` from the placement checks
+on passed on that commit; the steps before them had passed on the release
+commit.

@@ -161,6 +161,12 @@ Open, and what 1.1 does not meet:
   RVT models' function for LVT and SLVT cells; the hand-off's shift check
   assumes an ideal chip scan clock.
 
+* `make ci` on the release commit `c8a55c2` fails in its placement checks:
+  the floorplan chain check read a gated register's clock as its gate's
+  output. It was mended after the release (commit `f02a610`), which changes
+  no layout, and `make ci` passes from a clean checkout of the commit that
+  follows it.
+
 [signoff/pending](signoff/pending) lists what sign-off or the project's own
 checks still fail, each with its figure and cause. At release 1.1 it holds
 only the two testbench rows, whose name no sign-off configuration takes. Run
