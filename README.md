@@ -164,8 +164,9 @@ Open, and what 1.1 does not meet:
 * `make ci` on the release commit `c8a55c2` fails in its placement checks:
   the floorplan chain check read a gated register's clock as its gate's
   output. It was mended after the release (commit `f02a610`), which changes
-  no layout, and `make ci` passes from a clean checkout of the commit that
-  follows it.
+  no layout. On a clean checkout the steps of `make ci` up to those checks
+  passed at `600557e`, and the rest at `f02a610`; no single run of the whole
+  target was made on the final commit.
 
 [signoff/pending](signoff/pending) lists what sign-off or the project's own
 checks still fail, each with its figure and cause. At release 1.1 it holds
