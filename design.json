@@ -18,6 +18,7 @@
   "rtl/tpg_sram_template.sv",
   "rtl/tpg_template_port.sv",
   "rtl/tpg_bx_align.sv",
+  "rtl/tpg_metal_revision.sv",
   "rtl/tpg_apb_regs.sv",
   "rtl/tpg_tower_sum.sv",
   "rtl/coupar_tpg.sv"

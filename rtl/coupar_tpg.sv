@@ -171,6 +171,12 @@ module coupar_tpg (
   logic [7:0]       tpl_access_done;
   logic [7:0][31:0] tpl_access_rdata;
 
+  logic [3:0]       metal_revision;
+
+  tpg_metal_revision u_metal_revision (
+    .revision (metal_revision)
+  );
+
   tpg_apb_regs u_apb_regs (
     .apb_clk          (apb_clock),
     .apb_rst_n        (apb_reset_n),
@@ -190,6 +196,7 @@ module coupar_tpg (
     .lane_lock        (lane_lock),
     .lane_error       (lane_error),
     .aligned          (aligned),
+    .metal_revision   (metal_revision),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

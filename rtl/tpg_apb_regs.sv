@@ -29,6 +29,7 @@ module tpg_apb_regs (
   input  logic [7:0]        lane_lock,
   input  logic [7:0]        lane_error,
   input  logic              aligned,
+  input  logic [3:0]        metal_revision,
 
   // lane configuration buses
   output logic [7:0]        cfg_valid,
@@ -218,6 +219,7 @@ module tpg_apb_regs (
       10'd0: top_rdata = BLOCK_ID;
       10'd1: top_rdata = {20'd0, release_delay};
       10'd2: top_rdata = {15'd0, aligned, lane_error, lane_lock};
+      10'd3: top_rdata = {28'd0, metal_revision};
       default: top_rdata = 32'd0;
     endcase
   end
