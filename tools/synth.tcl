@@ -55,7 +55,7 @@ read_sdc -read_dir /opt/signoff [file join $root constraints $block.func.sdc]
 # wrappers
 # The clock muxes and reset synchronizers keep their own cells, so that the clock tree
 # and the reset crossings see the structure that the RTL draws.
-set wrappers [get_cells -quiet {u_*reset*sync u_*clock_mux*}]
+set wrappers [get_cells -quiet {u_*reset*sync u_*clock_mux* u_metal_revision}]
 puts "kept wrappers: [lmap instance $wrappers {get_full_name $instance}]"
 set_dont_touch $wrappers
 
