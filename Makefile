@@ -99,7 +99,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 # Files that a stage writes beside its database get an empty recipe, so that
 # make looks at them again once the stage has run and redoes what reads them.
 build/$(1)/3_place.key: FORCE build/$(1)/2_floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) \
-		flow/lib/place.tcl flow/lib/scan.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
+		flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
 
 build/$(1)/3_place.odb: build/$(1)/3_place.key
@@ -113,7 +113,7 @@ build/$(1)/3_place.def: build/$(1)/3_place.odb ;
 build/$(1)/4_cts.key: FORCE build/$(1)/3_place.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/cts.tcl flow/lib/clock_sizing.tcl flow/lib/cts_timing.tcl flow/lib/cts_shift.tcl \
 		flow/lib/cts_check.tcl \
-		$(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1))
+		$(filter-out %/metal_eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.key

@@ -189,7 +189,10 @@ def check_chains(block, design, faults):
                          or inst.startswith("u_lane") and pin.startswith("scan_out"))
             if is_output:
                 driver[net] = (inst, pin)
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    # Spare flops stay off the chains, with their scan pins tied.
+    spare_flops = {name for name, master in masters.items()
+                   if master.startswith("SDF") and name.startswith("spare_")}
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")} - spare_flops
 
     # A flop behind a clock gate is on the clock of the gate's own clock pin.
     def clock_root(net):
@@ -234,6 +237,10 @@ def check_chains(block, design, faults):
     missing = scan_flops - seen
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    chained_spares = spare_flops & seen
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops are on a chain, such as {sorted(chained_spares)[0]}")
+    print(f"spare flops off the chains: {len(spare_flops)}")
 
 
 def main():

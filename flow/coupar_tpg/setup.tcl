@@ -37,6 +37,10 @@ proc scan_source {chain} {
   return [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
 }
 
+# spare cells
+set spare_share 0.02
+set spare_reach 12.0
+
 # clock trees: flow/coupar_tpg/clock_tree.tcl
 
 # timing repair
@@ -60,3 +64,80 @@ set shift_margin_inputs {bc_zero apb_psel apb_penable apb_pwrite apb_paddr* apb_
 # routing
 set route_adjustment_layers M2-M7
 set route_adjustment 0.25
+
+# Metal revision field
+# Each bit's high tie cell abuts its low one in the same row, and both are
+# fixed before legalization, so that a bit can be rewired with the metal
+# masks alone.
+proc place_revision_ties {} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER FIXED}} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set low [$block findInst "u_metal_revision.u_bit${bit}_low"]
+    set high [$block findInst "u_metal_revision.u_bit${bit}_high"]
+    if {$low eq "NULL" || $high eq "NULL"} {
+      error "place: revision bit $bit has no tie pair"
+    }
+    lassign [$low getLocation] x y
+    # nearest unflipped row segment with room for the pair (rows are cut by
+    # the macros); legalization moved pairs out of flipped rows
+    set row_of_pair ""
+    set best 1e30
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box getDX] < 4000 || [$row getOrient] ne "R0"} {
+        continue
+      }
+      set dx [expr {max(0, max([$box xMin] - $x, $x - ([$box xMax] - 2000)))}]
+      set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+      if {$dx + $dy < $best} {
+        set best [expr {$dx + $dy}]
+        set row_of_pair $row
+      }
+    }
+    set box [$row_of_pair getBBox]
+    set site [[$row_of_pair getSite] getWidth]
+    set width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
+    set x [expr {max([$box xMin], min($x, [$box xMax] - 2000))}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    while {1} {
+      set clear 1
+      foreach other $fixed {
+        if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]
+            && [$other xMin] < $x + $width && [$other xMax] > $x} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+      incr x $site
+    }
+    $low setLocation $x [$box yMin]
+    $high setLocation [expr {$x + [[$low getMaster] getWidth]}] [$box yMin]
+    foreach inst [list $low $high] {
+      $inst setOrient [$row_of_pair getOrient]
+      $inst setPlacementStatus FIRM
+    }
+    lappend fixed [$low getBBox] [$high getBBox]
+  }
+}
+
+proc fix_revision_ties {} {
+  set block [ord::get_db_block]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set low_box [[$block findInst "u_metal_revision.u_bit${bit}_low"] getBBox]
+    set high_box [[$block findInst "u_metal_revision.u_bit${bit}_high"] getBBox]
+    puts "place: revision bit $bit tie cells at [microns [$low_box xMin]] [microns [$low_box yMin]] um after legalization"
+    if {[$low_box yMin] != [$high_box yMin] || [$low_box xMax] != [$high_box xMin]} {
+      error "place: revision bit $bit tie cells were pulled apart by legalization"
+    }
+  }
+  puts "place: revision tie pairs abut and are fixed"
+}

@@ -19,10 +19,33 @@ proc check_constraints {report} {
   set file [open $report w]
   puts $file $text
   close $file
-  set warnings [regexp -all -line -inline {^Warning: .*$} $text]
+  # Spare flops have their clock pins tied and are left out, each one named.
+  set warnings {}
+  set spares 0
+  set warning ""
+  set others 0
+  foreach line [concat [split $text "\n"] {{Warning: end}}] {
+    if {[string match "Warning: *" $line]} {
+      if {$warning ne "" && $others > 0} {
+        lappend warnings $warning
+      }
+      set warning $line
+      set others 0
+      if {![regexp {^Warning: There are [0-9]+ } $line]} {
+        set others 1
+      }
+    } elseif {[regexp {^\s+(\S+)} $line -> pin]} {
+      if {[string match spare_* $pin]} {
+        incr spares
+      } else {
+        incr others
+      }
+    }
+  }
   if {[llength $warnings] > 0} {
     error "constraints: [join $warnings {; }] (see $report)"
   }
+  puts "constraints: every endpoint timed and every register clocked, $spares spare flop pins aside"
 }
 
 # Every supply pin on its net, and each supply net one connected grid

@@ -57,15 +57,26 @@ if {[llength $stitch_buffers] > 0} {
   remove_buffers $stitch_buffers
 }
 
+# spare cells, after the port buffers so that those count as logic
+source $flow_dir/lib/spares.tcl
+insert_spares
+if {[info procs place_revision_ties] ne ""} {
+  place_revision_ties
+}
+
 # buffer trees for scan_en and long scan wires, then legal sites
 estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
 optimize_mirroring
+if {[info procs fix_revision_ties] ne ""} {
+  fix_revision_ties
+}
 check_placement -verbose
 
 # checks
+report_spare_reach
 check_constraints $out_dir/reports/3_place_setup.rpt
 check_port_buffers
 check_supplies {VDD VSS}

@@ -7,13 +7,13 @@ source $flow_dir/lib/geometry.tcl
 # twice as wide as the lane plus both strips are high:
 #   8 w + 8 c + e = 2 (h + s + n)
 # With h = A / w for the lane's core area A this is a quadratic in w.
-set cell_area [area_with_scan]
+set cell_area [expr {[area_with_scan] * (1.0 + $spare_share)}]
 set lane_area [expr {$cell_area / $utilization}]
 set offset [expr {2 * ($south_strip + $north_strip) - $lane_count * $channel_width - $east_column}]
 set width [expr {($offset + sqrt($offset * $offset + 8.0 * $lane_count * $lane_area)) / (2.0 * $lane_count)}]
 set width [expr {round($width / $width_step) * $width_step}]
 set height [expr {ceil($lane_area / $width / $height_step) * $height_step}]
-puts [format "floorplan: cells %.1f um2 with scan flops, lane %.3f x %.3f um" $cell_area $width $height]
+puts [format "floorplan: cells %.1f um2 with scan flops and spares, lane %.3f x %.3f um" $cell_area $width $height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

@@ -28,6 +28,12 @@ proc scan_source {chain} {
   return [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
 }
 
+# spare cells
+# 2% of the logic's area, and every cell within 12 um of a group at placement,
+# which leaves room for legalization and repair below the 15 um rule
+set spare_share 0.02
+set spare_reach 12.0
+
 # clock trees: flow/tpg_lane/clock_tree.tcl
 
 # timing repair
