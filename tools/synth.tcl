@@ -33,7 +33,12 @@ set_dont_use {
 }
 
 # sources
-set sources [lsort [glob [file join $root rtl *.sv]]]
+# RTL_DIR names a patched copy of the RTL, such as an ECO's
+set rtl_dir [file join $root rtl]
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir [file normalize $::env(RTL_DIR)]
+}
+set sources [lsort [glob [file join $rtl_dir *.sv]]]
 set read_options [list -top $block]
 foreach override $overrides {
   lappend read_options -parameter $override
