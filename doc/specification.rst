@@ -694,6 +694,144 @@ builder's sizes as a whole. The scan clock's net from its pin to the ten
 clock muxes has its own repeaters, since the functional mode holds it at 0
 and neither the tree builder nor the repair sees it.
 
+Spare cells and metal changes
+=============================
+
+Both levels carry spare cells, so that a logic fix found after tape-out can
+be made with the metal and via masks alone. A spare is an unused cell with
+every input tied low and its output open. A metal change connects spares and
+existing nets by wires on M1 to M4 and vias V1 to V3, and leaves every cell,
+the upper layers, the pins and the clock trees as they are.
+
+Spare groups
+------------
+
+Spares stand in groups. Each group lies in one row, with its own TIELO cell,
+whose output ties every input of the group, the clock, scan-in and scan-enable
+pins of its flop included. A full group holds the mix below (RVT, 6.43 um
+wide, 1.74 um2). The kit has no 2:1 mux, so an AO22 with an inverter of the
+group serves as one.
+
+============  =============  =====  ======================================
+kind          cell           count  use in a patch
+============  =============  =====  ======================================
+inverter      ``INVx2``      2      polarity, mux select
+buffer        ``BUFx2``      1      a long new wire, a split load
+NAND2         ``NAND2x1``    2      gating, decode
+NOR2          ``NOR2x1``     2      gating, decode
+AND2, OR2     ``AND2x2``,    1, 1   enables and their inverse
+              ``OR2x2``
+AOI21, OAI21  ``AOI21x1``,   1, 1   two-level terms in one cell
+              ``OAI21x1``
+AO22          ``AO22x1``     1      2:1 mux with an inverter
+XOR2          ``XOR2x2``     1      parity, compare, a bit flip
+scan flop     ``SDFHx1``     1      a pipeline stage or a sticky bit
+tie cells     ``TIEHIx1``,   1, 1   a constant for a patch
+              ``TIELOx1``
+============  =============  =====  ======================================
+
+The drives are x1 and x2, the sizes that synthesis uses most on paths of
+this block, so a patch of two or three gate levels fits where a path has
+about 80 ps of slack at SS. A spare flop has no reset, because the design's
+resets are synchronous: a patch that needs one ANDs the reset into its D
+input. It is on no scan chain, so a register built from it is not tested by
+scan, and its clock pin must be moved from the tie net to a leaf net of its
+domain's tree, which adds one load to that leaf buffer.
+
+Count and placement
+-------------------
+
+Full groups take 2% of each level's logic area. After global placement an
+area-weighted k-means over the placed logic cells sets the group centres, so
+the groups follow the logic's density and the data flow that placed it. Every
+logic cell (taps and fillers aside) must then lie within 15 um of a group
+centre, which keeps a patch's new wires short. Where a cell is farther than
+12 um from every centre at placement, a reach group is added at the mean of
+the uncovered cells near it. A reach group holds an inverter, a NAND2 and a
+NOR2 with its tie cell (1.03 um wide), enough for a small fix by itself. The
+3 um between the 12 um at placement and the 15 um rule leaves room for
+legalization and for the buffers that the clock tree and repair add later.
+``scripts/spare_cells`` measures the largest distance on the final layout and
+checks each spare's ties, with a test on small cases that it fails.
+
+=============  ===========  ===========  ========  ============  =============
+level          full groups  reach        area      share of      largest
+                            groups       (um2)     logic area    distance (um)
+=============  ===========  ===========  ========  ============  =============
+``tpg_lane``   31           0            53.8      2.0%          11.79
+``coupar_tpg`` 9            105          44.7      5.6%          13.10
+=============  ===========  ===========  ========  ============  =============
+
+In the lane the full groups alone meet the reach rule, with a group among
+every unit, ``u_timing`` and ``u_linear`` included. The top's logic is thin:
+795 um2 spread over the north strip, the south strip under the link pins, the
+east column and the channels between lanes. Its nine full groups stand in the
+dense logic of the north strip (the APB registers, the bunch-count alignment,
+the template ports and the tower summation), and the reach rule adds the
+small groups along the strips and channels. At the top the spares therefore
+take 5.6% of the logic area, above the 2% plan, because no smaller set of
+groups brings every cell within 15 um.
+
+Repair must neither remove nor resize a spare gate, nor buffer a tie net, so
+the gates and tie nets are marked ``dont_touch``. The spare flops are left
+free, because the tree builder stops on a flop that it may not touch. Their
+clock pins are on a tie net, so no tree reaches them, and the flow's
+constraint check lists them as the only unclocked registers.
+
+Metal revision field
+--------------------
+
+REVISION (0x000C) gives the metal revision in bits [3:0]. Each bit comes from
+a ``tpg_metal_revision`` pair of a TIELO and a TIEHI cell that abut in one
+row and are fixed before legalization. The bit's net is wired to one of the
+two, and the other's output is open. Changing a bit moves that net from one
+tie cell's pin to its neighbour's, which touches M1 and M2 and the vias
+between them. Release 1.2 reads 0 and release 1.2.1 reads 1.
+
+Making a metal change
+---------------------
+
+A metal change is a release of its own, made from the frozen release by
+script:
+
+1. The RTL, testbench and model changes stand as patches in ``eco/RELEASE``.
+   ``make`` applies them to a copy in ``build/eco/src`` and synthesizes the
+   copy, which the equivalence check compares with the patched layout.
+2. The base release's database is rebuilt from its committed files, so the
+   ECO starts from exactly the layout that was signed off.
+3. The ECO file of each level (``flow/BLOCK/metal_eco.tcl``) finds the nets
+   and spares by name, takes the nearest free spares of the kinds it needs,
+   and moves pins between nets. The stage (``flow/lib/metal_eco.tcl``) checks
+   that no cell was added, removed, resized or moved.
+4. The nets whose pins changed lose their wires, every other net is held as
+   fixed special wiring, and the router routes the changed nets on M1 to M4.
+5. Each level's sign-off configuration for the change holds a ``[frozen]``
+   table against the base layout: base layers, placement, pins, pin order,
+   outline and clock tree, and every shape on M5 to M9 and V4 to V9.
+   ``scripts/mask_diff`` compares the two GDS files layer by layer and lists
+   the masks that changed, and the lane's abstract must stay byte for byte.
+
+A change inside the lane changes all eight lane instances alike, because the
+lane is one hardened block. Its timing views are written again, while its
+abstract, and so the top's placement of it, stays. Timing is closed without
+resizing: where a patch leaves a path short, the fix is another patch point,
+not a larger cell.
+
+Release 1.2.1 change
+--------------------
+
+A rising TDC code of 63 means that the channel saw no edge (see Frame
+format), but up to release 1.2 the window decision counted such a hit in time
+whenever ``window_hi`` was 63. From release 1.2.1 a hit whose rising code is 63
+is never in time, whatever the window. Its credit, spill1 and spill2 are 0,
+and its flag is 0, because the flag needs an in-time hit. The flag rule is
+otherwise unchanged.
+
+In the lane, ``u_linear.enable[4]`` feeds the window decision alone, so the
+patch ORs a code-63 detect into the register's inverted output with six
+spares (three NOR2, two OR2 and a NAND2) from the groups nearest the
+decision. At the top, bit 0 of the revision field moves to its TIEHI cell.
+
 Lane port budgets
 =================
 
