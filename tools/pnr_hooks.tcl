@@ -29,3 +29,12 @@ proc hook_check_wiring {} {
 proc hook_abstract_lef {file} {
   write_abstract_lef -edge_detail 1.0 $file
 }
+
+# A trial of layout changes that is undone afterwards
+proc hook_begin_trial {} {
+  begin_trial
+}
+
+proc hook_undo_trial {} {
+  end_trial -undo
+}
