@@ -17,6 +17,12 @@ set clock_sizing {55 25 10}
 # The clock gates of the APB hold, command, read data and template capture
 # registers stand at the centres of their banks (place_clock_gates), so that
 # each gated net is a short star and the core tree sees one sink per bank.
+# Each gate keeps the builder's root and is only sized for it
+# (size_clock_gates): the eight template capture banks are alike but only some
+# of them could drop their roots, which put 90 ps of flat skew between them,
+# and building the top's tree again above the gates filled it with SLVT
+# buffers and cost the shift mode's bc_zero hold.
+set clock_gate_roots keep
 #
 # The tree builder puts SRAMs and hardened blocks on one macro tree and would
 # clock each SRAM far ahead of the registers beside it. The SRAM clock pins are

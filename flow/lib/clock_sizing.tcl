@@ -6,7 +6,9 @@
 # upsize a buffer whose loads went over the target once its driver shrank,
 # and buffers on the way to the latest sinks until the spread of arrivals is
 # back within the skew target. Clock gates and muxes are walked through to
-# find the sinks, and the buffers behind a gate keep their sizes.
+# find the sinks, and the buffers behind a gate keep their sizes. Before
+# that, each clock gate gets its drive from its load (size_clock_gates, at
+# the end of this file).
 
 set clock_buffer_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 
@@ -30,8 +32,9 @@ proc clock_buffer_size {cell} {
 
 # Sizable buffers of a clock tree, deepest first, and the tree's sinks.
 # Buffers behind a clock gate keep the builder's sizes: they switch only on
-# the bank's enabled edges, so their size costs little power, and their x1
-# gate drives them, so a change in their load moves the whole bank.
+# the bank's enabled edges, so their size costs little power, and their gate
+# was sized for their load (size_clock_gates), so a change in their load
+# moves the whole bank.
 proc clock_tree_buffers {clock} {
   set depth_of [dict create]
   set gated [dict create]
@@ -266,4 +269,184 @@ proc size_clock_buffers {sink_target trunk_target skew_target} {
 
 proc cell_counts {counts} {
   return [join [lmap {type count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {format "%d %s" $count $type}] ", "]
+}
+
+# Clock gate drive, chosen from each gate's load after the tree
+#
+# Synthesis puts an ICGx1 in every tpg_clock_gate, and the tree builder gives
+# each gated net a BUFx16f root that the ICGx1 drives: two cell delays (about
+# 40 and 35 ps at SS) before the bank's leaf buffers or registers, which made
+# the gated branches the deepest of each lane tree and the rest of the tree was
+# balanced to them. Here each gate instead drives its bank's leaf buffers, or
+# its registers, itself, and gets the smallest master whose edge there meets
+# the sizing targets (register pins: the sink target; leaf buffers: the trunk
+# target). The masters go from ICGx1 to ICGx5, which have the ICGx1's 2 fF
+# clock pin, and then the DC gates, whose stronger output stage costs a 5.6 fF
+# clock pin and 2.6 um of row. A bank that even the strongest gate can't drive
+# within its target keeps the builder's root, and its gate is sized for the
+# root's input in the same way. The tree is then built again above the gates,
+# so that the rest of it is balanced against the shorter gated branches.
+# The netlist keeps ICGx1: a master of the same function and pins is a layout
+# choice, like a buffer's size.
+
+set clock_gate_masters {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx4DC ICGx5p33DC ICGx6p67DC ICGx8DC}
+
+proc clock_gate_insts {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# The builder's root behind a gate: the one buffer on the gated net
+proc clock_gate_root {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  if {![string match BUF* [[$load getMaster] getName]]} {
+    return ""
+  }
+  return $load
+}
+
+# Worst slew at a gate's loads as a share of each load's target: tree
+# buffers take the trunk target, register clock pins the sink target.
+proc clock_gate_load_ratio {name sink_target trunk_target} {
+  set worst 0.0
+  set net [get_nets -of_objects [get_pins $name/GCLK]]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set target [expr {[string match BUF* $master] ? $trunk_target : $sink_target}]
+    set worst [expr {max($worst, [get_property $pin slew_max] / $target)}]
+  }
+  return $worst
+}
+
+# Smallest master that meets the targets, or "" (the gate is left at the
+# strongest) if none does
+proc size_clock_gate {name sink_target trunk_target} {
+  global clock_gate_masters
+  set suffix [lindex [regexp -inline {_ASAP7_75t_[A-Z]+$} [get_property [get_cells $name] ref_name]] 0]
+  foreach master $clock_gate_masters {
+    replace_cell $name $master$suffix
+    if {[clock_gate_load_ratio $name $sink_target $trunk_target] <= 1.0} {
+      return $master
+    }
+  }
+  return ""
+}
+
+# A block that sets clock_gate_roots to "keep" keeps every builder's root and
+# only sizes its gates for them.
+proc size_clock_gates {sink_target trunk_target} {
+  set gates [clock_gate_insts]
+  if {[llength $gates] == 0} {
+    return 0
+  }
+  set keep_roots [expr {[info exists ::clock_gate_roots] && $::clock_gate_roots eq "keep"}]
+
+  # First without any root: which gates can drive their banks themselves
+  set roots [dict create]
+  foreach gate $gates {
+    set root [clock_gate_root $gate]
+    if {$root ne ""} {
+      dict set roots [$gate getName] [$root getName]
+    }
+  }
+  set direct {}
+  if {!$keep_roots && [dict size $roots] > 0} {
+    hook_begin_trial
+    remove_buffers [get_cells [dict values $roots]]
+    estimate_parasitics -placement
+    dict for {name root} $roots {
+      if {[size_clock_gate $name $sink_target $trunk_target] ne ""} {
+        lappend direct $name
+      }
+    }
+    hook_undo_trial
+  }
+
+  # Then for real: the roots of those gates go, the others stay
+  set removed [lmap name $direct {dict get $roots $name}]
+  if {[llength $removed] > 0} {
+    remove_buffers [get_cells $removed]
+  }
+  estimate_parasitics -placement
+  set counts [dict create]
+  set short 0
+  foreach gate $gates {
+    set name [$gate getName]
+    set master [size_clock_gate $name $sink_target $trunk_target]
+    if {$master eq ""} {
+      incr short
+      set master [lindex $::clock_gate_masters end]
+    }
+    set kind [expr {$name in $direct ? "bank" : [dict exists $roots $name] ? "root" : "net"}]
+    dict incr counts "$master $kind"
+  }
+  puts [format "clock gates: %d gates, %d drive their banks without the builder's root, %d short of the targets at the strongest gate" \
+    [llength $gates] [llength $direct] $short]
+  foreach key [lsort [dict keys $counts]] {
+    lassign $key master kind
+    puts [format "clock gates: %3d %-12s driving %s" [dict get $counts $key] $master \
+      [dict get {bank "its bank" root "the builder's root" net "its net as built"} $kind]]
+  }
+  return [llength $direct]
+}
+
+# Cells and nets from each gate down to its registers
+proc clock_gate_subtrees {} {
+  set cells {}
+  set nets {}
+  foreach gate [clock_gate_insts] {
+    lappend cells [$gate getName]
+    set stack [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $stack] > 0} {
+      set stack [lassign $stack net]
+      lappend nets [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend cells [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+
+# The tree above the gates built again on the clock sources, with the gates
+# and their subtrees held as they are, so that the free registers and the
+# other branches are balanced against the gated branches as they now stand.
+proc rebuild_above_clock_gates {options} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      lappend sources [get_full_name [get_nets -of_objects $port]]
+    }
+  }
+  lassign [clock_gate_subtrees] cells nets
+  set_dont_touch [get_cells $cells]
+  set_dont_touch [get_nets $nets]
+  clock_tree_synthesis {*}$options -clk_nets [lsort -unique $sources]
+  unset_dont_touch [get_cells $cells]
+  unset_dont_touch [get_nets $nets]
+  puts "clock gates: tree built again above the gates on [join [lsort -unique $sources] {, }], [llength $cells] gate and subtree cells held"
 }

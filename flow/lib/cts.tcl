@@ -18,12 +18,19 @@ if {[info procs before_clock_tree] ne ""} {
 
 clock_tree_synthesis {*}$tree_options
 
+# Each clock gate's drive chosen from its load, the builder's root behind it
+# dropped where the gate can drive the bank itself, and the tree above the
+# gates built again on the shorter gated branches (clock_sizing.tcl).
+source $flow_dir/lib/clock_sizing.tcl
+if {[size_clock_gates {*}[lrange $clock_sizing 0 1]] > 0} {
+  rebuild_above_clock_gates $tree_options
+}
+
 if {[info procs after_clock_tree] ne ""} {
   after_clock_tree
 }
 
 # Tree buffers sized from their loads
-source $flow_dir/lib/clock_sizing.tcl
 size_clock_buffers {*}$clock_sizing
 
 # Clock buffers sit where the tree builder put them and only move for legality.
