@@ -23,7 +23,7 @@ SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 SHIFT_SDC_$(LANE) ?= constraints/$(LANE).shift.sdc
 SHIFT_SDC_$(TOP) ?= constraints/$(TOP).shift.sdc
 
-FLOW_COMMON := flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/checks.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/checks.tcl flow/lib/spares.tcl $(PNR_HOOKS)
 FLOW_BLOCK = flow/$(1)/setup.tcl
 
 # The top reads the final lane's abstract and timing views.
@@ -99,7 +99,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 # Files that a stage writes beside its database get an empty recipe, so that
 # make looks at them again once the stage has run and redoes what reads them.
 build/$(1)/3_place.key: FORCE build/$(1)/2_floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) \
-		flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
+		flow/lib/place.tcl flow/lib/scan.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
 
 build/$(1)/3_place.odb: build/$(1)/3_place.key

@@ -38,8 +38,28 @@ proc scan_source {chain} {
 }
 
 # spare cells
+# Besides the groups that the logic's density places, a full group stands in
+# each lane pair's stretch of the south strip and in the east column, so that
+# the thin logic there has every kind of spare nearby.
 set spare_share 0.02
 set spare_reach 12.0
+
+proc spare_anchor_regions {} {
+  set block [ord::get_db_block]
+  set lanes {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend lanes [[$block findInst u_lane$lane] getBBox]
+  }
+  set south [microns [[lindex $lanes 0] yMin]]
+  set regions {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set west [expr {$pair == 0 ? 0.0 : [microns [[lindex $lanes [expr {2 * $pair}]] xMin]]}]
+    lappend regions [list $west 0.0 [microns [[lindex $lanes [expr {2 * $pair + 1}]] xMax]] $south]
+  }
+  set east [microns [[lindex $lanes 7] xMax]]
+  lappend regions [list $east 0.0 [microns [[$block getDieArea] xMax]] [microns [[lindex $lanes 7] yMax]]]
+  return $regions
+}
 
 # clock trees: flow/coupar_tpg/clock_tree.tcl
 
@@ -51,15 +71,24 @@ set hold_margin 4
 # The shift outputs count from the scan clock's mean arrival, which over the
 # flat design (lane registers included) is later than over the top's own
 # registers; flat timing missed output hold by 4.7 ps with a 5 ps margin and
-# by 16.9 ps at FF with 30 ps. The outputs keep 70 ps. Register inputs get the
-# ECO's 30 ps (flow/coupar_tpg/eco.tcl) from the start. Inputs that reach only
-# the top's own registers need no allowance for the flat design, where the later
-# mean arrival only eases their hold, and keep 10 ps: at 70 ps the hold buffers
-# on bc_zero took the same path's functional setup down to +24 ps.
+# by 16.9 ps at FF with 30 ps. With release 1.2's gate-driven lane trees it
+# missed by 4.2 ps with 70 ps, so the outputs keep 85 ps. Register inputs get
+# the ECO's 30 ps (flow/coupar_tpg/eco.tcl) from the start. Inputs that reach
+# only the top's own registers need no allowance for the flat design, where the
+# later mean arrival only eases their hold, and keep 15 ps: at 70 ps the hold
+# buffers on bc_zero took the same path's functional setup down to +24 ps, and
+# at 10 ps its shift hold at sign-off was 25.4 ps, below release 1.1's 26.8 ps.
 set shift_hold_margin 30
-set shift_output_hold_margin 70
-set shift_input_hold_margin 10
+set shift_output_hold_margin 85
+set shift_input_hold_margin 15
 set shift_margin_inputs {bc_zero apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+# The APB inputs load the gated APB hold registers, whose clock comes late
+# through the APB mux and gate. Their functional hold was the top's lowest at
+# sign-off (17.3 ps at FF against 17.0 ps in the flow) with the top's 4 ps
+# repair margin, so they are repaired to 25 ps of their own.
+set func_margin_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+set func_margin_clock apb_clk
+set func_input_hold_margin 25
 
 # routing
 set route_adjustment_layers M2-M7

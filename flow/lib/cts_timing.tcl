@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+func_input_margins $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+source $flow_dir/lib/spares.tcl
+
 set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -27,6 +29,8 @@ if {[file exists $flow_dir/$block/eco.tcl]} {
 }
 if {$mode eq "shift"} {
   shift_port_margins $eco_hold_margin
+} else {
+  func_input_margins $eco_hold_margin
 }
 
 # Extracted parasitics at both corners, then slack and electrical misses.
@@ -129,6 +133,7 @@ if {$misses > 0} {
       lappend locked $inst
     }
   }
+  lappend changed {*}[add_reach_groups]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

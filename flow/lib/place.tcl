@@ -57,12 +57,13 @@ if {[llength $stitch_buffers] > 0} {
   remove_buffers $stitch_buffers
 }
 
-# spare cells, after the port buffers so that those count as logic
-source $flow_dir/lib/spares.tcl
-insert_spares
+# revision tie pairs, then spare cells, after the port buffers so that those
+# count as logic; both are fixed before legalization
 if {[info procs place_revision_ties] ne ""} {
   place_revision_ties
 }
+source $flow_dir/lib/spares.tcl
+insert_spares
 
 # buffer trees for scan_en and long scan wires, then legal sites
 estimate_parasitics -placement

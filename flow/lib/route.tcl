@@ -25,7 +25,12 @@ set kept [keep_hold_buffers]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 release_hold_buffers $kept
+func_input_margins $hold_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# spare groups for what repair put beyond their reach
+source $flow_dir/lib/spares.tcl
+add_reach_groups
 detailed_placement
 global_connect
 check_placement -verbose

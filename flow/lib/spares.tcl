@@ -188,20 +188,98 @@ proc spare_reach_centres {cells centres reach} {
   return $added
 }
 
-# One group in the row nearest its centre, the tie cell first
+# Unflipped rows by the y of their lower edge, each with the x spans that
+# macros and fixed cells take in it. Legalization moved fixed cells out of
+# flipped rows.
+proc spare_rows {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    if {[$row getOrient] eq "R0"} {
+      set box [$row getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box getDY]]
+    }
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y [dict keys $rows] {
+      if {$y < [$box yMax] && $y + [lindex [dict get $rows $y] 0 3] > [$box yMin]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return [list $rows $taken]
+}
+
+# Lower left corner of a free stretch of an unflipped row near (x, y), in
+# database units, for a group of the given width
+proc spare_spot {x y width} {
+  global spare_rows spare_taken
+  set best ""
+  set best_distance 1e30
+  set order [lsort -real -index 1 [lmap row_y [dict keys $spare_rows] {list $row_y [expr {abs($row_y - $y)}]}]]
+  foreach entry $order {
+    lassign $entry row_y dy
+    if {$dy > $best_distance} {
+      break
+    }
+    set spans [expr {[dict exists $spare_taken $row_y] ? [dict get $spare_taken $row_y] : {}}]
+    foreach segment [dict get $spare_rows $row_y] {
+      lassign $segment x_min x_max site
+      if {$x_max - $x_min < $width + 2 * $site} {
+        continue
+      }
+      set start [expr {max($x_min, min($x - $width / 2, $x_max - $width))}]
+      set start [expr {$x_min + (($start - $x_min) / $site) * $site}]
+      for {set step 0} {$step * $site <= $best_distance && $step < 2000} {incr step} {
+        set found 0
+        foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+          if {$left < $x_min || $left + $width > $x_max} {
+            continue
+          }
+          set clear 1
+          foreach span $spans {
+            if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            set distance [expr {hypot($left + $width / 2 - $x, $dy)}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $left $row_y]
+            }
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no free row near [microns $x] [microns $y] um"
+  }
+  dict lappend spare_taken [lindex $best 1] [list [lindex $best 0] [expr {[lindex $best 0] + $width}]]
+  return $best
+}
+
+# One group in one row near its centre, the tie cell first. The group takes
+# free sites and is fixed there, so that legalization places the logic
+# around it.
 proc place_spare_group {group mix x y} {
   global spare_flavour
   set block [ord::get_db_block]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set core [$block getCoreArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
   set width [expr {round([spare_group_width $mix] * $dbu)}]
-  set left [expr {round($x * $dbu) - $width / 2}]
-  set left [expr {max([$core xMin], min($left, [$core xMax] - $width))}]
-  set row [expr {round((round($y * $dbu) - [$core yMin]) / double($row_height))}]
-  set bottom [expr {[$core yMin] + $row * $row_height}]
-  set bottom [expr {max([$core yMin], min($bottom, [$core yMax] - $row_height))}]
+  lassign [spare_spot [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width] left bottom
 
   set tie_net [odb::dbNet_create $block [format "spare_%d_low" $group]]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_$spare_flavour] \
@@ -225,7 +303,7 @@ proc place_spare_group {group mix x y} {
   set position $left
   foreach inst $cells {
     $inst setLocation $position $bottom
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     set position [expr {$position + [[$inst getMaster] getWidth]}]
   }
 
@@ -241,37 +319,42 @@ proc place_spare_group {group mix x y} {
   return [llength $cells]
 }
 
-proc insert_spares {} {
-  global spare_share spare_reach spare_mix spare_reach_mix
-  set cells [spare_logic_cells]
-  set area 0.0
-  foreach cell $cells {
-    set area [expr {$area + [lindex $cell 2]}]
+# Area-weighted centre of the logic in each of the block's anchor regions
+# that holds no full group yet
+proc spare_anchor_centres {cells centres} {
+  if {[info procs spare_anchor_regions] eq ""} {
+    return {}
   }
-  set group_area [spare_group_area $spare_mix]
-  set count [expr {max(1, round($spare_share * $area / $group_area))}]
-  set centres [spare_centres $cells $count]
-  set reach_centres [spare_reach_centres $cells $centres $spare_reach]
-
-  set group 0
-  set placed 0
-  foreach centre $centres {
-    incr placed [place_spare_group $group $spare_mix {*}$centre]
-    incr group
+  set added {}
+  foreach region [spare_anchor_regions] {
+    lassign $region x0 y0 x1 y1
+    set covered 0
+    foreach centre $centres {
+      lassign $centre x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set covered 1
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_area 0.0
+    foreach cell $cells {
+      lassign $cell x y area
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set sum_x [expr {$sum_x + $area * $x}]
+        set sum_y [expr {$sum_y + $area * $y}]
+        set sum_area [expr {$sum_area + $area}]
+      }
+    }
+    if {!$covered && $sum_area > 0} {
+      lappend added [list [expr {$sum_x / $sum_area}] [expr {$sum_y / $sum_area}]]
+    }
   }
-  foreach centre $reach_centres {
-    incr placed [place_spare_group $group $spare_reach_mix {*}$centre]
-    incr group
-  }
-  global_connect
-
-  set spare_area [expr {$count * $group_area + [llength $reach_centres] * [spare_group_area $spare_reach_mix]}]
-  puts [format "spares: %d full groups, %d reach groups, %d cells, %.1f um2, %.1f%% of %.1f um2 of logic" \
-    $count [llength $reach_centres] $placed $spare_area [expr {100.0 * $spare_area / $area}] $area]
+  return $added
 }
 
-# Largest distance from a logic cell to the nearest group centre
-proc report_spare_reach {} {
+# Centres of the groups in place, by group number
+proc spare_group_centres {} {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
@@ -286,14 +369,78 @@ proc report_spare_reach {} {
         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
     }
   }
-  set centres {}
+  set centres [dict create]
   dict for {group box} $groups {
     lassign $box x0 y0 x1 y1
-    lappend centres [list [expr {([microns $x0] + [microns $x1]) / 2.0}] [expr {([microns $y0] + [microns $y1]) / 2.0}]]
+    dict set centres $group [list [expr {([microns $x0] + [microns $x1]) / 2.0}] [expr {([microns $y0] + [microns $y1]) / 2.0}]]
   }
+  return $centres
+}
+
+# Reach groups for the cells that repair added beyond reach of every group,
+# fixed on free sites like the others. Returns the new cells' names.
+proc add_reach_groups {} {
+  global spare_reach spare_reach_mix spare_rows spare_taken
+  lassign [spare_rows] spare_rows spare_taken
+  set centres [spare_group_centres]
+  set numbers [dict keys $centres]
+  set group [expr {[llength $numbers] > 0 ? [tcl::mathfunc::max {*}$numbers] + 1 : 0}]
+  set added [spare_reach_centres [spare_logic_cells] [dict values $centres] $spare_reach]
+  set first $group
+  foreach centre $added {
+    place_spare_group $group $spare_reach_mix {*}$centre
+    incr group
+  }
+  puts "spares: [llength $added] reach groups added after repair"
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> number] && $number >= $first} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc insert_spares {} {
+  global spare_share spare_reach spare_mix spare_reach_mix
+  set cells [spare_logic_cells]
+  set area 0.0
+  foreach cell $cells {
+    set area [expr {$area + [lindex $cell 2]}]
+  }
+  set group_area [spare_group_area $spare_mix]
+  set count [expr {max(1, round($spare_share * $area / $group_area))}]
+  set centres [spare_centres $cells $count]
+  set centres [concat $centres [spare_anchor_centres $cells $centres]]
+  set full [llength $centres]
+  set reach_centres [spare_reach_centres $cells $centres $spare_reach]
+
+  global spare_rows spare_taken
+  lassign [spare_rows] spare_rows spare_taken
+
+  set group 0
+  set placed 0
+  foreach centre $centres {
+    incr placed [place_spare_group $group $spare_mix {*}$centre]
+    incr group
+  }
+  foreach centre $reach_centres {
+    incr placed [place_spare_group $group $spare_reach_mix {*}$centre]
+    incr group
+  }
+  global_connect
+
+  set spare_area [expr {$full * $group_area + [llength $reach_centres] * [spare_group_area $spare_reach_mix]}]
+  puts [format "spares: %d full groups (%d by area), %d reach groups, %d cells, %.1f um2, %.1f%% of %.1f um2 of logic" \
+    $full $count [llength $reach_centres] $placed $spare_area [expr {100.0 * $spare_area / $area}] $area]
+}
+
+# Largest distance from a logic cell to the nearest group centre
+proc report_spare_reach {} {
+  set centres [dict values [spare_group_centres]]
   set largest 0.0
   foreach cell [spare_logic_cells] {
     set largest [expr {max($largest, [lindex [nearest_centre [lindex $cell 0] [lindex $cell 1] $centres] 1])}]
   }
-  puts [format "spares: %d groups, largest distance from a logic cell to a group %.2f um" [dict size $groups] $largest]
+  puts [format "spares: %d groups, largest distance from a logic cell to a group %.2f um" [llength $centres] $largest]
 }

@@ -40,9 +40,10 @@ set spare_reach 12.0
 # Repair aims 10 ps above the sign-off setup slack of release 1.0.1 (+26.8 ps),
 # so that no later recovery of area gives it away. Hold inside a lane reads a
 # few ps worse in flat timing than alone, so the lane keeps more hold margin
-# than the top.
+# than the top. With the spares in place 8 ps gave 7.4 ps at sign-off, below
+# release 1.1's 7.9 ps, so the margin is 10 ps.
 set setup_margin 40
-set hold_margin 8
+set hold_margin 10
 set shift_hold_margin 5
 set shift_output_hold_margin 5
 set shift_input_hold_margin 5
