@@ -7,7 +7,7 @@ POSTCHECK_ENV = LAYOUT_STAGE=$(LAYOUT_STAGE) THREADS=4
 SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
 
 .PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift \
-	shift-false-paths gds-boundary pins
+	shift-false-paths gds-boundary spare-cells pins
 
 signoff: signoff-lane signoff-top postcheck gatesim-sdf ci-own pins
 	@echo "signoff: every level and check ran; see build/signoff and the lines above"
@@ -38,7 +38,13 @@ shift-false-paths: gds
 	$(POSTCHECK_ENV) PNR=$(PNR) scripts/shift_false_paths
 gds-boundary: gds
 	$(foreach block,$(BLOCKS),scripts/gds_boundary build/$(block)/final/$(block).gds build/$(block)/final/$(block).def &&) true
-postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift shift-false-paths gds-boundary
+# spare groups: mix, ties, one row each and every logic cell within 15 um;
+# the top's revision tie pairs
+spare-cells: gds
+	scripts/spare_cells build/$(LANE)/final/$(LANE).def
+	scripts/spare_cells build/$(TOP)/final/$(TOP).def --pairs \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(TOP)),--lef $(lef))
+postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift shift-false-paths gds-boundary spare-cells
 
 # pin order for integration, from the final top
 pins: gds
