@@ -26,6 +26,9 @@ ci-own:
 	scripts/mutant_survivors
 	scripts/gate_mutants
 	scripts/reset_outputs
+	tests/bench_pkg/run
+	tests/spare_cells/run
+	tests/mask_diff/run
 
 # the placed lane netlist against the RTL
 ci-equiv: place-$(LANE)

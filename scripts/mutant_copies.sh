@@ -1,14 +1,14 @@
 # Copies of the RTL with one line changed, and bench runs on them (sourced by the mutant scripts)
 
-# The clock gate wrapper instantiates the kit's ICG cell, whose model the kit provides.
-KIT_CELL_MODELS=${KIT_CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+# The clock gate and metal revision wrappers instantiate kit cells, whose models the kit provides.
+KIT_CELL_MODELS=${KIT_CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v}
 
 # file list of the bench with the RTL taken from the folder $1
 file_list() {
   python3 -c 'import json, sys
 design = json.load(open("design.json"))
 print("\n".join([name.replace("rtl/", sys.argv[1], 1) for name in design["files"]] + design["bench"]["files"]))' "$1"
-  echo "$KIT_CELL_MODELS"
+  printf "%s\n" $KIT_CELL_MODELS
 }
 
 # make_copy FOLDER FILE LINE ORIGINAL REPLACEMENT
