@@ -19,6 +19,8 @@ module coupar_tpg_tb;
   // the new value at that same edge.
   localparam longint INPUT_DELAY = 100;
   localparam bit [31:0] ID_VALUE = 32'h5450_4731;
+  // REVISION (0x000C): bits [3:0] the metal revision, 0 in release 1.2
+  localparam bit [31:0] REVISION_VALUE = 32'h0000_0000;
   localparam bit [31:0] CALIB_MASK = 32'h803F_FFFF;
   localparam bit [31:0] WINDOW_MASK = 32'h0000_3F3F;
   localparam int REG_WINDOW = 32;
@@ -1325,6 +1327,16 @@ module coupar_tpg_tb;
     apb_expect(16'h0000, ID_VALUE, "ID after a write");
     apb_write(16'h0008, 32'hFFFF_FFFF);
     apb_expect(16'h0008, 32'h0, "STATUS after a write");
+    // REVISION is read-only, its bits [31:4] read 0, and writes leave it
+    apb_read(16'h000C, data);
+    if (data[31:4] !== 28'h0)
+      fail($sformatf("REVISION reads 0x%08h, bits [31:4] not 0", data));
+    if (data !== REVISION_VALUE)
+      fail($sformatf("REVISION reads 0x%08h, expected 0x%08h", data, REVISION_VALUE));
+    apb_write(16'h000C, 32'hFFFF_FFFF);
+    apb_expect(16'h000C, REVISION_VALUE, "REVISION after a write of all ones");
+    apb_write(16'h000C, ~REVISION_VALUE & 32'h0000_000F);
+    apb_expect(16'h000E, REVISION_VALUE, "REVISION with address bits [1:0] set, after a write of its complement");
     for (int lane = 0; lane < LANES; lane++) begin
       apb_expect(lane_address(lane, REG_WINDOW), 32'h3100, $sformatf("lane %0d WINDOW", lane));
       apb_expect(lane_address(lane, REG_STATUS), 32'h4, $sformatf("lane %0d STATUS in link reset", lane));
@@ -1342,7 +1354,7 @@ module coupar_tpg_tb;
     // unmapped addresses read 0 and ignore writes
     for (int i = 0; i < 12; i++) begin
       case (i % 4)
-        0: word = 4 * random_range(3, 1023);
+        0: word = 4 * random_range(4, 1023);
         1: word = int'(lane_address(random_range(0, 7), random_range(24, 31)));
         2: word = int'(lane_address(random_range(0, 7), random_range(38, 127)));
         default: word = 16'h6000 + 4 * random_range(0, 10239);
@@ -1386,7 +1398,7 @@ module coupar_tpg_tb;
       int lane;
       lane = i % LANES;
       used.delete();
-      foreach (stream[lane].rising_codes[k])
+      for (int k = 0; k < stream[lane].rising_codes.size(); k++)
         if (model.window[lane].current()[5:0] <= stream[lane].rising_codes[k]
             && stream[lane].rising_codes[k] <= model.window[lane].current()[13:8])
           used.push_back(int'(stream[lane].rising_codes[k]));
@@ -1540,6 +1552,14 @@ module coupar_tpg_tb;
       apb_expect(lane_address(lane, REG_CRC_ERRORS), lane == 1 ? 1 : lane == 2 ? 2 : 0,
                  $sformatf("lane %0d CRC_ERRORS after the overflows", lane));
 
+    // Every error counter clears on a write after it has counted, in every
+    // lane. Each lane gets a frame that fails its CRC and, two crossings later,
+    // an old frame in the place of a new one. PARTIAL_FRAMES and MISSING_FRAMES
+    // have counted in the overflows above. Each counter must have counted
+    // before its clear and read 0 after it (MISSING_FRAMES within the model's
+    // count of zero-energy crossings since the clear).
+    clear_after_count();
+
     // Counter clear against a count. Lane 7's link stops, so every release
     // counts a missing frame, and clears of MISSING_FRAMES start in every
     // cycle of the crossing. A count that beat the clear would leave the old
@@ -1551,6 +1571,48 @@ module coupar_tpg_tb;
     set_expect(7, first + 1, first + 2000, EXPECT_MISSING);
     wait_crossings(4);
     clear_sweep(7);
+  endtask
+
+  task automatic clear_after_count();
+    string names[4];
+    bit [31:0] counts[4];
+    bit [31:0] lane0_counts[4];
+    longint crossing;
+
+    names = '{"CRC_ERRORS", "PARTIAL_FRAMES", "MISSING_FRAMES", "STALE_FRAMES"};
+    crossing = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (link_crossing_at(lane, $time) + 3 > crossing)
+        crossing = link_crossing_at(lane, $time) + 3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream[lane].inject[crossing] = INJECT_CRC;
+      stream[lane].inject[crossing + 2] = INJECT_STALE;
+      set_expect(lane, crossing, crossing, EXPECT_MISSING);
+      set_expect(lane, crossing + 2, crossing + 2, EXPECT_MISSING);
+    end
+    while (current_release() < crossing + 4 - align_first)
+      @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      // PARTIAL_FRAMES and MISSING_FRAMES were read nonzero in the overflows,
+      // and nothing has cleared them since.
+      apb_read(lane_address(lane, REG_CRC_ERRORS), counts[0]);
+      apb_read(lane_address(lane, REG_STALE), counts[3]);
+      if (counts[0] != (lane == 1 ? 2 : lane == 2 ? 3 : 1))
+        fail($sformatf("lane %0d CRC_ERRORS %0d before its clear, %0d expected", lane, counts[0],
+                       lane == 1 ? 2 : lane == 2 ? 3 : 1));
+      if (counts[3] == 0)
+        fail($sformatf("lane %0d STALE_FRAMES 0 before its clear, a count expected", lane));
+      clear_counters(lane);
+      for (int a = 0; a < 4; a++)
+        if (a != 2)
+          apb_expect(lane_address(lane, REG_CRC_ERRORS + a), 32'h0,
+                     $sformatf("lane %0d %s after its clear", lane, names[a]));
+      check_missing(lane);
+      if (lane == 0)
+        lane0_counts = counts;
+    end
+    $display("every lane's error counters cleared after counting (lane 0: CRC_ERRORS %0d, STALE_FRAMES %0d before)",
+             lane0_counts[0], lane0_counts[3]);
   endtask
 
   task automatic clear_sweep(int lane);
@@ -2019,6 +2081,7 @@ module coupar_tpg_tb;
   // run control
   initial begin
     longint limit;
+    longint unsigned stream_seed;
     errors = 0;
     messages = 0;
     cycle = 0;
@@ -2055,7 +2118,10 @@ module coupar_tpg_tb;
 
     model = new();
     for (int lane = 0; lane < LANES; lane++) begin
-      stream[lane] = new(lane, mix64(seed + 64'(lane) * 64'd7919));
+      // Through a variable: Verilator passes 0 for a function call given as an
+      // argument of a class constructor, which left every link seeded with 0.
+      stream_seed = mix64(seed + 64'(lane) * 64'd7919);
+      stream[lane] = new(lane, stream_seed);
       stream_first[lane] = 0;
       steady_from[lane] = 0;
     end

@@ -377,16 +377,21 @@ package tpg_bench_pkg;
       end
     endfunction
 
+    // A foreach with an index fixed in front of its loop variables, such as
+    // foreach (states[lane][c]), lies outside the standard's syntax, whose
+    // reading makes lane a loop variable of its own that runs over every lane.
+    // The loops over a part of an array therefore count their indices
+    // explicitly, so that every simulator checks the lane asked for.
     function bit states_known(int lane);
-      foreach (states[lane][c])
-        foreach (states[lane][c][s])
+      for (int c = 0; c < CHANNELS; c++)
+        for (int s = 0; s < states[lane][c].size(); s++)
           if (!states[lane][c][s].s1_known || !states[lane][c][s].s2_known)
             return 1'b0;
       return 1'b1;
     endfunction
 
     function void push_candidate(int channel, channel_state_t value);
-      foreach (candidate[channel][i])
+      for (int i = 0; i < candidate[channel].size(); i++)
         if (candidate[channel][i] == value)
           return;
       // Appended by concatenation: Verilator empties a queue of an unpacked array on
@@ -395,7 +400,7 @@ package tpg_bench_pkg;
     endfunction
 
     function void push_merged(int channel, channel_state_t value);
-      foreach (merged[channel][i])
+      for (int i = 0; i < merged[channel].size(); i++)
         if (merged[channel][i] == value)
           return;
       merged[channel] = {merged[channel], value};
@@ -418,7 +423,7 @@ package tpg_bench_pkg;
       results[slot].delete();
       calib_options = calib[lane][channel].options(issue_edge);
       window_options = window[lane].options(issue_edge + 5);
-      foreach (states[lane][channel][s])
+      for (int s = 0; s < states[lane][channel].size(); s++)
         foreach (calib_options[a])
           foreach (window_options[b]) begin
             address = {calib_options[a][21:20], field[11:6]};
@@ -442,7 +447,7 @@ package tpg_bench_pkg;
                 return 1'b0;
               end
               duplicate = 1'b0;
-              foreach (results[slot][i])
+              for (int i = 0; i < results[slot].size(); i++)
                 if (results[slot][i] == result)
                   duplicate = 1'b1;
               if (!duplicate)
@@ -469,10 +474,10 @@ package tpg_bench_pkg;
             return 1'b0;
         matched = 1'b0;
         expected = '0;
-        foreach (results[0][i0])
-          foreach (results[1][i1])
-            foreach (results[2][i2])
-              foreach (results[3][i3]) begin
+        for (int i0 = 0; i0 < results[0].size(); i0++)
+          for (int i1 = 0; i1 < results[1].size(); i1++)
+            for (int i2 = 0; i2 < results[2].size(); i2++)
+              for (int i3 = 0; i3 < results[3].size(); i3++) begin
                 sum = int'(results[0][i0].credit) + int'(results[1][i1].credit)
                       + int'(results[2][i2].credit) + int'(results[3][i3].credit);
                 flag = results[0][i0].flag | results[1][i1].flag | results[2][i2].flag | results[3][i3].flag;
@@ -517,7 +522,7 @@ package tpg_bench_pkg;
         if (try_frame(lane, fields, option == 0, release_edge, observed, reason)) begin
           fits[option] = 1'b1;
           for (int c = 0; c < CHANNELS; c++)
-            foreach (candidate[c][s])
+            for (int s = 0; s < candidate[c].size(); s++)
               push_merged(c, candidate[c][s]);
         end else if (why == "") begin
           why = reason;
