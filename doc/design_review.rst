@@ -12,6 +12,8 @@ were found later by the testbench and by netlist simulation, and the
 specification carries their fixes too. R19 to R23 and R25 were raised against
 the clock gating plan of release 1.1 before its RTL was written, and R24, R26
 and R27 were found in the first synthesis and layout of the gated design.
+R28 to R35 come from the review of the spare cell and metal change plan of
+releases 1.2 and 1.2.1, held on the plan and its first layouts.
 Every fix is
 now part of the Coupar-TPG specification, and each row names the bench run
 (``test=NAME``) or flow check that covers it.
@@ -274,6 +276,79 @@ now part of the Coupar-TPG specification, and each row names the bench run
        own.
      - sign-off's rtl check
 
+   * - R28
+     - The reach of 15 um was measured at placement (13.1 um at the top),
+       but repair later put 66 hold and slew buffers of the top more than
+       15 um from every group (25.2 um at worst), and legalization spread
+       groups over up to five rows, so a group's centre could hold no spare.
+     - high
+     - Groups are fixed on free sites of one row before legalization. The
+       route and ECO stages add reach groups for what their repair placed
+       beyond 12 um. The rule is measured on the final layout.
+     - ``make spare-cells`` (``scripts/spare_cells`` on both final DEFs:
+       largest distance, one row per group, ties), with its own failing cases
+       in ``tests/spare_cells/run``
+   * - R29
+     - The planned 1.2.1 patch tapped the inverted output of
+       ``u_linear.enable[4]`` and ``rising[4][0]``, whose nets carry the scan
+       chain on M5 and M6. Rerouting them on M1 to M4 would have changed the
+       M5, M6, V4 and V5 masks.
+     - high
+     - The patch ORs the code-63 detect into another input of the decision
+       gate, a short net of its own, and takes the rising bits where they are
+       wired on M1 to M4 (through a spare inverter where needed). The stage
+       stops on any changed net that is wired above M4.
+     - the ``[frozen]`` layers of the 1.2.1 sign-off configurations and
+       ``scripts/mask_diff`` in ``make eco``
+   * - R30
+     - The top ECO stopped on its own guard: the unused high tie cell of
+       revision bit 0 sits on a net with no other pin, which the guard read as
+       already wired.
+     - high
+     - That net is removed before the bit is moved.
+     - ``make eco`` (the top's ECO log)
+   * - R31
+     - REVISION was missing from the interface, and the testbench's random
+       unmapped top address could draw 0x000C, which reads 1 in release
+       1.2.1.
+     - medium
+     - REVISION is in the interface, the unmapped addresses start at 0x0010,
+       and ``test=config`` reads REVISION.
+     - ``test=config`` on both releases
+   * - R32
+     - No run set ``window_hi`` to 63 with hits of rising code 63, so the
+       1.2.1 rule and its mutants would pass unseen (window 40 to 63, E =
+       1000, s1 = 100: 1.2 gives credit 450 and flag 1, 1.2.1 credit 0 and
+       flag 0).
+     - medium
+     - The 1.2.1 bench patch adds ``test=no_edge`` and the model's cases.
+     - ``test=no_edge``, ``tests/eco_mutants/run``, ``tests/test_model.py``
+   * - R33
+     - A spare flop taken by a patch must be clocked from a leaf of its
+       domain, but 4,353 of the lane's 5,342 registers sit behind gates, so
+       the nearest leaf is often gated, and 14 of the 47 free core leaf nets
+       run on M5 or M6.
+     - medium
+     - The plan names the rule: a free (ungated) leaf net wired on M1 to M4,
+       with the added sink listed under the configuration's ``[frozen]``
+       except for the clock tree.
+     - no patch of release 1.2.1 takes a flop; the rule stands for the next
+   * - R34
+     - At the top most groups hold three gates, and a fix at the west end of
+       the south strip had its nearest spare flop, XOR or mux 144 um away.
+     - medium
+     - A full group stands in each lane pair's stretch of the south strip
+       and in the east column, besides those that the logic's density places.
+     - ``make spare-cells`` (the group list)
+   * - R35
+     - The planned size table left the spares out, the top's logic area was
+       quoted at placement, and moving revision bit 0 was said to touch M1
+       and M2 only, while its net runs on M3.
+     - low
+     - The figures come from the final layouts, and the masks from
+       ``scripts/mask_diff``.
+     - ``make eco`` (``build/eco/*/masks.txt``)
+
 Mutants that the sign-off draws leave alive
 -------------------------------------------
 
@@ -364,14 +439,50 @@ draw   mutant                                      answer
        inverted                                    falling edge of the cycle whose rising edge would
                                                    have loaded it, with the same buffer word on its
                                                    inputs. A timer would see the half-cycle path.
-28     a write address constant of                 not explained
-       ``u_linear.valid`` inverted
-91     ``tpg_lane_config.sv:110``, the clear of    a testbench weakness, listed in
-       PARTIAL_FRAMES stuck off                    ``signoff/pending``: no run clears that counter
-                                                   after it has counted
+28     a write address constant of                 no port of the block changes, by hand-made
+       ``u_linear.valid`` inverted                 copies and reasoning (below)
+91     ``tpg_lane_config.sv:110``, the clear of    since release 1.2, ``test=link_errors`` clears
+       PARTIAL_FRAMES stuck off                    every error counter after it has counted and
+                                                   fails on this mutant in all eight lanes
 100,   ``tpg_lane_align.sv:94`` and ``:96``,       mutants 5 and 6 above (proofs)
 112    bad-header count
 =====  ==========================================  ===============================================
 
 At the top, ``u_tower1``'s ``strip_valid`` (mutant 7 above) and an APB decode
 condition were set aside by the check.
+
+Mutant 28 inverts the stage index of one of the four reset writes of the
+``valid`` pipeline in ``tpg_lane_linear`` (stage 1 to 0, 2 to 3, 3 to 2 or 4
+to 5), so a core reset leaves one stage of ``valid`` uncleared. The same bit
+in a functional write would stop every credit, which every run sees. If that
+stage held a channel when the reset came, one extra valid leaves the linear
+stage after the reset ends. By then ``frame_valid`` and ``enable`` are reset,
+and the channel number has shifted in the slot register's reset value 0, so
+the extra pass is channel 0 and not in time: credit 0, flag 0, and a state
+write of zeros to an entry that the reset has just cleared. The lane's energy
+port shows one extra ``energy_valid``, which is why the draw's proof at the
+lane's ports cannot set it aside. The tower sum takes it as the start of a
+tower and completes none, since only a depth-3 channel completes one and each
+crossing's channel 0 reloads the sum first. Hand-made copies for each of the
+four stages pass all twelve runs and ``test=core_reset``, and their
+``tp_valid`` and ``tp_data`` equal the RTL's cycle for cycle in
+``test=resets`` and ``test=core_reset``. No bench run can kill it, because the
+bench may not look inside the block.
+
+Testbench weaknesses mended in release 1.2
+------------------------------------------
+
+Release 1.1 kept its locked testbench with two weaknesses listed. Both are
+mended. The second one also explained an open question of release 1.1.
+
+* ``states_known(lane)`` looped ``foreach (states[lane][c])``. Both simulators
+  read ``lane`` as the argument, as ``tests/bench_pkg/run`` shows in each
+  (and it fails on a copy that checks every lane). The two simulators
+  disagreed on the workload for another reason: Verilator passes 0 when a
+  function call is given as a class constructor's argument, so every link
+  stream there was seeded with 0. The seed now goes through a variable, the
+  loops are explicit, and both simulators give the same data.
+* No run cleared PARTIAL_FRAMES after it had counted. ``test=link_errors``
+  now clears all four error counters in every lane after each has counted,
+  which kills mutant 91.
+

@@ -110,6 +110,8 @@ had. Banks with a synchronous reset also open their gates while
 ``core_rst_n`` is low. The test enable of every gate is ``test_mode``, so in
 the ``shift`` mode, and in capture, every gate passes every ``scan_clk`` edge.
 
+Layout then chooses each gate's drive from its load (see Clock trees).
+
 The share of edges enabled below was counted by ``scripts/register_enables``
 on the workload run at seed 1, in the traffic window from 40,540 to 51,670 ns.
 
@@ -676,13 +678,27 @@ of its own, hung on the core tree net above the leaf buffer of its template
 port's nearest register, so that the SRAM is clocked together with the
 registers of its port. SLVT cells stay at or under 25% of cells at each level.
 
-Each clock gate stands at the root of its bank's subtree, a subtree ahead of
-the bank's registers. The gates make the lane's trees about 60 ps deeper, and
-the top's tree follows the lanes. Timed flat at SS with 5% OCV, the built
-core tree has 487.1 ps of insertion and 73.5 ps of skew between registers
-through the hierarchy. The link trees have 321.4 to 322.7 ps of insertion and
-at most 63.6 ps of skew. Skew counts between registers: a gate's enable check
-is timed as a path, and ``scripts/clock_tree_report`` leaves it out.
+Each clock gate stands at the root of its bank's subtree. Synthesis gives
+every gate an ICGx1, and the tree builder then hangs a BUFx16f root behind
+each one, two cell delays before the bank. Since release 1.2 layout chooses
+each gate's drive from its load (``size_clock_gates`` in
+``clock_sizing.tcl``). A lane gate drives its bank's leaf buffers or
+registers itself where the strongest gate, ICGx8DC, meets the slew targets
+there (55 ps at register pins, 40 ps at leaf buffers, at SS), with the
+smallest master that does, and the builder's root goes. A bank that no gate
+can drive keeps its root, and its gate is sized for the root. The lane's
+tree is then built again above the gates, so that the free registers are
+balanced against the shorter gated branches. In release 1.2, 54 of the
+lane's 99 gates drive their banks (28 ICGx8DC, 18 ICGx6p67DC, 3 ICGx5p33DC,
+3 ICGx3, 2 ICGx4) and 45 keep a root (37 ICGx2, 8 ICGx1). The top's eleven
+gates keep their roots (9 ICGx2, 2 ICGx3): its eight template capture banks
+are alike, but only some of them could drop their roots, which put 90 ps of
+flat skew between them. Timed flat at SS with 5% OCV, the core tree has
+428.5 ps of insertion and 61.2 ps of skew between registers through the
+hierarchy (487.1 and 73.5 ps in release 1.1). The link trees have 314.5 to
+315.6 ps of insertion (322.7 ps before) and at most 62.8 ps of skew. Skew
+counts between registers: a gate's enable check is timed as a path, and
+``scripts/clock_tree_report`` leaves it out.
 
 Each tree's buffers are sized after the tree is built (``clock_sizing.tcl``):
 the smallest size that keeps 55 ps at the clock pins at SS (sign-off holds
@@ -735,42 +751,54 @@ this block, so a patch of two or three gate levels fits where a path has
 about 80 ps of slack at SS. A spare flop has no reset, because the design's
 resets are synchronous: a patch that needs one ANDs the reset into its D
 input. It is on no scan chain, so a register built from it is not tested by
-scan, and its clock pin must be moved from the tie net to a leaf net of its
-domain's tree, which adds one load to that leaf buffer.
+scan. Its clock pin moves from the tie net to a free (ungated) leaf net of
+its domain that is wired on M1 to M4. Most of the lane's registers sit behind
+gates, so that leaf may be a few groups away, and the added sink is listed
+as an exception to the clock tree that the change's ``[frozen]`` table
+holds.
 
 Count and placement
 -------------------
 
-Full groups take 2% of each level's logic area. After global placement an
-area-weighted k-means over the placed logic cells sets the group centres, so
-the groups follow the logic's density and the data flow that placed it. Every
-logic cell (taps and fillers aside) must then lie within 15 um of a group
-centre, which keeps a patch's new wires short. Where a cell is farther than
-12 um from every centre at placement, a reach group is added at the mean of
-the uncovered cells near it. A reach group holds an inverter, a NAND2 and a
-NOR2 with its tie cell (1.03 um wide), enough for a small fix by itself. The
-3 um between the 12 um at placement and the 15 um rule leaves room for
-legalization and for the buffers that the clock tree and repair add later.
-``scripts/spare_cells`` measures the largest distance on the final layout and
-checks each spare's ties, with a test on small cases that it fails.
+Full groups take 2% of each level's logic area at placement. After global
+placement an area-weighted k-means over the placed logic cells sets the group
+centres, so the groups follow the logic's density and the data flow that
+placed it. Every logic cell (taps and fillers aside) must then lie within
+15 um of a group centre, which keeps a patch's new wires short. Where a cell
+is farther than 12 um from every centre, a reach group is added at the mean
+of the uncovered cells near it. A reach group holds an inverter, a NAND2 and
+a NOR2 with its tie cell (1.03 um wide, 0.28 um2), enough for a small fix by
+itself. Each group is fixed on free sites of one unflipped row before
+legalization, which places the logic around it. Repair after the clock tree
+adds buffers where no logic stood at placement, so the route and ECO stages
+add reach groups for whatever their repair put more than 12 um from every
+group. ``scripts/spare_cells`` measures the largest distance on the final
+layout, and checks each group's row, mix and ties and each spare's open
+output, with small cases in ``tests/spare_cells/run`` that it must fail.
+
+At the top, a full group also stands in each lane pair's stretch of the south
+strip and in the east column, so that the thin logic there has every kind of
+spare nearby, not only the three gates of a reach group.
 
 =============  ===========  ===========  ========  ============  =============
 level          full groups  reach        area      share of      largest
                             groups       (um2)     logic area    distance (um)
 =============  ===========  ===========  ========  ============  =============
-``tpg_lane``   31           0            53.8      2.0%          11.79
-``coupar_tpg`` 9            105          44.7      5.6%          13.10
+``tpg_lane``   31           0            53.8      1.8%          11.88
+``coupar_tpg`` 12           FIXME_REACH  52.7      4.5%          FIXME_DIST
 =============  ===========  ===========  ========  ============  =============
 
-In the lane the full groups alone meet the reach rule, with a group among
-every unit, ``u_timing`` and ``u_linear`` included. The top's logic is thin:
-795 um2 spread over the north strip, the south strip under the link pins, the
-east column and the channels between lanes. Its nine full groups stand in the
-dense logic of the north strip (the APB registers, the bunch-count alignment,
-the template ports and the tower summation), and the reach rule adds the
-small groups along the strips and channels. At the top the spares therefore
-take 5.6% of the logic area, above the 2% plan, because no smaller set of
-groups brings every cell within 15 um.
+The shares are of the final layout's logic area (2,953 um2 in the lane and
+1,170 um2 at the top), where the 2% was set on the 2,708 um2 and 798 um2 at
+placement. In the lane the full groups alone meet the reach rule, with a group
+among every unit, ``u_timing`` and ``u_linear`` included. The top's logic is
+thin: it is spread over the north strip, the south strip under the link pins,
+the east column and the channels between lanes. Its nine density groups stand
+in the dense logic of the north strip (the APB registers, the bunch-count
+alignment, the template ports and the tower summation), and the reach rule
+adds the small groups along the strips and channels. At the top the spares
+therefore take 4.5% of the logic area, above the 2% plan, because no smaller
+set of groups brings every cell within 15 um.
 
 Repair must neither remove nor resize a spare gate, nor buffer a tie net, so
 the gates and tie nets are marked ``dont_touch``. The spare flops are left
@@ -785,8 +813,9 @@ REVISION (0x000C) gives the metal revision in bits [3:0]. Each bit comes from
 a ``tpg_metal_revision`` pair of a TIELO and a TIEHI cell that abut in one
 row and are fixed before legalization. The bit's net is wired to one of the
 two, and the other's output is open. Changing a bit moves that net from one
-tie cell's pin to its neighbour's, which touches M1 and M2 and the vias
-between them. Release 1.2 reads 0 and release 1.2.1 reads 1.
+tie cell's pin to its neighbour's, which reroutes the bit's net on M1 to M4
+(at the top it runs up to M3). Release 1.2 reads 0 and release 1.2.1 reads
+1.
 
 Making a metal change
 ---------------------
@@ -805,6 +834,11 @@ script:
    that no cell was added, removed, resized or moved.
 4. The nets whose pins changed lose their wires, every other net is held as
    fixed special wiring, and the router routes the changed nets on M1 to M4.
+   Their new wiring is spliced into the edited layout
+   (``flow/lib/splice_nets.py``), which a second session reads, checks and
+   writes out. A changed net that the base wires above M4 stops the stage,
+   because rerouting it would change an upper mask, so a patch taps nets that
+   run low.
 5. Each level's sign-off configuration for the change holds a ``[frozen]``
    table against the base layout: base layers, placement, pins, pin order,
    outline and clock tree, and every shape on M5 to M9 and V4 to V9.
@@ -827,10 +861,16 @@ is never in time, whatever the window. Its credit, spill1 and spill2 are 0,
 and its flag is 0, because the flag needs an in-time hit. The flag rule is
 otherwise unchanged.
 
-In the lane, ``u_linear.enable[4]`` feeds the window decision alone, so the
-patch ORs a code-63 detect into the register's inverted output with six
-spares (three NOR2, two OR2 and a NAND2) from the groups nearest the
-decision. At the top, bit 0 of the revision field moves to its TIEHI cell.
+In the lane, ``u_linear.enable[4]`` feeds the window decision alone, and
+the first gate that its inverted output reaches is an OR of the decision's
+inverted terms (an OR5 in release 1.2). The patch ORs a code-63 detect into
+another input of that gate, one whose net feeds the gate alone and runs on
+M1 to M4, since the register's own output also carries the scan chain on M5.
+The detect takes each rising bit from an inverter that already follows its
+register, or from the register through a spare inverter where that
+inverter's output runs high. It uses eight spares from the two groups
+nearest the gate: two inverters, three NAND2, two OR2 and a NOR2. At the
+top, bit 0 of the revision field moves to its TIEHI cell.
 
 Lane port budgets
 =================
