@@ -169,8 +169,9 @@ at FF.
 Outline and pins
 ================
 
-The block is 365.04 x 182.52 um, long side south (397.76 x 198.88 um up to
-release 1.0.1). Lane i's group sits on the
+The block is 367.52 x 183.76 um, long side south (365.04 x 182.52 um in
+release 1.1, 397.76 x 198.88 um up to release 1.0.1). Release 1.2 grew it to
+make room for the spare cells. Lane i's group sits on the
 south edge inside lane i's column, west to east in the PHY row's order:
 ``rx_rst_n[i]``, ``rx_clk[i]``, then ``rx_data<i>[63]`` down to
 ``rx_data<i>[0]``. ``tp_valid`` and ``tp_data[95]`` to ``tp_data[0]`` follow
@@ -205,6 +206,19 @@ that ``test_mode`` also selects see no other clock.
 Each reset input is asynchronous and synchronized inside. The minimum
 lengths are 40 ns for ``core_rst_n``, 30 ns for ``apb_rst_n`` and 16 ns for
 each ``rx_rst_n[i]``.
+
+Spare cells and the revision register
+=====================================
+
+From release 1.2 both levels carry spare cell groups, so that a logic fix
+after tape-out needs new metal and via masks only (M1 to M4 and V1 to V3).
+Each lane holds 31 full groups (527 cells) and the top 12 full and 115 small
+groups (664 cells), which the chip's netlists and LVS see as ordinary cells
+with tied inputs and open outputs. REVISION (0x000C, bits [3:0]) gives the
+metal revision. Software should read it to tell the releases apart. It reads
+0 in release 1.2, and each metal change sets a new value by moving a tie
+connection. The specification describes how a metal change is made and which
+masks it may touch.
 
 The PHY
 =======

@@ -38,22 +38,23 @@ final DEFs), with filler cells left out. Logic includes the scan flops that
 replace the plain ones, and buffers are those added in layout for ports, hold
 and repair.
 
-===============  ==========  ==========  ===========  ============  ======  ==========  ==========
-level            logic       buffers     clock tree   scan lockups  taps    placed      estimate
-===============  ==========  ==========  ===========  ============  ======  ==========  ==========
-``tpg_lane``     11,118      2,550       440          2             1,146   15,256      26,000
-``coupar_tpg``   3,763       6,284       177          1             5,244   15,485      14,000
-                                                                            and 16
-                                                                            macros
-block            92,707      26,684      3,697        17            14,412  137,533     222,000
-                                                                            and 16
-                                                                            macros
-===============  ==========  ==========  ===========  ============  ======  ==========  ==========
+===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
+level            logic       buffers     clock tree   scan lockups  spares  taps    placed      estimate
+===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
+``tpg_lane``     11,053      2,314       457          2             527     1,166   15,519      26,000
+``coupar_tpg``   3,788       5,693       196          1             664     5,228   15,586      14,000
+                                                                                    and 16
+                                                                                    macros
+block            92,212      24,205      3,852        17            4,880   14,556  139,738     222,000
+                                                                                    and 16
+                                                                                    macros
+===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
 
 Release 1.0.1 placed 22,601 instances per lane and 198,490 in all. The clock
 gates of release 1.1 replaced the enable multiplexers in front of 4,352 of a
-lane's flops, so the lane is now 41% under its estimate with every unit
-complete and the buffer at the largest accepted depth. The gap lies in the
+lane's flops, so the lane is now 40% under its estimate with every unit
+complete and the buffer at the largest accepted depth. The spare groups of
+release 1.2 are counted apart (see Spare cells and metal changes). The gap lies in the
 estimate and not in the function, and nothing is left to add without padding
 the design. Logic includes the 110 clock gates (99 in each lane and 11 at the
 top), which the RTL instantiates. The top is 11% over its estimate because
@@ -623,19 +624,20 @@ cells per lane, and at 58% a lane of 40.608 x 141.48 um. Release 1.1 gates
 the seldom-loaded banks (see Clock gating), which removes the enable
 multiplexers in front of 4,352 of the lane's flops: synthesis now gives the
 5,340 registers in 11,078 cells. With scan flops the lane holds
-2,637 um2 of cells, so at 58% it is 36.72 x 124.2 um. At both levels the rows
+2,637 um2 of cells, and release 1.2 counts 2% more for its spare groups
+(2,689 um2), so at 58% it is 36.72 x 126.36 um. At both levels the rows
 start one row (0.27 um) inside the south and north edges, because cells and
-rails drawn on a row edge reach up to 23 nm past it. The lane's 458 rows make
-a core of 36.72 x 123.66 um, which its cells fill to 58.1% at the floorplan
-(58.8% with the taps, 60.4% once placed).
+rails drawn on a row edge reach up to 23 nm past it. The lane's 466 rows make
+a core of 36.72 x 125.82 um, which its cells and spares fill to 58.2% at the
+floorplan (60.5% once placed, with the taps).
 The top's height is then the lane, the south strip of 5.4 um and the north
-strip, and its width is twice that: 365.04 x 182.52 um. Eight lanes and eight
+strip, and its width is twice that: 367.52 x 183.76 um. Eight lanes and eight
 channels take 8 x 36.72 + 8 x 4.32 = 328.32 um of the width, and the east
-column takes the remaining 36.72 um. The plain
+column takes the remaining 39.2 um. The plain
 channels are 4.32 um rather than 4 um, because the lane pitch must be a
 multiple of the top's 0.432 um M5 track pitch for the lane pins to sit on
 tracks. The south strip is two rows (5.4 um) so that the lanes' rails line up
-with the top's. This outline follows the RTL of release 1.1.
+with the top's. This outline follows release 1.2, with its spares.
 
 Each lane's tower summation sits next to the lane's energy port, in the north
 strip above the lane (lane 7's at the west edge of the east column). The
@@ -785,7 +787,7 @@ level          full groups  reach        area      share of      largest
                             groups       (um2)     logic area    distance (um)
 =============  ===========  ===========  ========  ============  =============
 ``tpg_lane``   31           0            53.8      1.8%          11.88
-``coupar_tpg`` 12           FIXME_REACH  52.7      4.5%          FIXME_DIST
+``coupar_tpg`` 12           115          52.7      4.5%          12.04
 =============  ===========  ===========  ========  ============  =============
 
 The shares are of the final layout's logic area (2,953 um2 in the lane and

@@ -9,6 +9,7 @@ KINDS = [
     ("macro", re.compile(r"^(tpg_lane|fakeram7_)")),
 ]
 NAMES = [
+    ("spare", re.compile(r"^spare_")),
     ("clock tree", re.compile(r"(^|/)(clkbuf_|clkload|.*_clock_buffer|.*_clock_delay)")),
     ("port buffer", re.compile(r"(^|/)(input|output)\d+$")),
     ("repair buffer", re.compile(r"(^|/)(hold|rebuffer|split|wire|max_cap|max_length|load_slew|gate|scan_branch)\d*")),
@@ -43,7 +44,7 @@ def count(path):
     return counts
 
 
-order = ["logic", "scan", "port buffer", "repair buffer", "clock tree", "tap", "macro", "fill"]
+order = ["logic", "scan", "port buffer", "repair buffer", "clock tree", "spare", "tap", "macro", "fill"]
 print(f"{'file':40s} " + " ".join(f"{kind:>13s}" for kind in order) + f" {'placed':>8s}")
 for path in sys.argv[1:]:
     counts = count(path)
