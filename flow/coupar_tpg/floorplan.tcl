@@ -91,6 +91,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 50 -offset 2.0 -nets VDD
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 50 -offset 27.0 -nets VSS
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -offset 2.0 -nets VDD
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50 -offset 27.0 -nets VSS
+# A third M8 strap of VDD in each pitch, between the VSS straps. Without it no
+# VDD strap ran north of y = 152.3 um, and with the die of release 1.2 the
+# drop at the north edge (u_template7) reached 2.007% of the 2.0% share.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 50 -offset 17.5 -nets VDD
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
