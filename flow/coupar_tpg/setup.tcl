@@ -75,13 +75,19 @@ set hold_margin 4
 # missed by 4.2 ps with 70 ps, so the outputs keep 85 ps. Register inputs get
 # the ECO's 30 ps (flow/coupar_tpg/eco.tcl) from the start. Inputs that reach
 # only the top's own registers need no allowance for the flat design, where the
-# later mean arrival only eases their hold, and keep 15 ps: at 70 ps the hold
-# buffers on bc_zero took the same path's functional setup down to +24 ps, and
-# at 10 ps its shift hold at sign-off was 25.4 ps, below release 1.1's 26.8 ps.
+# later mean arrival only eases their hold, and the APB inputs keep 15 ps.
+# bc_zero is held to 52 ps. Sign-off times it against a gated template
+# register's clock, which arrives about 20 ps earlier at FF than the reference
+# of the flow's sessions, so its shift hold reads about 20 ps below the flow's:
+# with 15, 30 and 45 ps it gave 7.1, 25.1 and 25.5 ps, below release 1.1's
+# 26.8 ps. The hold cells sit on the same path's functional setup, which fell
+# from +131 to +64 ps at SS with 70 ps, below release 1.0.1's +88.9 ps.
 set shift_hold_margin 30
 set shift_output_hold_margin 85
 set shift_input_hold_margin 15
-set shift_margin_inputs {bc_zero apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+set shift_margin_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+set shift_wide_inputs {bc_zero}
+set shift_wide_input_margin 52
 # The APB inputs load the gated APB hold registers, whose clock comes late
 # through the APB mux and gate. Their functional hold was the top's lowest at
 # sign-off (17.3 ps at FF against 17.0 ps in the flow) with the top's 4 ps

@@ -219,6 +219,14 @@ proc shift_port_margins {repair_margin {input_margin ""}} {
     set_input_delay {*}$reference -min $spare [get_ports $shift_margin_inputs]
     puts "shift: inputs [join $shift_margin_inputs] held to $input_margin ps"
   }
+
+  # inputs held to more than the repair margin
+  global shift_wide_inputs shift_wide_input_margin
+  if {[info exists shift_wide_inputs] && [llength $shift_wide_inputs] > 0} {
+    set extra [expr {$shift_wide_input_margin - $repair_margin}]
+    set_input_delay {*}$reference -min [expr {-$extra}] [get_ports $shift_wide_inputs]
+    puts "shift: inputs [join $shift_wide_inputs] held to $shift_wide_input_margin ps"
+  }
 }
 
 # Hold buffers stay as they are through functional setup repair, which can't
