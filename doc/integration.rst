@@ -212,8 +212,8 @@ Spare cells and the revision register
 
 From release 1.2 both levels carry spare cell groups, so that a logic fix
 after tape-out needs new metal and via masks only (M1 to M4 and V1 to V3).
-Each lane holds 31 full groups (527 cells) and the top 12 full and 115 small
-groups (664 cells), which the chip's netlists and LVS see as ordinary cells
+Each lane holds 31 full groups (527 cells) and the top 12 full and 125 small
+groups (704 cells), which the chip's netlists and LVS see as ordinary cells
 with tied inputs and open outputs. REVISION (0x000C, bits [3:0]) gives the
 metal revision. Software should read it to tell the releases apart. It reads
 0 in release 1.2, and each metal change sets a new value by moving a tie

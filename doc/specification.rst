@@ -42,10 +42,10 @@ and repair.
 level            logic       buffers     clock tree   scan lockups  spares  taps    placed      estimate
 ===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
 ``tpg_lane``     11,053      2,314       457          2             527     1,166   15,519      26,000
-``coupar_tpg``   3,788       5,693       196          1             664     5,228   15,586      14,000
+``coupar_tpg``   3,786       6,281       155          1             704     5,228   16,171      14,000
                                                                                     and 16
                                                                                     macros
-block            92,212      24,205      3,852        17            4,880   14,556  139,738     222,000
+block            92,210      24,793      3,811        17            4,920   14,556  140,323     222,000
                                                                                     and 16
                                                                                     macros
 ===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
@@ -57,7 +57,7 @@ complete and the buffer at the largest accepted depth. The spare groups of
 release 1.2 are counted apart (see Spare cells and metal changes). The gap lies in the
 estimate and not in the function, and nothing is left to add without padding
 the design. Logic includes the 110 clock gates (99 in each lane and 11 at the
-top), which the RTL instantiates. The top is 11% over its estimate because
+top), which the RTL instantiates. The top is 16% over its estimate because
 of layout cells, not logic: hold cells, most of them for the scan shift mode,
 and taps in every row of the strips and channels around the lanes.
 
@@ -787,11 +787,11 @@ level          full groups  reach        area      share of      largest
                             groups       (um2)     logic area    distance (um)
 =============  ===========  ===========  ========  ============  =============
 ``tpg_lane``   31           0            53.8      1.8%          11.88
-``coupar_tpg`` 12           115          52.7      4.5%          12.04
+``coupar_tpg`` 12           125          55.4      4.6%          11.88
 =============  ===========  ===========  ========  ============  =============
 
 The shares are of the final layout's logic area (2,953 um2 in the lane and
-1,170 um2 at the top), where the 2% was set on the 2,708 um2 and 798 um2 at
+1,209 um2 at the top), where the 2% was set on the 2,708 um2 and 798 um2 at
 placement. In the lane the full groups alone meet the reach rule, with a group
 among every unit, ``u_timing`` and ``u_linear`` included. The top's logic is
 thin: it is spread over the north strip, the south strip under the link pins,
@@ -799,7 +799,7 @@ the east column and the channels between lanes. Its nine density groups stand
 in the dense logic of the north strip (the APB registers, the bunch-count
 alignment, the template ports and the tower summation), and the reach rule
 adds the small groups along the strips and channels. At the top the spares
-therefore take 4.5% of the logic area, above the 2% plan, because no smaller
+therefore take 4.6% of the logic area, above the 2% plan, because no smaller
 set of groups brings every cell within 15 um.
 
 Repair must neither remove nor resize a spare gate, nor buffer a tie net, so

@@ -13,7 +13,7 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 009,lane and top,RTL freeze,n/a,n/a,n/a,n/a,n/a,n/a,009-rtl-freeze
 010,top,ECO after routing,+63.8,0,+33.6 (shift),0,0,n/a,010-eco-stage
 010,lane,ECO after routing,+35.2,0,+8.9,0,0,n/a,010-eco-stage
-011,top,"flat core skew 89.1 to 59.8 ps",n/a,n/a,n/a,n/a,n/a,n/a,011-core-skew
+011,top,flat core skew 89.1 to 59.8 ps,n/a,n/a,n/a,n/a,n/a,n/a,011-core-skew
 012,lane,"sign-off rtl, no retimed entry",n/a,n/a,n/a,n/a,n/a,n/a,012-register-names
 013,lane,"clean sign-off, FAIL (record)",+38.9,0,+7.5,0,0,"3,457",013-release
 013,lane,"release sign-off, PASS",+38.9,0,+7.5,0,0,"3,457",013-release
@@ -37,3 +37,6 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 020,lane,"release sign-off, PASS",+61.5,0,+7.9,0,0,"2,944",020-release-1.1
 020,top,"release sign-off, PASS",+116.4,0,+18.7,0,0,"1,211",020-release-1.1
 020,lane and top,"flat, own checks",+57.5,0,+8.1,0,0,n/a,020-release-1.1
+021,lane,"sign-off, PASS, spares",+67.0,0,+8.8,0,0,"3,007",021-release-1.2
+021,top,"sign-off slack, spares",+105.0,0,+29.4,0,0,"1,265",021-release-1.2
+021,lane and top,"flat, own checks",+59.8,0,+9.0,0,0,n/a,021-release-1.2
