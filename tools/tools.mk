@@ -47,3 +47,17 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	status=$$$$?; grep -E 'Verdict|^equivalence' build/$(1)/equiv.log; exit $$$$status
 endef
 $(foreach block,$(SYNTH_BLOCKS),$(eval $(call equiv_rule,$(block))))
+
+# synthesis of the patched copy of a metal-only ECO (eco.mk)
+define eco_synth_rule
+build/eco/$(1)/synth/$(1).key: FORCE $(SYNTH_SCRIPTS) constraints/$(1).func.sdc build/eco/src.key
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),synth=$(SYNTH))
+
+build/eco/$(1)/synth/$(1).v: build/eco/$(1)/synth/$(1).key build/eco/src/.applied
+	mkdir -p build/eco/$(1)/synth
+	rm -rf build/eco/$(1)/synth/stages
+	RTL_DIR=build/eco/src/rtl $(SYNTH) tools/synth.tcl $(1) build/eco/$(1)/synth > build/eco/$(1)/synth/synth.log 2>&1 || \
+		(tail -20 build/eco/$(1)/synth/synth.log; exit 1)
+	cat build/eco/$(1)/synth/summary.txt
+endef
+$(foreach block,$(SYNTH_BLOCKS),$(eval $(call eco_synth_rule,$(block))))
