@@ -228,6 +228,7 @@ $(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE).abstract.lef flow/lib/open_pins
 ci-layout: place-$(LANE) check-$(LANE)
 
 include ci.mk
+include eco.mk
 include signoff.mk
 include handoff.mk
 include gatesim.mk

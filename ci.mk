@@ -5,7 +5,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-bench ci-own ci-gds ci-shift-paths ci-equiv ci-early
 
-ci: ci-model ci-bench ci-own ci-layout ci-gds ci-shift-paths ci-equiv ci-early
+ci: ci-model ci-bench ci-own ci-layout ci-gds ci-shift-paths ci-equiv ci-early eco-checks
 	@echo "ci: every step passed"
 
 # reference model against the hand-worked cases

@@ -9,7 +9,9 @@ SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
 .PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift \
 	shift-false-paths gds-boundary spare-cells pins
 
-signoff: signoff-lane signoff-top postcheck gatesim-sdf ci-own pins
+# A release of metal changes sets its own steps (eco.mk).
+RELEASE_SIGNOFF ?= signoff-lane signoff-top postcheck gatesim-sdf ci-own pins
+signoff: $(RELEASE_SIGNOFF)
 	@echo "signoff: every level and check ran; see build/signoff and the lines above"
 
 # SIGNOFF_ARGS adds options such as --release or --record to both runs.

@@ -1,0 +1,25 @@
+# Top ECO of release 1.2.1: REVISION reads 1
+# Bit 0 of the metal revision field moves from its low tie cell to the high
+# tie cell beside it. The high cell's output may hang on a net of its own
+# with no other pin, which goes first.
+
+proc metal_eco_edits {} {
+  set block [ord::get_db_block]
+  set low [$block findInst "u_metal_revision.u_bit0_low"]
+  set high [$block findInst "u_metal_revision.u_bit0_high"]
+  set net [[$low findITerm L] getNet]
+  if {$net eq "NULL"} {
+    error "eco: revision bit 0 is not wired to its low tie cell"
+  }
+  set output [$high findITerm H]
+  set dangling [$output getNet]
+  if {$dangling ne "NULL"} {
+    if {[llength [$dangling getITerms]] != 1 || [llength [$dangling getBTerms]] != 0} {
+      error "eco: the high tie cell of revision bit 0 already drives [$dangling getName]"
+    }
+    $output disconnect
+    odb::dbNet_destroy $dangling
+  }
+  disconnect_pin [$low findITerm L]
+  connect_spare $high [list H $net]
+}
