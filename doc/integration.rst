@@ -220,6 +220,34 @@ metal revision. Software should read it to tell the releases apart. It reads
 connection. The specification describes how a metal change is made and which
 masks it may touch.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a metal-only change of release 1.2: every cell, every
+shape on the base layers and on M5 to M9 and V4 to V9, the pins and the
+clock trees are those of release 1.2, and only M1 to M4 and V1 to V3 differ.
+A rising TDC code of 63 (no edge) is never in time any more, whatever the
+window, and REVISION reads 1.
+
+=====================  ========================================================
+item                   release 1.2.1
+=====================  ========================================================
+function               a hit with rising code 63 gives no credit, spill or
+                       flag (specification, Channel algorithm)
+REVISION               1 (bit 0 moved to its high tie cell)
+masks changed          M1, M2, M3, M4, V1, V2, V3 (``scripts/mask_diff`` at
+                       both levels)
+lane spares used       8 of 496 in each lane (two INVx2, three NAND2x1, two
+                       OR2x2, one NOR2x1, from groups 16 and 20)
+spares left            488 in each lane, all 567 at the top
+lane abstract          unchanged (the same macro as release 1.2)
+=====================  ========================================================
+
+The lane's timing views are written again from the patched lane, and the
+top's hand-off views from the patched top. A chip database of release 1.2 is
+updated by replacing the metal and via masks up to V3 and the netlists and
+timing views. No placement changes.
+
 The PHY
 =======
 

@@ -97,7 +97,7 @@ address   name         access  reset       fields
 0x0000    ID           RO      0x54504731  block identifier
 0x0004    CONTROL      RW      0           [11:0] release delay RD in core cycles
 0x0008    STATUS       RO      0           [7:0] lane lock, [15:8] lane error, [16] aligned
-0x000C    REVISION     RO      0           [3:0] metal revision, 0 in release 1.2; other bits read 0
+0x000C    REVISION     RO      1           [3:0] metal revision: 0 in release 1.2, 1 in 1.2.1; other bits read 0
 ========  ===========  ======  ==========  ===============================================
 
 Lane registers

@@ -368,8 +368,10 @@ All arithmetic is on unsigned integers, and ``>>`` truncates.
 5. State read. The per-channel state holds s1 (spill due in this crossing)
    and s2 (spill due in the next one), 16 bits each.
 6. Spill subtraction: C = E - s1 if E > s1, else 0.
-7. Window decision: the hit is in time when the frame is valid, enable is 1
-   and window_lo <= rising <= window_hi.
+7. Window decision: the hit is in time when the frame is valid, enable is 1,
+   the rising code is not 63 (no edge) and window_lo <= rising <= window_hi.
+   Up to release 1.2 a rising code of 63 counted as in time whenever
+   window_hi was 63 (see Release 1.2.1 change).
 8. In time: credit = (C x r0) >> 9, spill1 = (C x r1) >> 9,
    spill2 = (C x r2) >> 9. Not in time: credit, spill1 and spill2 are 0
    (an out-of-time hit is rejected).
