@@ -1,7 +1,8 @@
 # Top ECO of release 1.2.1: REVISION reads 1
 # Bit 0 of the metal revision field moves from its low tie cell to the high
 # tie cell beside it. The high cell's output may hang on a net of its own
-# with no other pin, which goes first.
+# with no other pin. That net passes to the low cell, so that the freed cell
+# stays in the netlist as its partner stood before.
 
 proc metal_eco_edits {} {
   set block [ord::get_db_block]
@@ -18,8 +19,10 @@ proc metal_eco_edits {} {
       error "eco: the high tie cell of revision bit 0 already drives [$dangling getName]"
     }
     $output disconnect
-    odb::dbNet_destroy $dangling
+  } else {
+    set dangling [odb::dbNet_create $block u_metal_revision.bit0_open]
   }
   disconnect_pin [$low findITerm L]
+  [$low findITerm L] connect $dangling
   connect_spare $high [list H $net]
 }
