@@ -14,12 +14,13 @@ the towers into 8 x 12-bit trigger primitives. The design is described in
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: release 1.2, on the commit that adds record [runs/021-release-1.2.rst](runs/021-release-1.2.rst). Release 1.2 puts spare cell groups and a metal revision field (REVISION at 0x000C, reading 0) into the base layers of both levels, so that a logic fix after tape-out needs new metal and via masks only, and sizes each clock gate from its load. The figures below come from the working build of this commit, on which sign-off passes at both levels (`SIGNOFF PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`); the release run from a clean checkout is recorded in record 021. Release 1.1 stays buildable from commit `c8a55c2`, 1.0.1 from `0903d92` and 1.0 from `00e05ba`. What 1.2 leaves open is listed below.**
+**Status: release 1.2.1, on the commit that adds record [runs/022-release-1.2.1.rst](runs/022-release-1.2.1.rst); release 1.2 is commit `0cc21df` (record [runs/021-release-1.2.rst](runs/021-release-1.2.rst)). Release 1.2 puts spare cell groups and a metal revision field (REVISION at 0x000C) into the base layers of both levels and sizes each clock gate from its load. Release 1.2.1 is a metal-only change on it, made with spare cells alone: a rising TDC code of 63 (no edge) is never in time any more, and REVISION reads 1. Only M1 to M4 and V1 to V3 differ from release 1.2. Sign-off passes on the working builds of both releases at both levels; the release runs from clean checkouts are in records 021 and 022. Release 1.1 stays buildable from commit `c8a55c2`, 1.0.1 from `0903d92` and 1.0 from `00e05ba`. What is open is listed below.**
 
 ## Targets and results
 
 Figures come from sign-off and the own reports on the working build of the
-release 1.2 commit (record [runs/021-release-1.2.rst](runs/021-release-1.2.rst)).
+release 1.2 commit `0cc21df` (record [runs/021-release-1.2.rst](runs/021-release-1.2.rst)).
+Release 1.2.1 changes none of them beyond what its own table below gives.
 "sign-off" and the make targets in the last column name the steps. Timing is
 at SS, 0.63 V, 100 C with 5% OCV, hold at FF. Figures on SRAM paths are
 estimates, because the SRAM has a typical timing view only. The 1.1 column
@@ -33,7 +34,7 @@ is that release's record 020.
 | core insertion / skew through the hierarchy | 600 ps / 100 ps | 194.1 / 41.7 ps inside the lane | 456.0 / 68.0 ps | 487.1 / 73.5 | `make clock-tree` |
 | link insertion / skew | 350 ps / 80 ps; the release's own bar 330 ps | 194.2 / 33.2 ps inside the lane | 315.6 / 62.6 ps (worst lane) | 322.7 / 63.6 | `make clock-tree` |
 | spare groups: every logic cell within 15 um of one | 15 um; about 2% of the cell area | 31 full groups, 11.88 um, 1.8% | 12 full and 125 reach groups, 11.88 um, 4.6% | none | `make spare-cells` |
-| static IR drop, per rail | 3% in all, shared 1% lane and 2% top | VDD 0.26%, VSS 0.28% | VDD 1.77%, VSS 1.28% (before the last hold change; see record 021) | 0.21/0.22%; 1.63/1.30% | sign-off |
+| static IR drop, per rail | 3% in all, shared 1% lane and 2% top | VDD 0.26%, VSS 0.28% | VDD 1.74%, VSS 1.28% (patched top of 1.2.1) | 0.21/0.22%; 1.63/1.30% | sign-off |
 | lane power in the traffic window, TT | 6.01 mW, release 1.1's own goal | 4.08 mW | | 3.85 | sign-off goal |
 | SLVT share | 25% or less | 3.5% | 4.1% | 2.3%; 5.5% | `make slvt-share` |
 | Gray pointer buses, both corners | 800 ps, 150 ps bit skew | | 121.6 ps, 44.2 ps skew at SS (every lane alike) | 124.3, 23.0 | `make gray-bus` |
@@ -49,6 +50,24 @@ is that release's record 020.
 | scan shift through every chain | intact | 2 chains | 16 chains | same | `make scan-shift` |
 | DRC, LVS, router | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 | same | sign-off |
 
+## Release 1.2.1, the metal-only change
+
+Figures from the sign-off runs of the patched layouts on the working build
+(record [runs/022-release-1.2.1.rst](runs/022-release-1.2.1.rst)).
+
+| item | lane | top |
+|---|---|---|
+| masks changed against release 1.2 (`scripts/mask_diff`) | M1, M2, M3, M4, V1, V2, V3 | M1, M2, M3, M4, V1, V2, V3 |
+| cells added, removed, resized, moved (sign-off `[frozen]`) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted | 17 | 1 |
+| base layers, placement, pins, pin order, outline, clock tree, M5 to M9, V4 to V9 | unchanged | unchanged |
+| lane abstract | the same macro as release 1.2 | |
+| spares used | 8 of 496 (2 INVx2, 3 NAND2x1, 2 OR2x2, 1 NOR2x1) | none; revision bit 0 moved to its TIEHI cell |
+| setup SS / hold FF, func | +67.0 / +8.8 ps (1.2: same) | +105.0 / +29.4 ps (1.2: same) |
+| setup SS / hold FF, shift | +2,538.5 / +8.8 ps | +638.2 / +29.4 ps |
+| `test=no_edge` | fails on 1.2, passes on 1.2.1 RTL and netlists | same |
+| mutants of the new condition (`tests/eco_mutants/run`) | 4 of 4 caught | |
+
 ## Using the repository
 
 The project needs the installed `signoff` command (the project's sign-off;
@@ -60,16 +79,20 @@ step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test, run by `.ci/run`: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant, surviving-mutant, clock gate mutant and output-reset checks, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels |
+| `make ci` | the landing test, run by `.ci/run`: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant, surviving-mutant, clock gate mutant and output-reset checks, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels, the own tests of the spare and mask checks and of the bench model, and the patched copy's model cases, mutants and sign-off bench at both levels |
 | `make synth` | synthesis of both levels |
 | `make gds` | every level through floorplan, placement, clock trees, routing, ECO and the final stage to GDS, with the lane's views and pictures |
-| `make signoff` | `make gds`, the sign-off command on the lane and then the top, the own post-layout checks (flat timing, clock trees, Gray buses, SLVT share, scan shift, shift-mode false paths, shapes inside the die, spare groups), the timed netlist runs, the own RTL checks and the pin order |
-| `make handoff` | the hand-off folder `build/handoff/` with its manifest, and the check that reads it as the chip would (abstract, pin access, constraints, one PHY link, the scan chains through the shift views) |
+| `make eco` | release 1.2.1: the patched copy of the RTL, bench and model in `build/eco/src` (from the patches in `eco/1.2.1`), its synthesis, the ECO stage on both release 1.2 databases, the GDS files, the lane's views and the mask comparison |
+| `make signoff` | release 1.2.1: `make eco`, the sign-off command on the patched lane and then the patched top, the own post-layout checks in the patched view `build/eco/view` (flat timing, clock trees, Gray buses, SLVT share, scan shift, shift-mode false paths, shapes inside the die, spare groups), the timed netlist runs with `test=no_edge`, the own RTL checks, the patched copy's tests and the pin order |
+| `make signoff RELEASE_SIGNOFF="signoff-lane signoff-top postcheck gatesim-sdf ci-own pins"` | the same for the release 1.2 layouts |
+| `make handoff` | the hand-off folder `build/handoff/` of release 1.2.1 with its manifest, and the check that reads it as the chip would (abstract, pin access, constraints, one PHY link, the scan chains through the shift views) |
 | `make gatesim-sdf` | `test=relock` and `test=skew8` on the final netlists with SDF delays at SS and FF |
 | `make power-breakdown`, `make worst-paths`, `make register-enables` | power in the traffic window at TT by part, unit, kind and clock tree; the worst setup, hold and clock-gating check of each level and mode; each register bank's share of loading edges on the RTL bench. From the build in `REPORT_BUILD` (default `build`) into `build/postcheck/` |
 
-The release was made with `make signoff SIGNOFF_ARGS=--release` and then
-`make handoff`, from a clean checkout with an empty build folder. Make
+Each release is made with `make signoff SIGNOFF_ARGS=--release` and then
+`make handoff`, from a clean checkout of its commit with an empty build
+folder: release 1.2.1 from the commit that adds record 022, release 1.2 from
+`0cc21df` and release 1.1 from `c8a55c2`. Make
 `build/` a link to a folder outside the checkout before a long run, and keep
 `THREADS` at its default of 8: the stage keys hold it, so another value
 rebuilds every stage (with the same result). Every stage is redone when the
@@ -98,7 +121,28 @@ Closed in release 1.2 (record 021):
 * The plan was reviewed before the layout work was fixed (design review R28
   to R35), with a test or run for each row.
 
-Open, and what 1.2 does not meet:
+Closed in release 1.2.1 (record 022):
+
+* The new window rule in the specification, the interface, the model and the
+  bench first: `test=no_edge` and the model's new cases fail on release 1.2
+  and pass on 1.2.1, and all four mutants of the new condition are caught.
+* A scripted metal-only ECO from the release 1.2 databases rebuilt from the
+  committed files, with spare cells alone, found by name queries, and only the
+  changed nets routed, on M1 to M4. Sign-off's `[frozen]` table holds the base
+  layers, placement, pins, pin order, outline, clock tree and every shape on
+  M5 to M9 and V4 to V9 at both levels, `equiv` compares the patched netlists
+  with the new RTL synthesized, `scripts/mask_diff` lists M1 to M4 and V1 to
+  V3 as the only changed masks, and the lane's abstract is unchanged.
+* Timing closed without resizing; hand-off views of the patched layouts.
+
+Open, and what 1.2 and 1.2.1 do not meet:
+
+* `test=no_edge` takes the place of the second workload seed
+  (`test=workload +seed=2`) in the patched bench's list, because sign-off
+  takes twelve runs at most; the workload at seed 1 stays.
+* The mutants of the new condition are an own check
+  (`tests/eco_mutants/run`, in `make ci`); the sign-off draw of the patched
+  RTL need not pick them.
 
 * At the top the spares take 4.6% of the logic area, above the plan's 2%,
   because the reach rule needs small groups along the strips and channels
