@@ -90,3 +90,48 @@ shift hold +9.0 ps), the clock tree report (core 456.0 / 68.0 ps, link
 SS), SLVT (3.5% and 4.1%), the spare groups (largest distance 11.88 um at both
 levels), scan shift, the shift-mode false paths and the die boundary all
 passed.
+
+Release run
+-----------
+
+The release run was made from a clean checkout of commit ``0cc21df`` with an
+empty build folder linked under ``/var/cache``::
+
+    make signoff SIGNOFF_ARGS=--release     (110 min 21 s)
+    make handoff                            (1 min 19 s)
+
+::
+
+   SIGNOFF PASS tpg_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS coupar_tpg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compared every figure with the working build's at both levels and
+passed. The build repeated the working build byte for byte: final DEF and GDS
+of the lane ``3ec5ce82...`` and ``cf90b9b8...``, of the top ``94ac2e73...``
+and ``4c9e8c20...``. The top's drop is 1.74% on VDD and 1.28% on VSS, the
+lane's 0.26% and 0.28%. The mutant draws caught 28 of 30 and 18 of 20 in the
+lane and all 30 and 20 at the top. Every own step of ``make signoff`` after
+the two sign-off runs passed: flat timing, the clock tree report, the Gray-bus
+report, SLVT share, scan shift through 2 + 16 chains, the shift-mode false
+paths, the die boundary, the spare groups, the timed netlist runs at SS and FF,
+the buffer depth sweep, the four-state reset check, the buffer-full mutant,
+the surviving mutants of 1.0, the 20 clock gate mutants and the output reset
+check.
+
+The hand-off check passed. The PHY link reads setup +372.5 ps at SS and hold
++1,389.9 ps at FF (the 2.0 ns launch fails by 377.6 ps, as it must), and the
+scan chains through the shift views setup +4,780.5 and hold +4,747.7 ps at
+``scan_in``, setup +8,620.0 and hold +352.7 ps at ``scan_out``. The chip's
+own setup check on the hand-off constraints lists 12 unclocked register pins
+(the top's spare flops, whose clock pins are tied) and 1 unconstrained
+endpoint in the functional mode and 11 in the shift mode; the hand-off check
+prints these and does not judge them, and they were not traced further.
+
+``make ci`` on a clean checkout of ``0cc21df``, with an empty ``HOME``,
+passed whole: ``ci: every step passed`` after 2,596 s.
+
+``make pins`` rewrote ``views/coupar_tpg_pins.csv`` in the release checkout:
+the committed view still held release 1.1's die and was not regenerated
+before the release commit. The hand-off copied the rewritten file. The
+regenerated view was committed after release 1.2.1 (``bbf4c8a``).
+

@@ -129,3 +129,45 @@ lists the eight taken spares and reads REVISION 1 from the layout. ``make
 gatesim-eco`` passed ``test=relock``, ``test=skew8`` and ``test=no_edge`` on
 the patched netlists with SDF at SS and FF.
 
+Release run
+-----------
+
+The release run was made from a clean checkout of commit ``dfa6ffe`` with an
+empty build folder linked under ``/var/cache``. ``make signoff`` there
+rebuilds both release 1.2 layouts from the committed files, applies the
+patches, runs the ECO stage and signs off the patched layouts::
+
+    make signoff SIGNOFF_ARGS=--release     (105 min 15 s, exit 2 at its last step)
+    make handoff                            (1 min 25 s, exit 0)
+
+::
+
+   SIGNOFF PASS tpg_lane_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS coupar_tpg_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``frozen`` held all 17 items at both levels (cells added, removed, resized,
+moved: 0; nets rerouted 17 in the lane and 1 at the top), ``equiv`` compared
+the patched netlists with the new RTL synthesized, ``levels`` took the
+patched lane's run, and ``record`` compared every figure with the working
+build's and passed. The patched DEF and GDS equal the working build's byte
+for byte (lane ``11cd66da...`` and ``3cfdd086...``, top ``37e2097a...`` and
+``deeb6aba...``). Drop: lane 0.26% and 0.28%, top 1.74% and 1.28%. Mutant
+draws: lane 28 of 30 and 18 of 20, top all 30 and 20. Every own step after the two sign-off runs passed: flat timing, clock
+trees, Gray buses, SLVT, scan shift through 2 + 16 chains, the shift-mode
+false paths, the die boundary, the spare check (the eight taken spares listed,
+REVISION read as 1 from the layout), the timed netlist runs of ``relock``,
+``skew8`` and ``no_edge`` at SS and FF, the own RTL checks and the patched
+copy's checks (model cases, the four mutants, sign-off's bench at both
+levels). The last step, ``pins-eco``, failed: it compares the patched top's
+pin order with the committed ``views/coupar_tpg_pins.csv``, which still held
+release 1.1's die, because the view had not been regenerated at release 1.2.
+The regenerated file equals the one from release 1.2's build, and was
+committed after the release (``bbf4c8a``); ``make pins-eco`` on the release
+build then passed. No layout changed. The hand-off check passed, with the
+PHY link and scan chain figures of release 1.2.
+
+``make ci`` on a clean checkout of ``dfa6ffe``, with an empty ``HOME``, passed
+whole after 2,304 s: its own part now also runs the patched copy's model
+cases, the four mutants of the new condition and sign-off's bench on both
+patched levels.
+

@@ -42,3 +42,7 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 021,lane and top,"flat, own checks",+59.8,0,+9.0,0,0,n/a,021-release-1.2
 022,lane,"ECO sign-off, PASS, metal only",+67.0,0,+8.8,0,0,"3,007",022-release-1.2.1
 022,top,"ECO sign-off, goals (cell removed)",+105.0,0,+29.4,0,0,"1,265",022-release-1.2.1
+021,lane,"release sign-off, PASS",+67.0,0,+8.8,0,0,"3,007",021-release-1.2
+021,top,"release sign-off, PASS",+105.0,0,+29.4,0,0,"1,265",021-release-1.2
+022,lane,"release ECO sign-off, PASS",+67.0,0,+8.8,0,0,"3,007",022-release-1.2.1
+022,top,"release ECO sign-off, PASS",+105.0,0,+29.4,0,0,"1,265",022-release-1.2.1
