@@ -112,9 +112,25 @@ with it. It fails unless every part passes:
    clock. The authored constraints are then read with the helpers at both
    corners in one session, as the flow reads them, and written out. The two
    files must agree line for line but for the reference pins, and
-   ``check_setup`` must report the same. In the functional mode both report one
-   unconstrained endpoint, the scan input of ``u_apb_regs.apb_prdata[25]``
-   behind the disabled lockup latch. The two timers may choose different
+   ``check_setup`` must report the same. It lists, and the check prints
+   without judging:
+
+   - the top's 12 spare flops as unclocked registers in both modes: their
+     clock pins are tied until a metal change takes one (specification, Spare
+     cells and metal changes);
+   - in the functional mode one unconstrained endpoint, the scan input of the
+     one top register that a lockup latch drives (``u_apb_regs.apb_prdata[4]``
+     in releases 1.2 and 1.2.1). The functional constraints disable the
+     lockup latches, which pass only scan data, so nothing reaches that pin;
+   - in the shift mode eleven unconstrained endpoints, the test enables
+     (``SE``) of the top's clock gates (``u_apb_regs`` command, hold and read
+     gates and the eight template capture gates), and ``test_mode`` as an
+     input without a delay. The shift constraints hold ``test_mode`` at 1;
+     both readings free it, as the flow does, because the timer passes no
+     clock edge through a gate whose test enable is held at 1. ``test_mode``
+     is static in every mode, so it has no input delay.
+
+   The two timers may choose different
    registers that lie equally near the mean, so the worst slack of each path
    group is listed against the authored constraints' but not judged. It agrees
    within about 1 ps.

@@ -145,10 +145,6 @@ Open, and what 1.2 and 1.2.1 do not meet:
 * `views/coupar_tpg_pins.csv` was stale (release 1.1's die) at both release
   commits; it is regenerated in `bbf4c8a`. Release 1.2's hand-off carried the
   regenerated file, and the 1.2.1 release run failed its last step on it.
-* The chip's own setup check on the hand-off constraints lists the top's 12
-  spare flops as unclocked (their clock pins are tied) and 1 unconstrained
-  endpoint in the functional mode and 11 in the shift mode; the hand-off
-  check prints these without judging them, and they were not traced further.
 * The mutants of the new condition are an own check
   (`tests/eco_mutants/run`, in `make ci`); the sign-off draw of the patched
   RTL need not pick them.
