@@ -150,8 +150,8 @@ moved: 0; nets rerouted 17 in the lane and 1 at the top), ``equiv`` compared
 the patched netlists with the new RTL synthesized, ``levels`` took the
 patched lane's run, and ``record`` compared every figure with the working
 build's and passed. The patched DEF and GDS equal the working build's byte
-for byte (lane ``11cd66da...`` and ``3cfdd086...``, top ``37e2097a...`` and
-``deeb6aba...``). Drop: lane 0.26% and 0.28%, top 1.74% and 1.28%. Mutant
+for byte (lane ``3cfdd086...`` and ``deeb6aba...``, top ``11cd66da...`` and
+``37e2097a...``; DEF first). Drop: lane 0.26% and 0.28%, top 1.74% and 1.28%. Mutant
 draws: lane 28 of 30 and 18 of 20, top all 30 and 20. Every own step after the two sign-off runs passed: flat timing, clock
 trees, Gray buses, SLVT, scan shift through 2 + 16 chains, the shift-mode
 false paths, the die boundary, the spare check (the eight taken spares listed,

@@ -46,3 +46,5 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 021,top,"release sign-off, PASS",+105.0,0,+29.4,0,0,"1,265",021-release-1.2
 022,lane,"release ECO sign-off, PASS",+67.0,0,+8.8,0,0,"3,007",022-release-1.2.1
 022,top,"release ECO sign-off, PASS",+105.0,0,+29.4,0,0,"1,265",022-release-1.2.1
+023,lane,"release ECO sign-off of 8f1d730, PASS",+67.0,0,+8.8,0,0,"3,007",023-release-1.2.1-rerun
+023,top,"release ECO sign-off of 8f1d730, PASS",+105.0,0,+29.4,0,0,"1,265",023-release-1.2.1-rerun

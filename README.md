@@ -14,7 +14,7 @@ the towers into 8 x 12-bit trigger primitives. The design is described in
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: release 1.2.1 on commit `dfa6ffe` (record [runs/022-release-1.2.1.rst](runs/022-release-1.2.1.rst)), release 1.2 on commit `0cc21df` (record [runs/021-release-1.2.rst](runs/021-release-1.2.rst)). Release 1.2 puts spare cell groups and a metal revision field (REVISION at 0x000C) into the base layers of both levels and sizes each clock gate from its load. Release 1.2.1 is a metal-only change on it, made with spare cells alone: a rising TDC code of 63 (no edge) is never in time any more, and REVISION reads 1. Only M1 to M4 and V1 to V3 differ from release 1.2. Both releases are signed off by the sign-off command with its release bars at both levels from clean checkouts and empty build folders (`SIGNOFF PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`; `SIGNOFF PASS tpg_lane_eco`, `SIGNOFF PASS coupar_tpg_eco`), and `make ci` passed whole on both release commits. The 1.2.1 release run's `make signoff` failed at its last step, the pin-order comparison, because the committed pin view still held release 1.1's die; the view was regenerated after the releases (commit `bbf4c8a`, no layout change) and the step then passed on the release build. Release 1.1 stays buildable from commit `c8a55c2`, 1.0.1 from `0903d92` and 1.0 from `00e05ba`. What is open is listed below.**
+**Status: release 1.2.1 on commit `8f1d730` (records [runs/023-release-1.2.1-rerun.rst](runs/023-release-1.2.1-rerun.rst) and [runs/022-release-1.2.1.rst](runs/022-release-1.2.1.rst)), release 1.2 on commit `0cc21df` (record [runs/021-release-1.2.rst](runs/021-release-1.2.rst)). Release 1.2 puts spare cell groups and a metal revision field (REVISION at 0x000C) into the base layers of both levels and sizes each clock gate from its load. Release 1.2.1 is a metal-only change on it, made with spare cells alone: a rising TDC code of 63 (no edge) is never in time any more, and REVISION reads 1. Only M1 to M4 and V1 to V3 differ from release 1.2. Both releases are signed off by the sign-off command with its release bars at both levels from clean checkouts and empty build folders (`SIGNOFF PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`; `SIGNOFF PASS tpg_lane_eco`, `SIGNOFF PASS coupar_tpg_eco`), and `make ci` passed whole on both release commits. Release 1.2.1 was first cut on `dfa6ffe`, whose `make signoff` failed at its last step, the pin-order comparison, because the committed pin view still held release 1.1's die; with the view regenerated (`bbf4c8a`, no layout change) the release run of `8f1d730` passed every step, with the same layouts byte for byte. Release 1.1 stays buildable from commit `c8a55c2`, 1.0.1 from `0903d92` and 1.0 from `00e05ba`. What is open is listed below.**
 
 ## Targets and results
 
@@ -53,9 +53,12 @@ is that release's record 020.
 
 ## Release 1.2.1, the metal-only change
 
-Figures from the release run of commit `dfa6ffe`, whose patched layouts equal
-the working build's byte for byte (record
-[runs/022-release-1.2.1.rst](runs/022-release-1.2.1.rst)).
+Figures from the release run of commit `8f1d730`, whose patched layouts equal
+those of the first release run of `dfa6ffe` and of the working build byte for
+byte (records [runs/023-release-1.2.1-rerun.rst](runs/023-release-1.2.1-rerun.rst)
+and [runs/022-release-1.2.1.rst](runs/022-release-1.2.1.rst)). Worst paths of
+both releases are in [runs/reports/1.2](runs/reports/1.2) and
+[runs/reports/1.2.1](runs/reports/1.2.1).
 
 | item | lane | top |
 |---|---|---|
@@ -93,7 +96,7 @@ step.
 
 Each release is made with `make signoff SIGNOFF_ARGS=--release` and then
 `make handoff`, from a clean checkout of its commit with an empty build
-folder: release 1.2.1 from `dfa6ffe`, release 1.2 from `0cc21df` and release
+folder: release 1.2.1 from `8f1d730`, release 1.2 from `0cc21df` and release
 1.1 from `c8a55c2`. Make
 `build/` a link to a folder outside the checkout before a long run, and keep
 `THREADS` at its default of 8: the stage keys hold it, so another value
@@ -142,9 +145,10 @@ Open, and what 1.2 and 1.2.1 do not meet:
 * `test=no_edge` takes the place of the second workload seed
   (`test=workload +seed=2`) in the patched bench's list, because sign-off
   takes twelve runs at most; the workload at seed 1 stays.
-* `views/coupar_tpg_pins.csv` was stale (release 1.1's die) at both release
-  commits; it is regenerated in `bbf4c8a`. Release 1.2's hand-off carried the
-  regenerated file, and the 1.2.1 release run failed its last step on it.
+* `views/coupar_tpg_pins.csv` is stale (release 1.1's die) at release 1.2's
+  commit `0cc21df`. Its `make signoff` rewrites the view before the hand-off,
+  so release 1.2's hand-off carried the right file, but the committed copy
+  there is wrong; it is regenerated from `bbf4c8a` on.
 * The mutants of the new condition are an own check
   (`tests/eco_mutants/run`, in `make ci`); the sign-off draw of the patched
   RTL need not pick them.
