@@ -5,7 +5,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-bench ci-own ci-gds ci-shift-paths ci-equiv ci-early
 
-ci: ci-model ci-bench ci-own ci-layout ci-gds ci-shift-paths ci-equiv ci-early eco-checks
+ci: ci-model ci-bench ci-own ci-layout ci-gds ci-shift-paths ci-equiv ci-early
 	@echo "ci: every step passed"
 
 # reference model against the hand-worked cases
@@ -29,6 +29,8 @@ ci-own:
 	tests/bench_pkg/run
 	tests/spare_cells/run
 	tests/mask_diff/run
+	bash tests/no_edge_mutants/run
+	bash tests/workload_seed2/run
 
 # the placed lane netlist against the RTL
 ci-equiv: place-$(LANE)

@@ -145,7 +145,7 @@
    "+test=config",
    "+test=link_errors",
    "+test=recover",
-   "+test=workload +seed=2",
+   "+test=no_edge +seed=2",
    "+test=relock +seed=3",
    "+test=overflow"
   ]

@@ -1,19 +1,27 @@
-# Release 1.2.1: a metal-only ECO on the release 1.2 layout
+# A metal-only ECO on the current release's final layout
 #
-# The RTL, bench and model changes stand as patches in eco/1.2.1 and are
-# applied to a copy in build/eco/src. The copy is synthesized for the
-# equivalence check, and the ECO stage rewires spare cells in each level's
-# final database. build/eco/view is the project as release 1.2.1 sees it:
-# a copy of the checkout with the patched files in place, and build/eco as its
-# build folder, so that the own checks run there as they are.
+# make ECO_RELEASE=x.y.z runs it: eco/x.y.z holds rtl.patch, bench.patch and
+# designs.patch, flow/<block>/metal_eco.tcl the edits of spare cells at each
+# level, and signoff/<block>_eco.toml judge the result. The RTL, bench and model
+# changes are applied to a copy in build/eco/src, which is synthesized for the
+# equivalence check, and the ECO stage rewires spare cells in each level's final
+# database. build/eco/view is the project as the patched release sees it: a copy
+# of the checkout with the patched files in place, and build/eco as its build
+# folder, so that the own checks run there as they are.
+#
+# Release 1.2.1 was made so on the 1.2 layout; its patches are folded into the
+# mainline since release 1.3, and it is rebuilt from its own commit
+# (doc/releases.rst). Without ECO_RELEASE this file adds no rule.
 
-ECO_RELEASE := 1.2.1
+ECO_RELEASE ?=
+ifneq ($(ECO_RELEASE),)
+
 ECO := build/eco
 ECO_PATCHES := eco/$(ECO_RELEASE)/rtl.patch eco/$(ECO_RELEASE)/bench.patch eco/$(ECO_RELEASE)/designs.patch
 ECO_COPIED := rtl tb model tests designs design.json
 ECO_LAYERS := M1,M2,M3,M4,V1,V2,V3
 
-# Release 1.2.1 is the patched layout: make signoff signs it off with the own
+# The patched layout is the release: make signoff signs it off with the own
 # checks in the patched view, and make handoff hands it off.
 RELEASE_SIGNOFF := signoff-eco postcheck-eco gatesim-eco ci-own eco-checks pins-eco
 HANDOFF_SOURCE := $(ECO)
@@ -157,6 +165,8 @@ pins-eco: eco
 # window condition, and sign-off's design and bench checks at both levels
 eco-checks: eco-source
 	cd $(ECO)/src && $(PYTHON) -m pytest -q tests/test_model.py
-	WORK=$(CURDIR)/$(ECO)/mutants bash $(ECO)/src/tests/eco_mutants/run
+	WORK=$(CURDIR)/$(ECO)/mutants bash $(ECO)/src/tests/no_edge_mutants/run
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench -j 8 --out $(ECO)/checks/$(TOP).bench
 	$(SIGNOFF) run signoff/$(LANE)_eco.toml --only lock,design,bench -j 8 --out $(ECO)/checks/$(LANE).bench
+
+endif

@@ -322,7 +322,7 @@ now part of the Coupar-TPG specification, and each row names the bench run
        flag 0).
      - medium
      - The 1.2.1 bench patch adds ``test=no_edge`` and the model's cases.
-     - ``test=no_edge``, ``tests/eco_mutants/run``, ``tests/test_model.py``
+     - ``test=no_edge``, ``tests/no_edge_mutants/run``, ``tests/test_model.py``
    * - R33
      - A spare flop taken by a patch must be clocked from a leaf of its
        domain, but 4,353 of the lane's 5,342 registers sit behind gates, so

@@ -14,6 +14,7 @@ STATE_MAX = 0xFFFF
 COUNTER_MAX = 0xFFFF
 SUM_BITS = 20
 WINDOW_RESET = (0, 49)
+NO_EDGE = 63
 
 
 # CRC-16/CCITT
@@ -152,8 +153,11 @@ def channel_step(field, calib, window, template, state, frame_valid):
 
     clean = energy - s1 if energy > s1 else 0
 
+    # A rising code of 63 means no edge: never in time, whatever the window
+    # (release 1.2.1 on).
     window_lo, window_hi = window
-    in_time = bool(frame_valid and cal["enable"] and window_lo <= rising <= window_hi)
+    in_time = bool(frame_valid and cal["enable"] and rising != NO_EDGE
+                   and window_lo <= rising <= window_hi)
 
     if in_time:
         credit = (clean * r0) >> 9

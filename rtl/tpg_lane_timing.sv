@@ -59,11 +59,14 @@ module tpg_lane_timing (
   assign energy_difference = {1'b0, linear_energy} - {1'b0, spill_due};
 
   // Window decision
+  // A rising code of 63 means no edge, so such a hit is never in time, even with
+  // window_hi at 63.
   logic in_time;
 
   assign in_time = linear_valid
                  & linear_frame_valid
                  & linear_enable
+                 & (linear_rising != 6'd63)
                  & (linear_rising >= window_lo)
                  & (linear_rising <= window_hi);
 

@@ -1,6 +1,7 @@
 // Metal revision field. Each bit has a low and a high tie cell placed side by side, and
 // the bit's value is the one that is wired, so that a bit changes with the metal and via
-// masks alone. Release 1.2 reads 0.
+// masks alone. Release 1.2 reads 0, and releases 1.2.1 and 1.3, which carry the same
+// function, read 1.
 
 module tpg_metal_revision (
   output logic [3:0] revision
@@ -8,11 +9,11 @@ module tpg_metal_revision (
 
   // bit 0
   TIELOx1_ASAP7_75t_R u_bit0_low (
-    .L (revision[0])
+    .L ()
   );
 
   TIEHIx1_ASAP7_75t_R u_bit0_high (
-    .H ()
+    .H (revision[0])
   );
 
   // bit 1

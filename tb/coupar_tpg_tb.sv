@@ -19,8 +19,8 @@ module coupar_tpg_tb;
   // the new value at that same edge.
   localparam longint INPUT_DELAY = 100;
   localparam bit [31:0] ID_VALUE = 32'h5450_4731;
-  // REVISION (0x000C): bits [3:0] the metal revision, 0 in release 1.2
-  localparam bit [31:0] REVISION_VALUE = 32'h0000_0000;
+  // REVISION (0x000C): bits [3:0] the metal revision, 1 in release 1.2.1
+  localparam bit [31:0] REVISION_VALUE = 32'h0000_0001;
   localparam bit [31:0] CALIB_MASK = 32'h803F_FFFF;
   localparam bit [31:0] WINDOW_MASK = 32'h0000_3F3F;
   localparam int REG_WINDOW = 32;
@@ -283,6 +283,61 @@ module coupar_tpg_tb;
       expect_override[n * LANES + lane] = value;
   endfunction
 
+  // What test=no_edge has met: hits with rising code 63 in frames that are
+  // issued, those with falling code 63, with spill pending in s1 or s2 of their
+  // channel, in-time hits right after one in the same channel with spill still
+  // to subtract, and towers holding both kinds. Counted from the state before
+  // the crossing, where the model holds one known entry.
+  bit no_edge_tally_on;
+  int no_edge_counts[6];
+  bit [5:0] no_edge_last_rising[LANES][CHANNELS];
+  longint no_edge_last_crossing[LANES][CHANNELS];
+
+  function automatic void no_edge_tally(int lane, longint crossing, bit [19:0] fields[CHANNELS]);
+    channel_state_t state;
+    bit [31:0] calib;
+    bit [31:0] window;
+    bit [5:0] rising;
+    bit known;
+    bit tower_no_edge;
+    bit tower_in_time;
+
+    if (frame_expect(lane, crossing) != EXPECT_FRAME)
+      return;
+    window = model.window[lane].current();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c % 4 == 0) begin
+        tower_no_edge = 1'b0;
+        tower_in_time = 1'b0;
+      end
+      rising = fields[c][11:6];
+      calib = model.calib[lane][c].current();
+      known = model.states[lane][c].size() == 1 && model.states[lane][c][0].s1_known
+              && model.states[lane][c][0].s2_known;
+      state = known ? model.states[lane][c][0] : '0;
+      if (calib[31] && rising == 6'd63) begin
+        tower_no_edge = 1'b1;
+        no_edge_counts[0]++;
+        if (fields[c][5:0] == 6'd63)
+          no_edge_counts[1]++;
+        if (state.s1 != 0)
+          no_edge_counts[2]++;
+        if (state.s2 != 0)
+          no_edge_counts[3]++;
+      end else if (calib[31] && rising_in_window(rising, window)
+                   && decode_charge(fields[c][19:12]) > int'(calib[7:0])) begin
+        tower_in_time = 1'b1;
+        if (no_edge_last_crossing[lane][c] == crossing - 1 && no_edge_last_rising[lane][c] == 6'd63
+            && state.s1 != 0)
+          no_edge_counts[4]++;
+      end
+      if (c % 4 == 3 && tower_no_edge && tower_in_time)
+        no_edge_counts[5]++;
+      no_edge_last_rising[lane][c] = rising;
+      no_edge_last_crossing[lane][c] = crossing;
+    end
+  endfunction
+
   function automatic void evaluate_crossing(longint index);
     bit [19:0] fields[CHANNELS];
     bit [11:0] words[TOWERS];
@@ -298,6 +353,8 @@ module coupar_tpg_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       stream[lane].fields(crossing, fields);
       words = observed[lane];
+      if (no_edge_tally_on)
+        no_edge_tally(lane, crossing, fields);
       if (!model.check_crossing(lane, fields, frame_expect(lane, crossing), release_edge, words,
                                 outcome, why)) begin
         fail($sformatf("lane %0d crossing %0d (tag %0d, released at edge %0d): %s", lane, crossing,
@@ -941,6 +998,91 @@ module coupar_tpg_tb;
       fail("no crossing was delivered");
     if (first_valid_edge >= 0)
       $display("FIGURE latency_cycles %0d", first_valid_edge - (bc_zero_edge + release_delay + 5));
+  endtask
+
+  // Release 1.2.1: a rising code of 63 means no edge and is never in time,
+  // even with window_hi at 63 as here in every lane. The crossings that bring
+  // the state file to known values after power-up carry code 63 on every
+  // channel, so window_hi is 62 until they have passed and is then written to
+  // 63: what the run finds comes from the crossings after them. About a third
+  // of the hits carry rising code 63 (others 62, the highest edge), mixed with
+  // in-time hits in the same channels over the crossings and in the channels
+  // of the same towers. Gains and r2 are large, as in the workload, so that
+  // spill is pending in most channels, and the template words of code 63 have
+  // large ratios, so that a no-edge hit taken in time would change the credit,
+  // the spill of the following crossings and the flag. The tower words check
+  // credits and flags, and through the following crossings the state. The run
+  // fails unless it has met each case that no_edge_tally counts.
+  task automatic test_no_edge();
+    longint skew[LANES];
+    longint phase[LANES];
+    bit [5:0] codes[$];
+    int low[LANES];
+    bit [31:0] value;
+    string names[6];
+
+    names = '{"no-edge hits", "no-edge hits with falling code 63", "no-edge hits with s1 pending",
+              "no-edge hits with s2 pending", "in-time hits with spill carried through a no-edge crossing",
+              "towers with a no-edge hit and an in-time hit"};
+    for (int lane = 0; lane < LANES; lane++) begin
+      low[lane] = random_range(0, 20);
+      write_window(lane, 32'(62 << 8 | low[lane]) | (random32() & 32'hFFFF_C0C0));
+      codes.delete();
+      for (int k = 0; k < 4; k++)
+        codes.push_back(6'(random_range(low[lane], 61)));
+      codes.push_back(6'(low[lane]));
+      codes.push_back(6'd62);
+      if (low[lane] > 0)
+        codes.push_back(6'(random_range(0, low[lane] - 1)));
+      for (int k = 0; k < 4; k++)
+        codes.push_back(6'd63);
+      stream[lane].set_codes(codes);
+      for (int c = 0; c < CHANNELS; c++) begin
+        value = 32'(random_range(0, 31));
+        value[19:8] = 12'(random_range(768, 4095));
+        value[21:20] = 2'(random32());
+        value[31] = 1'b1;
+        write_calib(lane, c, value | (random32() & ~CALIB_MASK));
+      end
+      // A data word whose top byte is the sync pattern has one bit flipped (see
+      // TpgLinkStream.build), which here is bit 2 of channel 15's rising code,
+      // so the words of each code with bit 2 flipped are written as well.
+      for (int k = codes.size() - 1; k >= 0; k--)
+        codes.push_back(codes[k] ^ 6'd4);
+      foreach (codes[k])
+        for (int depth = 0; depth < 4; depth++)
+          if (!model.template_word[lane][{depth[1:0], codes[k]}].known_at(cycle + 1)) begin
+            value = {2'(random32()), 10'(random_range(512, 1023)), 10'(random_range(0, 300)),
+                     10'(random_range(128, 1023))};
+            write_template(lane, {depth[1:0], codes[k]}, value);
+          end
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 4);
+    random_phases(phase);
+    no_edge_counts = '{default: 0};
+    for (int lane = 0; lane < LANES; lane++)
+      for (int c = 0; c < CHANNELS; c++)
+        no_edge_last_crossing[lane][c] = -10;
+    start_traffic(skew, phase, 4);
+    while (current_release() < 2)
+      @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++)
+      write_window(lane, 32'(63 << 8 | low[lane]) | (random32() & 32'hFFFF_C0C0));
+    for (int lane = 0; lane < LANES; lane++)
+      if (model.window[lane].current()[13:8] != 6'd63)
+        fail($sformatf("no_edge: lane %0d window_hi %0d", lane, model.window[lane].current()[13:8]));
+    no_edge_tally_on = 1'b1;
+    wait_crossings(60);
+    no_edge_tally_on = 1'b0;
+    foreach (no_edge_counts[k]) begin
+      $display("no_edge: %0d %s", no_edge_counts[k], names[k]);
+      if (no_edge_counts[k] == 0)
+        fail($sformatf("no_edge: no %s", names[k]));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      check_counters_zero(lane, 1'b1);
+    check_status(8'hFF, 8'h00, 1'b1);
   endtask
 
   task automatic test_skew(longint spread);
@@ -2095,6 +2237,7 @@ module coupar_tpg_tb;
     evaluated_release = -1;
     last_tp_data = '0;
     count_delivery = 1'b0;
+    no_edge_tally_on = 1'b0;
     delivered_channels = 0;
     delivered_crossings = 0;
     apb_reset_edges = 0;
@@ -2161,6 +2304,7 @@ module coupar_tpg_tb;
       "overflow": test_overflow();
       "core_reset": test_core_reset();
       "saturation": test_saturation();
+      "no_edge": test_no_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -83,6 +83,13 @@ package tpg_bench_pkg;
     return 11'(128 * exponent + (sum >> exponent));
   endfunction
 
+  // Window decision, step 7 without the frame and enable bits. A rising code of
+  // 63 means no edge, so such a hit is never in time, even with window_hi at 63
+  // (from release 1.2.1 on).
+  function automatic bit rising_in_window(bit [5:0] rising, bit [31:0] window);
+    return rising != 6'd63 && rising >= window[5:0] && rising <= window[13:8];
+  endfunction
+
   // One channel through steps 2 to 10 of the algorithm. Returns 0 when the
   // outcome rests on a state entry that the bench does not know.
   function automatic bit channel_step(bit [19:0] field, bit frame_valid,
@@ -99,7 +106,7 @@ package tpg_bench_pkg;
 
     result = '0;
     rising = field[11:6];
-    in_time = frame_valid && calib[31] && rising >= window[5:0] && rising <= window[13:8];
+    in_time = frame_valid && calib[31] && rising_in_window(rising, window);
 
     result.next.s1_known = state.s2_known;
     result.next.s2_known = 1'b1;
@@ -428,8 +435,7 @@ package tpg_bench_pkg;
           foreach (window_options[b]) begin
             address = {calib_options[a][21:20], field[11:6]};
             in_time = frame_valid && calib_options[a][31]
-                      && field[11:6] >= window_options[b][5:0]
-                      && field[11:6] <= window_options[b][13:8];
+                      && rising_in_window(field[11:6], window_options[b]);
             ratio_options.delete();
             if (!in_time) begin
               ratio_options.push_back(32'h0);

@@ -142,6 +142,65 @@ def test_credit_range():
     assert state == (65535, 65535)
 
 
+# No edge (release 1.2.1): a rising code of 63 is never in time, even with
+# window_hi at 63, so its credit, spill and flag are 0 and the state moves on
+# as for an out-of-time hit: s1 takes the pending s2 and s2 becomes 0.
+
+def test_no_edge_channel_step():
+    template = [model.template_word(512, 512, 512)] * 256
+    calib = model.calib_word(0, 64, 0, 1)
+    # charge 0x80 decodes to 192; in time it would give 192 - 40 = 152
+    for falling in (0, 63):
+        field = model.channel_field(0x80, 63, falling)
+        assert model.channel_step(field, calib, (0, 63), template, (40, 70), True) == (0, 0, (70, 0))
+    # rising 62 is still an edge, and in time with window_hi 63
+    assert model.channel_step(model.channel_field(0x80, 62, 63), calib, (0, 63), template,
+                              (40, 70), True) == (152, 1, (70 + 152, 152))
+
+
+NO_EDGE_CASE = {
+    "note": "Rising code 63 with window 0 to 63, in a channel with spill pending and in its tower neighbour",
+    "kind": "lane",
+    "inputs": {
+        "calib": {"0": {"gain": 64, "enable": 1}, "1": {"gain": 64, "enable": 1}},
+        "window": [0, 63],
+        # address 63 has large ratios, so a no-edge hit taken in time would show
+        "template": {"10": [512, 512, 256], "20": [512, 0, 0], "63": [512, 512, 512]},
+        "crossings": [
+            # ch0: 64 in time, spill (64, 32). ch1: no edge, with falling 63
+            {"channels": {"0": ["0x40", 10, 20], "1": ["0x40", 63, 63]}},
+            # ch0: no edge (charge 192, falling 63): credit and flag 0, s1 = old s2 = 32,
+            # s2 = 0. ch1: 64 in time
+            {"channels": {"0": ["0x80", 63, 63], "1": ["0x40", 20, 0]}},
+            # ch0: 192 - 32 = 160 in time with falling 63, spill (0 + 160, 80)
+            {"channels": {"0": ["0x80", 10, 63]}},
+            # ch0: no edge, s1 = old s2 = 80, s2 = 0
+            {"channels": {"0": ["0x00", 63, 0]}},
+            # ch0: 64 - 80 leaves nothing
+            {"channels": {"0": ["0x40", 10, 1]}},
+        ],
+    },
+    "expected": {
+        "outcomes": ["equal"] * 5,
+        "credits": {"0": [64, 0, 160, 0, 0], "1": [0, 64, 0, 0, 0]},
+        "flags": {"0": [0, 0, 1, 0, 0], "1": [0, 0, 0, 0, 0]},
+        "state": {"0": [[64, 32], [32, 0], [160, 80], [80, 0], [0, 0]],
+                  "1": [[0, 0], [0, 0], [0, 0], [0, 0], [0, 0]]},
+        "towers": [
+            ["0x040", "0x000", "0x000", "0x000", "0x000", "0x000"],
+            ["0x040", "0x000", "0x000", "0x000", "0x000", "0x000"],
+            ["0x8a0", "0x000", "0x000", "0x000", "0x000", "0x000"],
+            ["0x000", "0x000", "0x000", "0x000", "0x000", "0x000"],
+            ["0x000", "0x000", "0x000", "0x000", "0x000", "0x000"],
+        ],
+    },
+}
+
+
+def test_no_edge_lane():
+    check(NO_EDGE_CASE["expected"], model.run_case(NO_EDGE_CASE))
+
+
 # The checker itself
 
 @pytest.mark.parametrize("path", CASE_FILES, ids=[path.stem for path in CASE_FILES])
