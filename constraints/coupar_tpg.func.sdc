@@ -1,8 +1,19 @@
 # coupar_tpg, functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# Core period (ps): 998 for the functional grade. A speed grade sets CORE_PERIOD, as a
+# Tcl or an environment variable, and every bound below that derives from the core
+# period follows it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 998
+}
+
 # core_clk
-create_clock -name core_clk -period 998 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -93,7 +104,7 @@ set_output_delay {*}$apb -min 0 [get_ports "scan_out\[7\]"]
 # one cycle: core_rst_n and rx_rst_n reach core-clock synchronizers, apb_rst_n only the
 # APB one.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_max_delay 998 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
@@ -101,7 +112,7 @@ set_false_path -hold -from [get_ports apb_rst_n]
 for {set lane 0} {$lane < 8} {incr lane} {
   set_input_delay -clock rx_clk$lane 0 [get_ports "rx_rst_n\[$lane\]"]
 }
-set_max_delay 998 -ignore_clock_latency -from [get_ports rx_rst_n*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n*]
 set_false_path -hold -from [get_ports rx_rst_n*]
 
 # APB request and acknowledge
@@ -109,11 +120,11 @@ set_false_path -hold -from [get_ports rx_rst_n*]
 # it reaches its first synchronizer stage within one cycle of the faster clock.
 set request [get_pins u_apb_regs.req\$*/CLK]
 set request_sync [get_pins u_apb_regs.u_req_sync.stage1*/D]
-set_max_delay 998 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
 set acknowledge [get_pins u_apb_regs.ack\$*/CLK]
 set acknowledge_sync [get_pins u_apb_regs.u_ack_sync.stage1*/D]
-set_max_delay 998 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
 # APB held fields
@@ -122,7 +133,7 @@ set_false_path -hold -from $acknowledge -to $acknowledge_sync
 # earliest, so they get two core periods.
 set held_fields [get_pins u_apb_regs.hold_*/CLK]
 set command_fields [get_pins u_apb_regs.command_*/D]
-set_max_delay 1996 -ignore_clock_latency -from $held_fields -to $command_fields
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $held_fields -to $command_fields
 set_false_path -hold -from $held_fields -to $command_fields
 
 # APB read data
@@ -131,7 +142,7 @@ set_false_path -hold -from $held_fields -to $command_fields
 # the other held buses.
 set read_data [get_pins u_apb_regs.core_rdata*/CLK]
 set read_data_apb [get_pins u_apb_regs.apb_prdata*/D]
-set_max_delay 1996 -ignore_clock_latency -from $read_data -to $read_data_apb
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $read_data -to $read_data_apb
 set_false_path -hold -from $read_data -to $read_data_apb
 
 # scan lockup latches

@@ -1,6 +1,17 @@
 # coupar_tpg, scan shift mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# Core period (ps): 998 for the functional grade. A speed grade sets CORE_PERIOD, as a
+# Tcl or an environment variable, and every bound below that derives from the core
+# period follows it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 998
+}
+
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
@@ -66,9 +77,9 @@ set_false_path -hold -from $read_data -to $read_data_apb
 # resets
 # The reset inputs stay asynchronous in shift, with the bounds of functional mode.
 set_input_delay {*}$shift 0 [get_ports {core_rst_n apb_rst_n rx_rst_n*}]
-set_max_delay 998 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
-set_max_delay 998 -ignore_clock_latency -from [get_ports rx_rst_n*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n*]
 set_false_path -hold -from [get_ports rx_rst_n*]

@@ -1,8 +1,19 @@
 # tpg_lane, functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# Core period (ps): 998 for the functional grade. A speed grade sets CORE_PERIOD, as a
+# Tcl or an environment variable, and every bound below that derives from the core
+# period follows it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 998
+}
+
 # core_clk
-create_clock -name core_clk -period 998 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -64,7 +75,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # rx_rst_n is raw and asynchronous. We bound it to one core period, the fastest clock
 # whose reset synchronizer it reaches, so each domain leaves reset within one cycle.
 set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
-set_max_delay 998 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
 # core reset into the link domain
@@ -91,7 +102,7 @@ set_false_path -hold -from $read_gray -to $read_gray_sync
 # two synchronizer stages.
 set lock [get_pins u_align.locked*/CLK]
 set lock_sync [get_pins u_lock_sync.stage1*/D]
-set_max_delay 998 -ignore_clock_latency -from $lock -to $lock_sync
+set_max_delay $core_period -ignore_clock_latency -from $lock -to $lock_sync
 set_false_path -hold -from $lock -to $lock_sync
 
 # buffer words
@@ -101,7 +112,7 @@ set_false_path -hold -from $lock -to $lock_sync
 # of the reader's word gates, which the first-word bit reaches.
 set buffer_words [get_pins u_buffer.storage*/CLK]
 set reader_inputs [concat [get_pins u_reader.*/D] [get_pins u_reader.*/ENA]]
-set_max_delay 1996 -ignore_clock_latency -from $buffer_words -to $reader_inputs
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $buffer_words -to $reader_inputs
 set_false_path -hold -from $buffer_words -to $reader_inputs
 
 # scan lockup latches

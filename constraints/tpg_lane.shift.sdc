@@ -1,6 +1,17 @@
 # tpg_lane, scan shift mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# Core period (ps): 998 for the functional grade. A speed grade sets CORE_PERIOD, as a
+# Tcl or an environment variable, and every bound below that derives from the core
+# period follows it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 998
+}
+
 # scan_clk
 # The top's clock muxes put scan_clk on both lane clock ports.
 create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk}]
@@ -43,7 +54,7 @@ set_output_delay {*}$shift -min 0 [all_outputs]
 # The raw link reset and the core reset's path into the link side's synchronizer stay
 # asynchronous in shift, with the same bounds as in functional mode.
 set_input_delay {*}$shift 0 [get_ports rx_rst_n]
-set_max_delay 998 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 set core_reset_link [get_pins u_rx_core_reset_sync.stages*/RESETN]
 set_max_delay 3118 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_link

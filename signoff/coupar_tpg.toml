@@ -2,6 +2,15 @@ include = ["signoff/coupar_tpg.limits.toml", "signoff/coupar_tpg.common.toml"]
 design = "design.json"
 patience = 4
 
+# The functional grade: the core clock at 998 ps, the SDC's default
+[[mode]]
+name = "func"
+sdc = ["constraints/coupar_tpg.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/coupar_tpg.shift.sdc"]
+
 [files]
 synth = "build/coupar_tpg/synth/coupar_tpg.v"
 def = "build/coupar_tpg/final/coupar_tpg.def"

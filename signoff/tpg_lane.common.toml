@@ -1,13 +1,5 @@
-# Lane partition: modes, port budgets, structure and crossings, common to every
-# release's configuration
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tpg_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tpg_lane.shift.sdc"]
+# Lane partition: port budgets, structure and crossings, common to the functional
+# and the fast-grade configuration
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,6 +1,15 @@
 include = ["signoff/tpg_lane.limits.toml", "signoff/tpg_lane.common.toml"]
 design = "designs/tpg_lane.json"
 
+# The functional grade: the core clock at 998 ps, the SDC's default
+[[mode]]
+name = "func"
+sdc = ["constraints/tpg_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpg_lane.shift.sdc"]
+
 [files]
 synth = "build/tpg_lane/synth/tpg_lane.v"
 def = "build/tpg_lane/final/tpg_lane.def"
