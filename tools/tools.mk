@@ -25,12 +25,12 @@ synth-$(1): build/$(1)/synth/$(1).v
 # The key holds the inputs' hashes, so synthesis is redone when their content
 # changes and not when only their dates do.
 build/$(1)/synth/$(1).key: FORCE $(SYNTH_SCRIPTS) constraints/$(1).func.sdc $(RTL_SOURCES)
-	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),synth=$(SYNTH))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),synth=$(SYNTH) period=$(BUILD_CORE_PERIOD))
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).key
 	mkdir -p build/$(1)/synth
 	rm -rf build/$(1)/synth/stages
-	$(SYNTH) tools/synth.tcl $(1) > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
+	CORE_PERIOD=$(BUILD_CORE_PERIOD) $(SYNTH) tools/synth.tcl $(1) > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
 	cat build/$(1)/synth/summary.txt
 endef
 $(foreach block,$(SYNTH_BLOCKS),$(eval $(call synth_rule,$(block))))
