@@ -1,5 +1,11 @@
 # Coupar-TPG build. Tool commands and the synthesis rules are in tools/.
 
+# Synthesis and layout close the core clock at the fast grade's period (ps).
+# Sign-off judges the one layout at the functional 998 ps and at this period
+# (signoff/*_fastgrade.toml).
+FASTGRADE_CORE_PERIOD := 907
+BUILD_CORE_PERIOD ?= $(FASTGRADE_CORE_PERIOD)
+
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -55,7 +61,7 @@ write_key = mkdir -p $(dir $(1)) && \
 # One run of the layout tool on a stage script: block, script, log name
 # (the script's by default) and settings for the script
 run_stage = mkdir -p build/$(1)/logs && \
-	$(4) BLOCK=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
+	$(4) CORE_PERIOD=$(BUILD_CORE_PERIOD) BLOCK=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
 	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	taskset -c $(CPUS) $(PNR) -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
 	2>&1 | tee build/$(1)/logs/$(or $(3),$(2)).log > /dev/null || \
@@ -89,7 +95,7 @@ check-$(1): build/$(1)/3_place.check
 build/$(1)/2_floorplan.key: FORCE $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/geometry.tcl \
 		$(call FLOW_BLOCK,$(1)) flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1))
-	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) platform=$(PLATFORM_DIR))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) period=$(BUILD_CORE_PERIOD) platform=$(PLATFORM_DIR))
 
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 	$$(call run_stage,$(1),floorplan)
@@ -100,7 +106,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 # make looks at them again once the stage has run and redoes what reads them.
 build/$(1)/3_place.key: FORCE build/$(1)/2_floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/place.tcl flow/lib/scan.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
-	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) period=$(BUILD_CORE_PERIOD))
 
 build/$(1)/3_place.odb: build/$(1)/3_place.key
 	$$(call run_stage,$(1),place)
@@ -114,7 +120,7 @@ build/$(1)/4_cts.key: FORCE build/$(1)/3_place.odb $(SDC_$(1)) $(SHIFT_SDC_$(1))
 		flow/lib/cts.tcl flow/lib/clock_sizing.tcl flow/lib/cts_timing.tcl flow/lib/cts_shift.tcl \
 		flow/lib/cts_check.tcl \
 		$(filter-out %/metal_eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(BLOCK_VIEWS_$(1))
-	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) period=$(BUILD_CORE_PERIOD))
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.key
 	$$(call run_stage,$(1),cts)
@@ -129,7 +135,7 @@ build/$(1)/4_cts.odb: build/$(1)/4_cts.key
 # stage 5: global route, repair, detailed route
 build/$(1)/5_route.key: FORCE build/$(1)/4_cts.odb $(SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/route.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
-	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) period=$(BUILD_CORE_PERIOD))
 
 build/$(1)/5_route.odb: build/$(1)/5_route.key
 	$$(call run_stage,$(1),route)
@@ -140,7 +146,7 @@ build/$(1)/5_route.odb: build/$(1)/5_route.key
 # lengthened
 build/$(1)/5_eco.key: FORCE build/$(1)/5_route.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/eco.tcl $(call FLOW_BLOCK,$(1)) $(wildcard flow/$(1)/eco.tcl) $(BLOCK_VIEWS_$(1))
-	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) period=$(BUILD_CORE_PERIOD))
 
 build/$(1)/5_eco.odb: build/$(1)/5_eco.key
 	$$(call run_stage,$(1),eco,eco_shift,ECO_MODE=shift ECO_INPUT=5_route ECO_OUTPUT=5_eco_shift)
@@ -150,7 +156,7 @@ build/$(1)/5_eco.odb: build/$(1)/5_eco.key
 # stage 6: fill, checks, database, DEF, netlist and parasitics
 build/$(1)/6_final.key: FORCE build/$(1)/5_eco.odb $(SDC_$(1)) $(FLOW_COMMON) \
 		flow/lib/final.tcl $(call FLOW_BLOCK,$(1)) $(BLOCK_VIEWS_$(1))
-	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS))
+	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) period=$(BUILD_CORE_PERIOD))
 
 build/$(1)/6_final.odb: build/$(1)/6_final.key
 	$$(call run_stage,$(1),final)
@@ -204,7 +210,7 @@ gds: $(addprefix gds-,$(LANE) $(TOP)) views
 views: $(LANE_VIEWS)
 
 $(LANE_FINAL)/$(LANE)_%.lib: build/$(LANE)/6_final.odb $(SDC_$(LANE)) flow/lib/views.tcl $(FLOW_COMMON)
-	mkdir -p build/$(LANE)/logs && VIEW=$* BLOCK=$(LANE) OUT_DIR=build/$(LANE) \
+	mkdir -p build/$(LANE)/logs && env -u CORE_PERIOD VIEW=$* BLOCK=$(LANE) OUT_DIR=build/$(LANE) \
 	THREADS=$(THREADS) SDC=$(SDC_$(LANE)) \
 	taskset -c $(CPUS) $(PNR) -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
 	2>&1 | tee build/$(LANE)/logs/views_$*.log > /dev/null

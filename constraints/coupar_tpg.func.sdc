@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 # period follows it.
 if {[info exists ::CORE_PERIOD]} {
   set core_period $::CORE_PERIOD
-} elseif {[info exists ::env(CORE_PERIOD)]} {
+} elseif {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
   set core_period $::env(CORE_PERIOD)
 } else {
   set core_period 998

@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 # period follows it.
 if {[info exists ::CORE_PERIOD]} {
   set core_period $::CORE_PERIOD
-} elseif {[info exists ::env(CORE_PERIOD)]} {
+} elseif {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
   set core_period $::env(CORE_PERIOD)
 } else {
   set core_period 998
@@ -73,6 +73,15 @@ set_false_path -hold -from $held_fields -to $command_fields
 set read_data [get_pins u_apb_regs.core_rdata*/CLK]
 set read_data_apb [get_pins u_apb_regs.apb_prdata*/D]
 set_false_path -hold -from $read_data -to $read_data_apb
+
+# bc_zero
+# The pin reaches only the D input of its own register, so no value on it is loaded
+# while shifting, and both its checks are cut. Its hold check from the scan clock's
+# mean arrival took about 200 ps of hold cells at SS, which the functional mode's
+# 550 ps input budget could not carry at 907 ps.
+set bc_zero_input [get_ports bc_zero]
+set bc_zero_capture [get_pins u_bx_align.bc_zero_q*/D]
+set_false_path -from $bc_zero_input -to $bc_zero_capture
 
 # resets
 # The reset inputs stay asynchronous in shift, with the bounds of functional mode.

@@ -1,7 +1,8 @@
-# Shift-mode hold false paths to D pins: each endpoint must be the D input of
-# a scan flop whose SE input is scan_en through buffers and an even number of
-# inverters. scan_en is held at 1 in the shift mode, so such a D input selects
-# nothing, and no hold check on it can change a register.
+# Shift-mode false paths to D pins, of hold alone or of both checks: each
+# endpoint must be the D input of a scan flop whose SE input is scan_en through
+# buffers and an even number of inverters. scan_en is held at 1 in the shift
+# mode, so such a D input selects nothing, and no check on it can change a
+# register.
 
 source [file join [file dirname [info script]] postlayout.tcl]
 
@@ -18,7 +19,7 @@ if {$level eq $top_design} {
 read_verilog [stage_file $level netlist]
 link_design $level
 
-# The pin queries and the hold false paths between them, as the SDC writes them
+# The pin queries and the false paths between them, as the SDC writes them
 set channel [open $sdc_file]
 set text [read $channel]
 close $channel
@@ -26,13 +27,13 @@ set queries [dict create]
 foreach {line name pattern} [regexp -all -line -inline {^set (\w+) \[get_pins (\S+)\]$} $text] {
   dict set queries $name $pattern
 }
-set paths [regexp -all -line -inline {^set_false_path -hold -from \$(\w+) -to \$(\w+)$} $text]
-set cut_lines [regexp -all -line -inline {^set_false_path -hold -from \[get_pins .*$|^set_false_path -hold -from \$\w+ -to \[.*$} $text]
+set paths [regexp -all -line -inline {^set_false_path (?:-hold )?-from \$(\w+) -to \$(\w+)$} $text]
+set cut_lines [regexp -all -line -inline {^set_false_path (?:-hold )?-from \[get_pins .*$|^set_false_path (?:-hold )?-from \$\w+ -to \[.*$} $text]
 if {[llength $cut_lines] > 0} {
-  fail "unparsed hold false paths to pins in $sdc_file: [join $cut_lines {; }]"
+  fail "unparsed false paths to pins in $sdc_file: [join $cut_lines {; }]"
 }
 if {[llength $paths] == 0} {
-  fail "no hold false path between pin queries in $sdc_file"
+  fail "no false path between pin queries in $sdc_file"
 }
 
 # Source of a pin through buffers and inverters: port name and inversions
@@ -96,4 +97,4 @@ foreach {line from to} $paths {
 if {[llength $faults] > 0} {
   fail "[llength $faults] endpoints not proved, first: [join [lrange $faults 0 4] {; }]"
 }
-puts "$level: $proved endpoints of [expr {[llength $paths] / 3}] hold false paths are D inputs of scan flops with SE from scan_en"
+puts "$level: $proved endpoints of [expr {[llength $paths] / 3}] shift-mode false paths are D inputs of scan flops with SE from scan_en"

@@ -64,9 +64,10 @@ proc spare_anchor_regions {} {
 # clock trees: flow/coupar_tpg/clock_tree.tcl
 
 # timing repair
-# Repair aims at the sign-off setup slack of release 1.0.1 (+88.9 ps), so that
-# no later recovery of area gives it away.
-set setup_margin 95
+# The top is built at the fast grade's 907 ps. Repair aims 40 ps above zero
+# there, which is 131 ps at the functional 998 ps, above release 1.2.1's
+# sign-off slack of +105 ps.
+set setup_margin 40
 set hold_margin 4
 # The shift outputs count from the scan clock's mean arrival, which over the
 # flat design (lane registers included) is later than over the top's own
@@ -76,25 +77,25 @@ set hold_margin 4
 # the ECO's 30 ps (flow/coupar_tpg/eco.tcl) from the start. Inputs that reach
 # only the top's own registers need no allowance for the flat design, where the
 # later mean arrival only eases their hold, and the APB inputs keep 15 ps.
-# bc_zero is held to 52 ps. Sign-off times it against a gated template
-# register's clock, which arrives about 20 ps earlier at FF than the reference
-# of the flow's sessions, so its shift hold reads about 20 ps below the flow's:
-# with 15, 30 and 45 ps it gave 7.1, 25.1 and 25.5 ps, below release 1.1's
-# 26.8 ps. The hold cells sit on the same path's functional setup, which fell
-# from +131 to +64 ps at SS with 70 ps, below release 1.0.1's +88.9 ps.
+# bc_zero has no shift hold check: it reaches only its register's D input,
+# which scan_en deselects (constraints/coupar_tpg.shift.sdc).
 set shift_hold_margin 30
 set shift_output_hold_margin 85
 set shift_input_hold_margin 15
 set shift_margin_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
-set shift_wide_inputs {bc_zero}
-set shift_wide_input_margin 52
+set shift_wide_inputs {}
+set shift_wide_input_margin 0
 # The APB inputs load the gated APB hold registers, whose clock comes late
 # through the APB mux and gate. Their functional hold was the top's lowest at
 # sign-off (17.3 ps at FF against 17.0 ps in the flow) with the top's 4 ps
 # repair margin, so they are repaired to 25 ps of their own.
-set func_margin_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
-set func_margin_clock apb_clk
-set func_input_hold_margin 25
+# Without its shift hold cells bc_zero read 13.7 ps of functional hold at FF
+# at sign-off with the 4 ps margin, below release 1.1's 18.7 ps, so it gets
+# 25 ps as well.
+set func_input_hold_margins {
+  apb_clk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} 25
+  core_clk {bc_zero} 25
+}
 
 # routing
 set route_adjustment_layers M2-M7

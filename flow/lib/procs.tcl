@@ -250,13 +250,15 @@ proc release_hold_buffers {buffers} {
 # own: their minimum delay is lowered by what that margin exceeds the repair
 # margin, against the same reference as the SDC's.
 proc func_input_margins {repair_margin} {
-  global func_margin_inputs func_margin_clock func_input_hold_margin
-  if {![info exists func_margin_inputs]} {
+  global func_input_hold_margins
+  if {![info exists func_input_hold_margins]} {
     return
   }
-  set extra [expr {$func_input_hold_margin - $repair_margin}]
-  if {$extra > 0} {
-    set_input_delay {*}[at_mean_arrival $func_margin_clock] -min [expr {-$extra}] [get_ports $func_margin_inputs]
-    puts "timing: inputs [join $func_margin_inputs] held to $func_input_hold_margin ps"
+  foreach {clock inputs margin} $func_input_hold_margins {
+    set extra [expr {$margin - $repair_margin}]
+    if {$extra > 0} {
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$extra}] [get_ports $inputs]
+      puts "timing: inputs [join $inputs] held to $margin ps"
+    }
   }
 }

@@ -15,6 +15,17 @@ set width [expr {round($width / $width_step) * $width_step}]
 set height [expr {ceil($lane_area / $width / $height_step) * $height_step}]
 puts [format "floorplan: cells %.1f um2 with scan flops and spares, lane %.3f x %.3f um" $cell_area $width $height]
 
+# A fixed outline (lane_outline) keeps the chip's floorplan. The cells must
+# still fill it to the planned utilization within half a point.
+if {[info exists lane_outline]} {
+  lassign $lane_outline width height
+  set filled [expr {$cell_area / ($width * $height)}]
+  puts [format "floorplan: fixed outline %.3f x %.3f um, %.1f%% utilization" $width $height [expr {100.0 * $filled}]]
+  if {$filled > $utilization + 0.005} {
+    error "floorplan: the cells fill the fixed outline to [format %.1f [expr {100.0 * $filled}]]%"
+  }
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list 0 $row_margin $width [expr {$height - $row_margin}]]

@@ -6,6 +6,10 @@ set macro_libs {}
 
 # floorplan
 set utilization 0.58
+# Release 1.2's outline. Synthesis at 907 ps adds 5 um2, which would round the
+# height up to 126.9 um, where an M6 strap pair falls on the north edge and
+# the top's router breaks spacing rules over it.
+set lane_outline {36.720 126.360}
 set pin_layer M5
 set tap_distance 25
 set place_density 0.65
@@ -37,13 +41,15 @@ set spare_reach 12.0
 # clock trees: flow/tpg_lane/clock_tree.tcl
 
 # timing repair
-# Repair aims 10 ps above the sign-off setup slack of release 1.0.1 (+26.8 ps),
-# so that no later recovery of area gives it away. Hold inside a lane reads a
+# The lane is built at the fast grade's 907 ps. Repair aims 25 ps above zero
+# there, because flat timing reads a lane's worst paths about 7 ps below the
+# lane alone, and sign-off a little below the flow. Hold inside a lane reads a
 # few ps worse in flat timing than alone, so the lane keeps more hold margin
-# than the top. With the spares in place 8 ps gave 7.4 ps at sign-off, below
-# release 1.1's 7.9 ps, so the margin is 10 ps.
-set setup_margin 40
-set hold_margin 10
+# than the top. With the spares in place 8 ps gave 7.4 ps at sign-off, and
+# 10 ps gave 7.5 ps on the layout built at 907 ps, below release 1.1's 7.9 ps,
+# so the margin is 13 ps.
+set setup_margin 25
+set hold_margin 13
 set shift_hold_margin 5
 set shift_output_hold_margin 5
 set shift_input_hold_margin 5
