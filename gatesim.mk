@@ -10,3 +10,10 @@ GATESIM_OPTIONS ?=
 .PHONY: gatesim-sdf
 gatesim-sdf: $(GATESIM_INPUTS)
 	PNR=$(PNR) THREADS=4 scripts/gatesim_sdf $(GATESIM_OPTIONS)
+
+# the same runs with the core clock at the fast grade's period, and the links
+# faster by the same share
+.PHONY: gatesim-sdf-fastgrade
+gatesim-sdf-fastgrade: $(GATESIM_INPUTS)
+	PNR=$(PNR) THREADS=4 GATESIM_DIR=build/gatesim_fastgrade \
+	scripts/gatesim_sdf --period-ps $(FASTGRADE_CORE_PERIOD) $(GATESIM_OPTIONS)

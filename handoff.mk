@@ -24,7 +24,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/, \
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(TOP)_shift_$(corner).lib) \
 	$(TOP).v $(LANE).v $(TOP)_pg.v $(LANE)_pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(LANE)_$(corner).spef) \
-	$(TOP).func.sdc $(TOP).shift.sdc \
+	$(TOP).func.sdc $(TOP).shift.sdc $(TOP).func_fastgrade.sdc \
 	tpg_phy_link_slow.lib tpg_phy_link_fast.lib $(TOP)_pins.csv \
 	phy_link_check.v phy_link_check.sdc scan_shift_check.v scan_shift_check.sdc)
 
@@ -34,7 +34,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-check:
-	HANDOFF_DEF=$(HANDOFF_TOP)/$(TOP).def HANDOFF_LANE_LEF=$(HANDOFF_LANE)/$(LANE).lef \
+	FASTGRADE_CORE_PERIOD=$(FASTGRADE_CORE_PERIOD) HANDOFF_DEF=$(HANDOFF_TOP)/$(TOP).def HANDOFF_LANE_LEF=$(HANDOFF_LANE)/$(LANE).lef \
 	STA=$(STA) OPENROAD=$(OPENROAD) CPUS=$(HANDOFF_CPUS) \
 	scripts/handoff_check $(HANDOFF_DIR)
 
@@ -82,6 +82,15 @@ $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_SOURCE)/$(TOP)/6_final.odb constraints/$(
 		$(HANDOFF_LANE_VIEWS) flow/lib/handoff_sdc.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(call handoff_session,$(TOP),handoff_sdc,handoff_sdc_$*,SDC=constraints/$(TOP).$*.sdc HANDOFF_SDC=$@)
+	@test -s $@
+
+# the fast grade's functional constraints: the functional SDC with the core
+# clock at the grade's period
+$(HANDOFF_DIR)/$(TOP).func_fastgrade.sdc: $(HANDOFF_SOURCE)/$(TOP)/6_final.odb constraints/$(TOP).func.sdc \
+		$(HANDOFF_LANE_VIEWS) flow/lib/handoff_sdc.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(call handoff_session,$(TOP),handoff_sdc,handoff_sdc_func_fastgrade,CORE_PERIOD=$(FASTGRADE_CORE_PERIOD) \
+		SDC=constraints/$(TOP).func.sdc HANDOFF_SDC=$@)
 	@test -s $@
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_TOP)/$(TOP)_%.lib

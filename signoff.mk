@@ -6,15 +6,16 @@ POSTCHECK_ENV = LAYOUT_STAGE=$(LAYOUT_STAGE) THREADS=4
 # the placed stage's (tools/README.rst).
 SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
 
-.PHONY: signoff signoff-lane signoff-top postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift \
+.PHONY: signoff signoff-lane signoff-top signoff-lane-fastgrade signoff-top-fastgrade postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift \
 	shift-false-paths gds-boundary spare-cells pins
 
 # A release of metal changes sets its own steps (eco.mk).
-RELEASE_SIGNOFF ?= signoff-lane signoff-top postcheck gatesim-sdf ci-own pins
+RELEASE_SIGNOFF ?= signoff-lane signoff-top signoff-lane-fastgrade signoff-top-fastgrade \
+	postcheck gatesim-sdf ci-own pins
 signoff: $(RELEASE_SIGNOFF)
 	@echo "signoff: every level and check ran; see build/signoff and the lines above"
 
-# SIGNOFF_ARGS adds options such as --release or --record to both runs.
+# SIGNOFF_ARGS adds options such as --release or --record to every run.
 SIGNOFF_ARGS ?=
 
 signoff-lane: gds
@@ -22,6 +23,13 @@ signoff-lane: gds
 
 signoff-top: gds signoff-lane
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
+
+# The fast grade judges the same layouts at 907 ps, one whole run at a time.
+signoff-lane-fastgrade: gds signoff-top
+	$(SIGNOFF) run signoff/$(LANE)_fastgrade.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-top-fastgrade: gds signoff-lane-fastgrade
+	$(SIGNOFF) run signoff/$(TOP)_fastgrade.toml -j 8 $(SIGNOFF_ARGS)
 
 # own post-layout checks
 spef: gds

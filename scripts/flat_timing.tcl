@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] postlayout.tcl]
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 998}]
 set report_dir $root/build/postcheck/flat_timing
 
 # Worst slack of each path group, and with sum 1 the total of the negative
@@ -42,7 +43,7 @@ if {[catch {
   puts "lane exceptions: [promote_lane_exceptions $mode] applied over eight copies"
 
   file mkdir $report_dir
-  set base $report_dir/$stage.$mode.$corner
+  set base $report_dir/$stage.$mode.$period.$corner
   report_checks -path_delay max -format end -group_path_count 1 > $base.setup_worst.rpt
   report_checks -path_delay max -format end -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max 0 > $base.setup_failing.rpt
@@ -66,7 +67,7 @@ if {[catch {
 
   set groups [lsort -unique [concat [dict keys $setup] [dict keys $hold]]]
   set failed 0
-  puts [format "%-6s %-6s %-6s %-14s %10s %12s %10s  %s" stage mode corner group "setup" "setup TNS" "hold" result]
+  puts [format "%-6s %-6s %-6s %-6s %-14s %10s %12s %10s  %s" stage mode period corner group "setup" "setup TNS" "hold" result]
   foreach group $groups {
     set row {}
     set result pass
@@ -86,12 +87,12 @@ if {[catch {
     if {$result eq "FAIL"} {
       incr failed
     }
-    puts [format "%-6s %-6s %-6s %-14s %10s %12s %10s  %s" $stage $mode $corner $group {*}$row $result]
+    puts [format "%-6s %-6s %-6s %-6s %-14s %10s %12s %10s  %s" $stage $mode $period $corner $group {*}$row $result]
   }
   puts "worst setup slack [ps [tcl::mathfunc::min {*}[dict values $setup]]] ps, worst hold slack [ps [tcl::mathfunc::min {*}[dict values $hold]]] ps"
   if {$failed > 0} {
-    fail "$failed path groups with negative slack in $mode mode at the $corner corner"
+    fail "$failed path groups with negative slack in $mode mode at $period ps, $corner corner"
   }
 } message]} {
-  fail "flat timing, $mode mode, $corner corner: $message"
+  fail "flat timing, $mode mode at $period ps, $corner corner: $message"
 }

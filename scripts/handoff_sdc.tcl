@@ -5,6 +5,8 @@
 
 set handoff $::env(HANDOFF_DIR)
 set mode $::env(MODE)
+# file name of the constraints: the mode, or the mode and the speed grade
+set name [expr {[info exists ::env(SDC_NAME)] ? $::env(SDC_NAME) : $mode}]
 set corners $::env(CORNERS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set reference [expr {[info exists ::env(REFERENCE)] && $::env(REFERENCE)}]
@@ -48,7 +50,7 @@ if {[catch {
     set sdc $::env(AUTHORED_SDC)
     set ::clock_tree_built 1
   } else {
-    set sdc $handoff/coupar_tpg.$mode.sdc
+    set sdc $handoff/coupar_tpg.$name.sdc
   }
   with_output_to_variable messages [list read_sdc $sdc]
 } message]} {
