@@ -784,13 +784,13 @@ At the top, a full group also stands in each lane pair's stretch of the south
 strip and in the east column, so that the thin logic there has every kind of
 spare nearby, not only the three gates of a reach group.
 
-=============  ===========  ===========  ========  ============  =============
-level          full groups  reach        area      share of      largest
-                            groups       (um2)     logic area    distance (um)
-=============  ===========  ===========  ========  ============  =============
-``tpg_lane``   31           0            53.8      1.8%          11.88
-``coupar_tpg`` 12           125          55.4      4.6%          11.88
-=============  ===========  ===========  ========  ============  =============
+==============  ===========  ===========  ========  ============  =============
+level           full groups  reach        area      share of      largest
+                             groups       (um2)     logic area    distance (um)
+==============  ===========  ===========  ========  ============  =============
+``tpg_lane``    31           0            53.8      1.8%          11.88
+``coupar_tpg``  12           125          55.4      4.6%          11.88
+==============  ===========  ===========  ========  ============  =============
 
 The shares are of the final layout's logic area (2,953 um2 in the lane and
 1,209 um2 at the top), where the 2% was set on the 2,708 um2 and 798 um2 at
@@ -899,3 +899,86 @@ out, ``status_*``
                          lane pin     the top's link mux and buffers only
                                       make it later
 =======================  ===========  ==========================================
+
+Fast speed grade
+================
+
+Release 1.3 closes the 1.2.1 function with the core clock 10% faster, at
+907 ps (1.1022 GHz), on one layout per level. The same layout is signed off at
+the functional 998 ps and at 907 ps, so that a chip whose cells have slowed
+(dose, aging) still runs at 1.002 GHz. The link and APB clocks and every port
+budget stay as they are, and a port budget at 907 ps leaves the register on
+the block's side 91 ps less than at 998 ps. The SDCs take the core period from
+``CORE_PERIOD`` (998 ps by default), and every bound that derives from it
+follows: the reset bounds of one core period, the APB handshake levels, the
+lane's lock status and the two core periods of the APB held fields, the APB
+read data and the lane's buffer words. Synthesis and layout build to 907 ps.
+The sign-off configurations ``tpg_lane_fastgrade`` and
+``coupar_tpg_fastgrade`` pass ``CORE_PERIOD = 907`` to the same SDCs and judge
+the same netlist and layout as ``tpg_lane`` and ``coupar_tpg``.
+
+Path classes at 907 ps
+----------------------
+
+We timed the 1.2.1 layouts at 907 ps before planning the grade: sign-off's
+timing group at each level, and flat timing of the top with its eight lanes
+(both netlists, SS, 5% OCV). The table gives the worst slack of each class,
+flat unless noted, and the change planned for it. Every budget is the slack
+that the class must keep at 907 ps at sign-off and flat.
+
+==========================  ===========  ======================================  =============================  ========
+class                       1.2.1        cause                                   change                         budget
+                            at 907 ps
+==========================  ===========  ======================================  =============================  ========
+lane reader, bank logic     -31.2 ps     a six-stage full-adder carry behind     synthesis and repair at        +10 ps
+(``active_bank`` to         (lane        ``active_bank``, whose output drives    907 ps, LVT and SLVT where
+``idle_valid``,             -24.0 ps)    13 loads with a 102 ps edge; RVT        the repair asks
+``event_stale_frame``)
+lane timing unit, multiply  -20.7 ps     partial products and sum in one         as above                       +10 ps
+(``product_*`` to           (lane        cycle, RVT
+``result``)                 -15.7 ps)
+lane linear, gain product   +20.1 ps     none                                    repair at 907 ps               +10 ps
+template request,           +218.8 ps    none at 907 ps                          none                           +50 ps
+lane to SRAM
+template data,              +393.6 ps    none                                    none                           +50 ps
+SRAM to lane
+tower sum                   +22.2 ps     20-bit sum, logic depth                 repair at 907 ps               +10 ps
+                            (top +26.8)
+compression to              +156.2 ps    none                                    none                           +50 ps
+``tower_word``
+``tp_*`` outputs, 450 ps    +51.6 ps     register, wire and output buffer        none                           +20 ps
+budget
+``bc_zero``, 550 ps budget  +4.0 ps      about 190 ps of hold cells at SS for a  shift-mode hold check cut      +50 ps
+                            (top         shift-mode hold check on a D input      on that D input, proved by
+                            +14.0)       that ``scan_en`` deselects              ``scripts/shift_false_paths``
+core reset synchronizer     +46.5 ps     none                                    none                           +10 ps
+to the lanes                (top +36.2)
+CDC bounds (one or two      +642.4 ps    none                                    none                           +100 ps
+core periods)
+==========================  ===========  ======================================  =============================  ========
+
+Only the lane's own paths fail at 907 ps: 80 endpoints flat, ten in each lane,
+with 1.2 ns of negative slack in all. The top sees them as the lane's minimum
+period in its timing view (-31.2 ps). No class calls for an RTL change, so the
+function and the latency of 1.2.1 stay cycle for cycle. Latency in time falls
+with the period.
+
+Layout at the grade
+-------------------
+
+Synthesis at 907 ps gives the lane 2,253.9 um2 of cells against 2,249.0 um2 at
+998 ps, and the layout then meets 907 ps in the flow before routing. That
+area would round the lane's height up to 126.9 um, where an M6 strap pair of
+the lane's grid falls on its north edge and the top's router breaks spacing
+rules over it. The lane keeps release 1.2's outline (36.720 x 126.360 um), at
+58.1% utilization at the start of placement with spares counted, and the
+top's outline stays with it. Repair aims 25 ps above zero at 907 ps in the
+lane and 40 ps at the top, which is 131 ps at 998 ps.
+
+The grade keeps the targets of release 1.2: spare groups within 15 um of
+every logic cell, the revision tie pairs, clock gates sized from their
+loads, the tree limits, Gray bus bounds, IR limits, the lane's traffic-window
+power goal of 6.01 mW at the functional clock, hold at FF not below release
+1.1's (lane +7.9 ps, top functional +18.7 ps, shift +26.8 ps), and setup at
+998 ps not below release 1.2.1's (lane +67.0 ps, top +105.0 ps, flat
++59.8 ps).
