@@ -4,6 +4,7 @@
 # Sign-off judges the one layout at the functional 998 ps and at this period
 # (signoff/*_fastgrade.toml).
 FASTGRADE_CORE_PERIOD := 907
+FASTGRADE_LINK_PERIOD := 2834
 BUILD_CORE_PERIOD ?= $(FASTGRADE_CORE_PERIOD)
 
 include tools/tools.mk

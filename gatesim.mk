@@ -11,8 +11,9 @@ GATESIM_OPTIONS ?=
 gatesim-sdf: $(GATESIM_INPUTS)
 	PNR=$(PNR) THREADS=4 scripts/gatesim_sdf $(GATESIM_OPTIONS)
 
-# the same runs with the core clock at the fast grade's period, and the links
-# faster by the same share
+
+# the same runs at the fast grade's core period, where the bench runs the links
+# faster by the same share, as the grade's constraints do
 .PHONY: gatesim-sdf-fastgrade
 gatesim-sdf-fastgrade: $(GATESIM_INPUTS)
 	PNR=$(PNR) THREADS=4 GATESIM_DIR=build/gatesim_fastgrade \

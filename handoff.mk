@@ -34,7 +34,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-check:
-	FASTGRADE_CORE_PERIOD=$(FASTGRADE_CORE_PERIOD) HANDOFF_DEF=$(HANDOFF_TOP)/$(TOP).def HANDOFF_LANE_LEF=$(HANDOFF_LANE)/$(LANE).lef \
+	FASTGRADE_CORE_PERIOD=$(FASTGRADE_CORE_PERIOD) FASTGRADE_LINK_PERIOD=$(FASTGRADE_LINK_PERIOD) HANDOFF_DEF=$(HANDOFF_TOP)/$(TOP).def HANDOFF_LANE_LEF=$(HANDOFF_LANE)/$(LANE).lef \
 	STA=$(STA) OPENROAD=$(OPENROAD) CPUS=$(HANDOFF_CPUS) \
 	scripts/handoff_check $(HANDOFF_DIR)
 
@@ -85,11 +85,12 @@ $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_SOURCE)/$(TOP)/6_final.odb constraints/$(
 	@test -s $@
 
 # the fast grade's functional constraints: the functional SDC with the core
-# clock at the grade's period
+# and link clocks at the grade's periods
 $(HANDOFF_DIR)/$(TOP).func_fastgrade.sdc: $(HANDOFF_SOURCE)/$(TOP)/6_final.odb constraints/$(TOP).func.sdc \
 		$(HANDOFF_LANE_VIEWS) flow/lib/handoff_sdc.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(call handoff_session,$(TOP),handoff_sdc,handoff_sdc_func_fastgrade,CORE_PERIOD=$(FASTGRADE_CORE_PERIOD) \
+		LINK_PERIOD=$(FASTGRADE_LINK_PERIOD) \
 		SDC=constraints/$(TOP).func.sdc HANDOFF_SDC=$@)
 	@test -s $@
 

@@ -12,6 +12,17 @@ if {[info exists ::CORE_PERIOD]} {
   set core_period 998
 }
 
+# Link period (ps): 3,118 unless LINK_PERIOD is set. A crossing is 25 core cycles
+# and 8 link words, so a speed grade that runs the core faster runs the links
+# faster by the same share, and sets LINK_PERIOD beside CORE_PERIOD.
+if {[info exists ::LINK_PERIOD]} {
+  set link_period $::LINK_PERIOD
+} elseif {[info exists ::env(LINK_PERIOD)] && $::env(LINK_PERIOD) ne ""} {
+  set link_period $::env(LINK_PERIOD)
+} else {
+  set link_period 3118
+}
+
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -19,7 +30,7 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # rx_clk0 to rx_clk7
 for {set lane 0} {$lane < 8} {incr lane} {
-  create_clock -name rx_clk$lane -period 3118 [get_ports "rx_clk\[$lane\]"]
+  create_clock -name rx_clk$lane -period $link_period [get_ports "rx_clk\[$lane\]"]
   set_clock_uncertainty -setup 95 [get_clocks rx_clk$lane]
   set_clock_uncertainty -hold 10 [get_clocks rx_clk$lane]
 }
@@ -160,5 +171,5 @@ if {[llength $lockup_latches] > 0} {
 # which the lane's timing view keeps as a check against its link clock. That is the only
 # path from core_clk to a link clock at this level, and it is bound to one link period,
 # as the lane bounds it inside.
-set_max_delay 3118 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]

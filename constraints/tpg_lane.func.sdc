@@ -12,13 +12,24 @@ if {[info exists ::CORE_PERIOD]} {
   set core_period 998
 }
 
+# Link period (ps): 3,118 unless LINK_PERIOD is set. A crossing is 25 core cycles
+# and 8 link words, so a speed grade that runs the core faster runs the links
+# faster by the same share, and sets LINK_PERIOD beside CORE_PERIOD.
+if {[info exists ::LINK_PERIOD]} {
+  set link_period $::LINK_PERIOD
+} elseif {[info exists ::env(LINK_PERIOD)] && $::env(LINK_PERIOD) ne ""} {
+  set link_period $::env(LINK_PERIOD)
+} else {
+  set link_period 3118
+}
+
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # rx_clk
-create_clock -name rx_clk -period 3118 [get_ports rx_clk]
+create_clock -name rx_clk -period $link_period [get_ports rx_clk]
 set_clock_uncertainty -setup 95 [get_clocks rx_clk]
 set_clock_uncertainty -hold 10 [get_clocks rx_clk]
 
@@ -82,7 +93,7 @@ set_false_path -hold -from [get_ports rx_rst_n]
 # core_rst_n also clears the link side's reset synchronizer asynchronously. It is bound
 # to one link period, the clock of that synchronizer.
 set core_reset_link [get_pins u_rx_core_reset_sync.stages*/RESETN]
-set_max_delay 3118 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_link
+set_max_delay $link_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_link
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_link
 
 # Gray pointers

@@ -12,6 +12,17 @@ if {[info exists ::CORE_PERIOD]} {
   set core_period 998
 }
 
+# Link period (ps): 3,118 unless LINK_PERIOD is set. A crossing is 25 core cycles
+# and 8 link words, so a speed grade that runs the core faster runs the links
+# faster by the same share, and sets LINK_PERIOD beside CORE_PERIOD.
+if {[info exists ::LINK_PERIOD]} {
+  set link_period $::LINK_PERIOD
+} elseif {[info exists ::env(LINK_PERIOD)] && $::env(LINK_PERIOD) ne ""} {
+  set link_period $::env(LINK_PERIOD)
+} else {
+  set link_period 3118
+}
+
 # scan_clk
 # The top's clock muxes put scan_clk on both lane clock ports.
 create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk}]
@@ -57,7 +68,7 @@ set_input_delay {*}$shift 0 [get_ports rx_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 set core_reset_link [get_pins u_rx_core_reset_sync.stages*/RESETN]
-set_max_delay 3118 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_link
+set_max_delay $link_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_link
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_link
 
 # functional crossings
