@@ -13,10 +13,16 @@ specification carries their fixes too. R19 to R23 and R25 were raised against
 the clock gating plan of release 1.1 before its RTL was written, and R24, R26
 and R27 were found in the first synthesis and layout of the gated design.
 R28 to R35 come from the review of the spare cell and metal change plan of
-releases 1.2 and 1.2.1, held on the plan and its first layouts.
+releases 1.2 and 1.2.1, held on the plan and its first layouts. R36 to R40
+come from the review of the fast speed grade of release 1.3, held on its plan,
+on the 1.2.1 layouts timed at 907 ps and on the first two layouts built at
+907 ps; a figure is from the layout of commit ``061af07`` unless the row says
+otherwise, and each row says whether its case was shown by a timing run or
+reasoned.
 Every fix is
 now part of the Coupar-TPG specification, and each row names the bench run
-(``test=NAME``) or flow check that covers it.
+(``test=NAME``) or flow check that covers it. Rows marked open stand as
+listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +353,79 @@ now part of the Coupar-TPG specification, and each row names the bench run
      - low
      - The figures come from the final layouts, and the masks from
        ``scripts/mask_diff``.
-     - ``make eco`` (``build/eco/*/masks.txt``)
+     - ``make eco`` in release 1.2.1 (``build/eco/*/masks.txt``, record 022)
+   * - R36
+     - The shift constraints cut both checks from ``bc_zero`` to the D input
+       of ``u_bx_align.bc_zero_q``, and ``scripts/shift_false_paths`` proves
+       only that ``scan_en`` deselects that pin while it is 1. In a capture
+       cycle ``scan_en`` is 0 and the scan clock loads D from the pin, and no
+       mode times that cycle, so the cut removes every scan clock check of
+       the port. Timed without the cut (tester minimum 0 ps, top alone),
+       hold at FF reads +9.7 ps on the 907 ps top of ``061af07``, below the
+       shift target of +26.8 ps. The shift timing view still asks 135 to
+       195 ps of hold at the pin, while the hand-off shift SDC carries the
+       cut (shown).
+     - medium
+     - Open. A positive minimum input delay in the shift mode is not
+       allowed by the port budget (0 to 2 ns), and hold cells for the
+       capture cycle take about twice their FF gain from the functional
+       setup at SS, which would put the top's setup at 998 ps under release
+       1.2.1's +105 ps. The cut stays, and the integration notes ask the
+       chip to hold ``bc_zero`` static through each capture cycle or to meet
+       the shift view's hold requirement at the pin.
+     - ``scripts/shift_false_paths`` (the shift cut), integration notes
+       (Release 1.3 and the fast grade)
+   * - R37
+     - The ``bc_zero`` class keeps +43.7 ps at 907 ps in flat timing, below
+       the plan's budget of +50 ps (sign-off +50.7 ps). Its 25 ps functional
+       hold margin put four hold buffers on the path (135.5 ps at SS) and
+       left +33.7 ps of hold at FF, more than release 1.1's 18.7 ps needs
+       (shown).
+     - low
+     - Open. The path meets 907 ps at sign-off and flat, and setup at 998 ps
+       (+141.7 ps) is above release 1.2.1's. The margin is kept for this
+       release, and the class is listed under its budget.
+     - ``scripts/flat_timing`` at 907 ps, ``coupar_tpg_fastgrade``
+   * - R38
+     - The first 907 ps lane, repaired with a 10 ps hold margin, read +7.5 ps
+       of hold at FF at sign-off, below release 1.1's +7.9 ps, while the flow
+       reported 7.7 ps (shown).
+     - low
+     - The lane's hold margin is 13 ps, which gives +11.3 ps at sign-off and
+       +12.1 ps flat.
+     - ``tpg_lane`` and ``tpg_lane_fastgrade`` (``hold/*/FF``),
+       ``scripts/flat_timing``
+   * - R39
+     - The bench derives the link word from the core period (a crossing is
+       25 core cycles and 8 link words), so a netlist run at 907 ps moves
+       the links to 2,834 ps, which no SDC times (the lane's ``rx_data``
+       setup at SS falls from +213.8 to +71.8 ps). With the links kept at
+       3,118.75 ps, releases come every 22,675 ps and frames every
+       24,950 ps, so after a few crossings every frame arrives after its
+       release and is dropped (reasoned, with one timing run).
+     - medium
+     - The grade's constraints run the links faster by the same share, at
+       2,834 ps (``LINK_PERIOD`` beside ``CORE_PERIOD``), with the link-period
+       bounds following, so that the grade's sign-off, its power workload at
+       907 ps and the timed netlist runs at 907 ps all time what the bench
+       runs. Sign-off's power check asked for it too: it refuses a workload at
+       998 ps for a mode signed off at 907 ps, and a bench clock faster than
+       its SDC's.
+     - ``tpg_lane_fastgrade`` and ``coupar_tpg_fastgrade`` (timing and power
+       at 907 ps and 2,834 ps); ``make gatesim-sdf-fastgrade``
+   * - R40
+     - The SDC derates the template SRAM's cell delays by 10%, while the
+       kit's own cells take 1.57 times their typical delay at SS and 0.68
+       times at FF, and the SRAM's setup and hold checks get no derate. The
+       tightest SRAM path at 907 ps is ``rd_out`` into the template port's
+       ``access_rdata`` (+168.5 ps flat), which would keep about +66 ps with
+       a clock-to-output time of 1.57 x 218 ps. Hold into the SRAM at FF is
+       +50.3 ps against a 50 ps check without derate (shown for the paths,
+       reasoned for the model).
+     - low
+     - Open, with the typical-only SRAM view. Every SRAM figure is an
+       estimate, and the template port's capture path is the tightest one.
+     - ``scripts/flat_timing`` at 907 ps; listed in the README
 
 Mutants that the sign-off draws leave alive
 -------------------------------------------

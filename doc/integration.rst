@@ -36,6 +36,9 @@ file                                       contents
 ``<level>_{slow,fast,typical}.spef``       parasitics of each level
 ``coupar_tpg.{func,shift}.sdc``            constraints of each mode as the final database
                                            resolves them
+``coupar_tpg.func_fastgrade.sdc``          functional constraints of the fast grade, with
+                                           the core clock at 907 ps and the links at
+                                           2,834 ps
 ``tpg_phy_link_{slow,fast}.lib``           timing view of one PHY link, from ``views/``
 ``coupar_tpg_pins.csv``                    pin order, from ``views/``
 ``phy_link_check.{v,sdc}``                 one PHY link on lane 0, as the hand-off check
@@ -106,11 +109,13 @@ with it. It fails unless every part passes:
    the die edge (``scripts/lef_pin_access``, which fails on the 1.0
    abstracts, where M5 obstructions covered 748 of 750 top pins and 217 of 223
    lane pins).
-#. Each mode's constraints are read in ``sta`` at SS and at FF alone, with the
-   top's netlist, the lanes' models and the parasitics from the folder. Reading
+#. Each mode's constraints, and the fast grade's functional ones, are read in
+   ``sta`` at SS and at FF alone, with the top's netlist, the lanes' models and
+   the parasitics from the folder. Reading
    gives no message, and every reference pin is a register's clock pin on its
    clock. The authored constraints are then read with the helpers at both
-   corners in one session, as the flow reads them, and written out. The two
+   corners in one session, as the flow reads them (with the grade's core and
+   link periods for the fast grade), and written out. The two
    files must agree line for line but for the reference pins, and
    ``check_setup`` must report the same. It lists, and the check prints
    without judging:
@@ -231,38 +236,49 @@ after tape-out needs new metal and via masks only (M1 to M4 and V1 to V3).
 Each lane holds 31 full groups (527 cells) and the top 12 full and 125 small
 groups (704 cells), which the chip's netlists and LVS see as ordinary cells
 with tied inputs and open outputs. REVISION (0x000C, bits [3:0]) gives the
-metal revision. Software should read it to tell the releases apart. It reads
-0 in release 1.2, and each metal change sets a new value by moving a tie
-connection. The specification describes how a metal change is made and which
+metal revision. Software should read it to tell functional revisions apart.
+It reads 0 in release 1.2 and 1 in releases 1.2.1 and 1.3, and each metal
+change sets a new value by moving a tie connection. The specification describes how a metal change is made and which
 masks it may touch.
 
-Release 1.2.1
--------------
+Release 1.3 and the fast grade
+------------------------------
 
-Release 1.2.1 is a metal-only change of release 1.2: every cell, every
-shape on the base layers and on M5 to M9 and V4 to V9, the pins and the
-clock trees are those of release 1.2, and only M1 to M4 and V1 to V3 differ.
-A rising TDC code of 63 (no edge) is never in time any more, whatever the
-window, and REVISION reads 1.
+Release 1.3 carries the function of release 1.2.1 (a rising TDC code of 63 is
+never in time, whatever the window) on new base layers. REVISION reads 1, as in
+release 1.2.1, because it counts functional metal revisions, and the two
+releases are told apart by their layouts, not by software. The outline, the
+pins and their order (``views/coupar_tpg_pins.csv``) are those of releases 1.2
+and 1.2.1, so the chip's floorplan does not change. Masks of release 1.2 or
+1.2.1 do not combine with release 1.3's, since every layer is new.
 
-=====================  ========================================================
-item                   release 1.2.1
-=====================  ========================================================
-function               a hit with rising code 63 gives no credit, spill or
-                       flag (specification, Channel algorithm)
-REVISION               1 (bit 0 moved to its high tie cell)
-masks changed          M1, M2, M3, M4, V1, V2, V3 (``scripts/mask_diff`` at
-                       both levels)
-lane spares used       8 of 496 in each lane (two INVx2, three NAND2x1, two
-                       OR2x2, one NOR2x1, from groups 16 and 20)
-spares left            488 in each lane, all 567 at the top
-lane abstract          unchanged (the same macro as release 1.2)
-=====================  ========================================================
+The block is signed off at two core periods on the same layout. At the
+functional 998 ps it is a drop-in for release 1.2.1. At 907 ps (1.1022 GHz)
+it also meets every setup and hold check at SS and FF with 5% OCV, so a chip
+running at 1.002 GHz keeps about 10% of the core period in hand for slow
+silicon, dose or aging. The APB clock and every port budget are the same in
+both grades. The links run faster by the same share in the grade's constraints
+(2,834 ps), because a crossing is 25 core cycles and 8 link words. A port
+budget leaves the chip's side of each port the same time as before, and the
+block's side less.
 
-The lane's timing views are written again from the patched lane, and the
-top's hand-off views from the patched top. A chip database of release 1.2 is
-updated by replacing the metal and via masks up to V3 and the netlists and
-timing views. No placement changes.
+The timing models are written at the functional period. A model's arcs do
+not depend on the period, so the same files serve both grades.
+``coupar_tpg.func_fastgrade.sdc`` is the functional mode resolved with the core
+clock at 907 ps and the links at 2,834 ps, and every bound that follows those
+periods (the reset bounds, the APB handshake and the held fields) follows
+them. A chip that wants
+to check its own margin times the block with that file in place of
+``coupar_tpg.func.sdc``. The shift mode is the same in both grades.
+
+From release 1.3 the shift constraints cut both checks from ``bc_zero`` to its
+register's D input, because ``scan_en`` deselects that input while shifting.
+A capture cycle loads it, and the block does not time that cycle, so the chip
+must hold ``bc_zero`` static through each capture cycle, or meet the hold
+requirement that the shift timing view gives at the pin (135 to 195 ps at FF
+in release 1.3). Release 1.2.1 met that requirement inside the block with
+about 190 ps of hold cells at SS, which the 550 ps functional budget of
+``bc_zero`` cannot carry at 907 ps.
 
 The PHY
 =======

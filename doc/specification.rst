@@ -906,9 +906,9 @@ Fast speed grade
 Release 1.3 closes the 1.2.1 function with the core clock 10% faster, at
 907 ps (1.1022 GHz), on one layout per level. The same layout is signed off at
 the functional 998 ps and at 907 ps, so that a chip whose cells have slowed
-(dose, aging) still runs at 1.002 GHz. The link and APB clocks and every port
-budget stay as they are, and a port budget at 907 ps leaves the register on
-the block's side 91 ps less than at 998 ps. The SDCs take the core period from
+(dose, aging) still runs at 1.002 GHz. The functional configuration's clocks
+and every port budget stay as they are, and a port budget at 907 ps leaves the
+register on the block's side 91 ps less than at 998 ps. The SDCs take the core period from
 ``CORE_PERIOD`` (998 ps by default), and every bound that derives from it
 follows: the reset bounds of one core period, the APB handshake levels, the
 lane's lock status and the two core periods of the APB held fields, the APB
@@ -916,6 +916,14 @@ read data and the lane's buffer words. Synthesis and layout build to 907 ps.
 The sign-off configurations ``tpg_lane_fastgrade`` and
 ``coupar_tpg_fastgrade`` pass ``CORE_PERIOD = 907`` to the same SDCs and judge
 the same netlist and layout as ``tpg_lane`` and ``coupar_tpg``.
+
+A crossing is 25 core cycles and 8 link words, so a core at 907 ps with the
+links at 3,118 ps would release each crossing ahead of its frames. The grade's
+constraints therefore run the links faster by the same share, at 2,834 ps
+(``LINK_PERIOD``), as the testbench does when it runs the core at 907 ps, and
+the link-period bounds follow. The grade's power is judged on the workload at
+907 ps. The functional configuration keeps the links at 3,118 ps, and layout
+builds them there.
 
 Path classes at 907 ps
 ----------------------
