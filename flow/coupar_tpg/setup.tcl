@@ -119,7 +119,18 @@ proc place_revision_ties {} {
     if {$low eq "NULL" || $high eq "NULL"} {
       error "place: revision bit $bit has no tie pair"
     }
-    lassign [$low getLocation] x y
+    # The pair goes where global placement put the cell that drives the bit,
+    # next to its load. The other cell has no load and may lie anywhere, and
+    # the repair gave a bit whose driver stood far from its load a tie cell
+    # of its own.
+    set anchor $low
+    foreach inst [list $low $high] {
+      set net [[lindex [$inst getITerms] [lsearch -exact [lmap term [$inst getITerms] {$term isOutputSignal}] 1]] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        set anchor $inst
+      }
+    }
+    lassign [$anchor getLocation] x y
     # nearest unflipped row segment with room for the pair (rows are cut by
     # the macros); legalization moved pairs out of flipped rows
     set row_of_pair ""
