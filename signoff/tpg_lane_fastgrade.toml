@@ -22,7 +22,7 @@ gds = "build/tpg_lane/final/tpg_lane.gds"
 # Power while traffic flows, from the workload run at seed 1 at the grade's
 # period. It prints "crossing 0 released at edge 44676": core edge n falls at
 # 0.4535 + 0.907 (n - 1) ns, so the first release is at 40,520.7 ns. The run
-# checks the same 460 crossings as at 998 ps and ends about 50,640 ns.
+# checks the same 460 crossings as at 998 ps and ends at 50,978 ns.
 [power]
 workload = "test=workload +period_ns=0.907"
 from_ns = 40525
