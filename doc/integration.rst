@@ -120,12 +120,12 @@ with it. It fails unless every part passes:
    ``check_setup`` must report the same. It lists, and the check prints
    without judging:
 
-   - the top's 12 spare flops as unclocked registers in both modes: their
+   - the top's 13 spare flops as unclocked registers in both modes: their
      clock pins are tied until a metal change takes one (specification, Spare
      cells and metal changes);
    - in the functional mode one unconstrained endpoint, the scan input of the
-     one top register that a lockup latch drives (``u_apb_regs.apb_prdata[4]``
-     in releases 1.2 and 1.2.1). The functional constraints disable the
+     one top register that a lockup latch drives (``u_apb_regs.apb_prdata[6]``
+     in release 1.3, ``apb_prdata[4]`` in releases 1.2 and 1.2.1). The functional constraints disable the
      lockup latches, which pass only scan data, so nothing reaches that pin;
    - in the shift mode eleven unconstrained endpoints, the test enables
      (``SE``) of the top's clock gates (``u_apb_regs`` command, hold and read
@@ -233,9 +233,9 @@ Spare cells and the revision register
 
 From release 1.2 both levels carry spare cell groups, so that a logic fix
 after tape-out needs new metal and via masks only (M1 to M4 and V1 to V3).
-Each lane holds 31 full groups (527 cells) and the top 12 full and 125 small
-groups (704 cells), which the chip's netlists and LVS see as ordinary cells
-with tied inputs and open outputs. REVISION (0x000C, bits [3:0]) gives the
+In release 1.3 each lane holds 31 full groups and one small group (531 cells)
+and the top 13 full and 118 small groups (693 cells), which the chip's
+netlists and LVS see as ordinary cells with tied inputs and open outputs. REVISION (0x000C, bits [3:0]) gives the
 metal revision. Software should read it to tell functional revisions apart.
 It reads 0 in release 1.2 and 1 in releases 1.2.1 and 1.3, and each metal
 change sets a new value by moving a tie connection. The specification describes how a metal change is made and which
