@@ -975,8 +975,8 @@ Layout at the grade
 -------------------
 
 Synthesis at 907 ps gives the lane 2,253.9 um2 of cells against 2,249.0 um2 at
-998 ps, and the layout then meets 907 ps in the flow before routing. That
-area would round the lane's height up to 126.9 um, where an M6 strap pair of
+998 ps, and the layout then meets 907 ps in the flow from the clock tree on.
+That area would round the lane's height up to 126.9 um, where an M6 strap pair of
 the lane's grid falls on its north edge and the top's router breaks spacing
 rules over it. The lane keeps release 1.2's outline (36.720 x 126.360 um), at
 58.1% utilization at the start of placement with spares counted, and the
