@@ -229,8 +229,14 @@ module lane_link_tb;
     for (int c = 0; c < 24; c++) begin
       field = frame_field(n, c);
       address = {depth[c], field[11:6]};
-      energy = 18'(decode_charge(field[19:12]));
-      flag = field[5:0] == 6'd63;
+      // A rising code of 63 means no edge, which is never in time.
+      if (field[11:6] == 6'd63) begin
+        energy = '0;
+        flag = 1'b0;
+      end else begin
+        energy = 18'(decode_charge(field[19:12]));
+        flag = field[5:0] == 6'd63;
+      end
       if (seen_address[k % 4][c] !== address || seen_energy[k % 4][c] !== energy || seen_flag[k % 4][c] !== flag) begin
         if (issued && k >= STEADY_FROM) begin
           $error("tag %0d channel %0d: address %h energy %0d flag %b, frame gives %h %0d %b", 8'(k), c,
