@@ -24,7 +24,7 @@ coupar_tpg_fastgrade,exceptions,34
 coupar_tpg_fastgrade,hold_slack_ns,0.030003
 coupar_tpg_fastgrade,max_delays_ns,15.555
 coupar_tpg_fastgrade,period_ns,0.907
-coupar_tpg_fastgrade,power_mw,77.6799
+coupar_tpg_fastgrade,power_mw,80.985
 coupar_tpg_fastgrade,setup_slack_ns,0.051158
 coupar_tpg_fastgrade,synth_cells,3850
 coupar_tpg_fastgrade,timed_endpoints,7497
