@@ -22,7 +22,9 @@ release  commit       records             what it changed
                                           gates sized from their loads
 1.2.1    ``8f1d730``  022, 023            metal-only change on 1.2, rising code 63
                                           never in time, REVISION 1
-1.3                                       fast speed grade (see the README)
+1.3      ``b735d6e``  024, 025            the 1.2.1 function on new base layers,
+                                          signed off at 998 ps and at a fast grade
+                                          of 907 ps
 =======  ===========  ==================  ============================================
 
 Rebuilding a release
@@ -362,4 +364,7 @@ Open at release 1.2.1, besides those of release 1.2:
 Release 1.3
 ===========
 
-Release 1.3 is described in the README while it is current.
+Release 1.3 is made from commit ``b735d6e`` (records 024 and 025) and is
+described in the README while it is current. Its ``make signoff`` runs four
+sign-off configurations: ``tpg_lane``, ``coupar_tpg``, ``tpg_lane_fastgrade``
+and ``coupar_tpg_fastgrade``.

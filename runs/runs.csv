@@ -50,3 +50,5 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 023,top,"release ECO sign-off of 8f1d730, PASS",+105.0,0,+29.4,0,0,"1,265",023-release-1.2.1-rerun
 024,lane,"layout at 907 ps, sign-off at 998 / 907 ps",+136.7 / +45.7,0,+11.3,0,0,"3,092",024-fast-grade-layout
 024,top,"layout at 907 ps, sign-off at 998 / 907 ps",+142.2 / +51.2,0,+30.0,0,0,"1,267",024-fast-grade-layout
+025,lane,"release sign-off at 998 / 907 ps, PASS",+136.7 / +45.7,0,+11.3,0,0,"3,092",025-release-1.3
+025,top,"release sign-off at 998 / 907 ps, PASS",+142.2 / +51.2,0,+30.0,0,0,"1,267",025-release-1.3

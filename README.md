@@ -21,13 +21,19 @@ The design is described in [doc/specification.rst](doc/specification.rst)
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: release 1.3, the fast grade. Its layout is closed at both periods
-on the working build of commit `19e2fa9` (record
-[runs/024-fast-grade-layout.rst](runs/024-fast-grade-layout.rst)): the whole
-`tpg_lane` run passes, and the top and both fast-grade configurations pass
-every check that was run. The release run from a clean checkout is record 025.
-Releases 1.2.1 (`8f1d730`) and 1.2 (`0cc21df`) stay buildable from their
-commits. What is open is listed below.**
+**Status: release 1.3 on commit `b735d6e` (records
+[runs/024-fast-grade-layout.rst](runs/024-fast-grade-layout.rst) and
+[runs/025-release-1.3.rst](runs/025-release-1.3.rst)). From a clean checkout
+with an empty build folder, the sign-off command passes with its release bars
+in all four configurations on one layout per level: `SIGNOFF PASS tpg_lane`,
+`SIGNOFF PASS coupar_tpg`, `SIGNOFF PASS tpg_lane_fastgrade` and
+`SIGNOFF PASS coupar_tpg_fastgrade`. The first three ran in `make signoff` of
+`46b6c7f`, whose fourth run failed only its record check on the fast-grade
+top's power; `b735d6e` corrects that recorded figure, and the fourth sign-off,
+the own checks, the timed netlist runs and the hand-off then passed on the same
+build. `make ci` passed whole on both commits. Releases 1.2.1 (`8f1d730`) and
+1.2 (`0cc21df`) stay buildable from their commits. What is open is listed
+below.**
 
 ## Targets and results
 
@@ -36,7 +42,7 @@ layout and netlists: `signoff/tpg_lane.toml` and `signoff/coupar_tpg.toml` at
 998 ps, `signoff/tpg_lane_fastgrade.toml` and
 `signoff/coupar_tpg_fastgrade.toml` with the core clock at 907 ps and the
 links faster by the same share (2,834 ps). SRAM figures are estimates, because
-the SRAM has a typical timing view only. Figures are from record 024, the working build of commit `19e2fa9`.
+the SRAM has a typical timing view only. Figures are from the release build (record 025), which repeats the layouts of record 024 byte for byte.
 
 | target | requirement | 998 ps | 907 ps | run |
 |---|---|---|---|---|
@@ -46,6 +52,8 @@ the SRAM has a typical timing view only. Figures are from record 024, the workin
 | link trees, insertion / skew | 350 / 80 ps, 20 ps under 350 | 330.5 / 76.1 ps worst lane (19.5 ps under) | the same tree | `make clock-tree` |
 | Gray pointer buses | 800 ps, 150 ps skew | 122.6 ps, 49.0 ps skew | the same | `make gray-bus` |
 | lane power in the traffic window, TT | 6.01 mW at 998 ps | 4.136 mW | 4.549 mW | sign-off power |
+| static IR drop, worst rail | lane 1%, top 2% | lane 0.36%, top 1.48% | lane 0.40%, top 1.57% | sign-off ir |
+| mutant draws | 26 of 30, 14 of 20 | lane 28/30, 18/20; top 30/30, 20/20 | the same RTL | sign-off mutants |
 | SLVT share | 25% or less | lane 2.5%, top 6.7% | the same cells | `make slvt-share` |
 | spare groups | every logic cell within 15 um, about 2% of the logic area | lane 10.52 um, top 11.79 um | the same | `make spare-cells` |
 | latency, slot issue to `tp_data` | 16 cycles at most | 15 cycles | 15 cycles | bench, `test=workload` |
@@ -66,7 +74,7 @@ release's verdicts, figures and open items, and what its run differs in.
 | 1.1 | `c8a55c2` | clock gates on the seldom-loaded register banks, power while traffic flows, a smaller outline |
 | 1.2 | `0cc21df` | spare cell groups and the REVISION field in the base layers, clock gates sized from their loads |
 | 1.2.1 | `8f1d730` | metal-only change on 1.2: a rising code of 63 is never in time, REVISION reads 1 (signs off the patched layout on the 1.2 base) |
-| 1.3 | made from this line of commits (record 025) | the 1.2.1 function on new base layers, closed at 998 ps and at the fast grade's 907 ps |
+| 1.3 | `b735d6e` | the 1.2.1 function on new base layers, closed at 998 ps and at the fast grade's 907 ps |
 
 ## Using the repository
 
@@ -103,7 +111,7 @@ layout on this release's base layers.
 
 ## What is closed and what is open
 
-Closed in release 1.3 (record 024, and the release run in record 025):
+Closed in release 1.3 (records 024 and 025):
 
 * The mainline carries the 1.2.1 function: `rtl/`, `tb/` (equal to its
   locked copy), `model/`, `tests/` and the bench lists hold what 1.2.1 shipped
