@@ -38,3 +38,21 @@ proc hook_begin_trial {} {
 proc hook_undo_trial {} {
   end_trial -undo
 }
+
+# Repairs for the kit's limits alone
+# laypnr's repair also buffers nets that neighbours may disturb (resets,
+# inputs of hardened blocks, wires over them; RSZ-9972), which no limit or
+# sign-off check asks for: 1,314 buffers at the top's global route in
+# release 1.3. set_signoff_parts -noise_cures 0 turns that off and is kept in
+# the database.
+proc hook_repairs_for_limits {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Hold repair up to the margin and no further
+# Without -hold_missed_only, laypnr's hold repair also pads ends that meet the
+# margin narrowly: one end under 9 ps at the top's global route took 997
+# buffers and ended at 13.9 ps.
+proc hook_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
