@@ -118,7 +118,7 @@ build/$(1)/3_place.def: build/$(1)/3_place.odb ;
 # stage 4: clock trees, functional repair, shift hold repair, functional checks
 # Each SDC is read in a session of its own.
 build/$(1)/4_cts.key: FORCE build/$(1)/3_place.odb $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) \
-		flow/lib/cts.tcl flow/lib/clock_sizing.tcl flow/lib/cts_timing.tcl flow/lib/cts_shift.tcl \
+		flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/clock_sizing.tcl flow/lib/cts_timing.tcl flow/lib/cts_shift.tcl \
 		flow/lib/cts_check.tcl \
 		$(filter-out %/metal_eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(BLOCK_VIEWS_$(1))
 	@$$(call write_key,$$@,$$(filter-out FORCE,$$^),threads=$(THREADS) period=$(BUILD_CORE_PERIOD))

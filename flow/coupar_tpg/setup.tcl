@@ -68,34 +68,27 @@ proc spare_anchor_regions {} {
 # there, which is 131 ps at the functional 998 ps, above release 1.2.1's
 # sign-off slack of +105 ps.
 set setup_margin 40
-set hold_margin 4
+
+# Hold margins (specification, Hold margins). The bar is 5 ps at sign-off and
+# in flat timing. Sign-off reads top registers up to 2.4 ps below the flow's
+# extraction and flat timing 0.9 ps below the top alone, which asks 8.3 ps of
+# the ECO; placement and global-route sessions aim at 12 ps so that the ECO
+# has little left to do.
+set hold_margin 12
+set shift_hold_margin 12
 # The shift outputs count from the scan clock's mean arrival, which over the
-# flat design (lane registers included) is later than over the top's own
-# registers; flat timing missed output hold by 4.7 ps with a 5 ps margin and
-# by 16.9 ps at FF with 30 ps. With release 1.2's gate-driven lane trees it
-# missed by 4.2 ps with 70 ps, so the outputs keep 85 ps. Register inputs get
-# the ECO's 30 ps (flow/coupar_tpg/eco.tcl) from the start. Inputs that reach
-# only the top's own registers need no allowance for the flat design, where the
-# later mean arrival only eases their hold, and the APB inputs keep 15 ps.
+# flat design (lane registers included) is 85.3 ps later than over the top's
+# own registers, so they are held to 95 ps. The APB inputs get their shift
+# hold cells in the ECO alone, on routed parasitics, where placement
+# estimates asked twice their need.
 # bc_zero has no shift hold check: it reaches only its register's D input,
 # which scan_en deselects (constraints/coupar_tpg.shift.sdc).
-set shift_hold_margin 30
-set shift_output_hold_margin 85
-set shift_input_hold_margin 15
+set shift_output_hold_margin 95
+set shift_input_hold_margin 9
 set shift_margin_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
 set shift_wide_inputs {}
 set shift_wide_input_margin 0
-# The APB inputs load the gated APB hold registers, whose clock comes late
-# through the APB mux and gate. Their functional hold was the top's lowest at
-# sign-off (17.3 ps at FF against 17.0 ps in the flow) with the top's 4 ps
-# repair margin, so they are repaired to 25 ps of their own.
-# Without its shift hold cells bc_zero read 13.7 ps of functional hold at FF
-# at sign-off with the 4 ps margin, below release 1.1's 18.7 ps, so it gets
-# 25 ps as well.
-set func_input_hold_margins {
-  apb_clk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} 25
-  core_clk {bc_zero} 25
-}
+set func_input_hold_margins {}
 
 # routing
 set route_adjustment_layers M2-M7
@@ -187,4 +180,16 @@ proc fix_revision_ties {} {
     }
   }
   puts "place: revision tie pairs abut and are fixed"
+}
+
+# Hold into the template SRAMs
+# Sign-off reads these paths 3.3 ps below the flow's extraction, and the
+# ECO's global-route estimates read them about 5 ps above it, so the ECO does
+# not see what they lack. Their clock pins take 4 ps of hold uncertainty
+# beyond the SDC's 10 ps in every layout session.
+set sram_hold_extra 4
+
+proc hold_allowances {} {
+  global sram_hold_extra
+  set_clock_uncertainty -hold [expr {10 + $sram_hold_extra}] [get_pins *u_memory/clk]
 }

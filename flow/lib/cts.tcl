@@ -33,6 +33,12 @@ if {[info procs after_clock_tree] ne ""} {
 # Tree buffers sized from their loads
 size_clock_buffers {*}$clock_sizing
 
+# scan chains along the tree
+if {$scan_chains > 0} {
+  source $flow_dir/lib/scan.tcl
+  scan_reorder $scan_chains $scan_out_port $sync_first_stage
+}
+
 # Clock buffers sit where the tree builder put them and only move for legality.
 detailed_placement
 global_connect

@@ -19,7 +19,7 @@ report_hold_slack 4_3_shift_before
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set shared [isolate_scan_inputs $shift_hold_margin]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $shift_hold_margin
+hook_repair_hold $shift_hold_margin
 release_scan_inputs $shared
 set cells_after [llength [[ord::get_db_block] getInsts]]
 puts "shift: [expr {$cells_after - $cells_before}] hold buffers added"

@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_1_tree {ss ff}
-free_scan_enable
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # slew and load first, then setup, then hold at both corners
@@ -15,7 +14,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 func_input_margins $hold_margin
-repair_timing -hold -hold_margin $hold_margin
+hook_repair_hold $hold_margin
 
 detailed_placement
 optimize_mirroring

@@ -13,9 +13,6 @@ set sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC)}]
 
 set ::clock_tree_built 1
 load_stage $input {ss ff} $sdc
-if {$mode eq "func"} {
-  free_scan_enable
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/eco
 
@@ -114,7 +111,7 @@ if {$misses > 0} {
     set shared [isolate_scan_inputs $eco_hold_margin]
     estimate_parasitics -global_routing
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  hook_repair_hold $eco_hold_margin
   release_scan_inputs $shared
   if {[info procs eco_edits] ne ""} {
     eco_edits

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_cts {ss ff}
-free_scan_enable
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_adjustment_layers $route_adjustment
 
@@ -26,7 +25,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 release_hold_buffers $kept
 func_input_margins $hold_margin
-repair_timing -hold -hold_margin $hold_margin
+hook_repair_hold $hold_margin
 
 # spare groups for what repair put beyond their reach
 source $flow_dir/lib/spares.tcl

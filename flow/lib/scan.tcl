@@ -267,3 +267,174 @@ proc scan_stitch {chains domains scan_out avoid_last} {
     puts "scan: chain $chain holds $length flops"
   }
 }
+
+# Scan order along the clock tree
+# Stitching by location put consecutive flops on different leaves of the
+# tree, which the builder draws later (four in five links of a lane), and
+# each such link then needed hold cells for the leaves' skew. Once the tree
+# stands, each segment of a chain is ordered again so that the flops of one
+# leaf net follow each other: leaves in the order of their flops' mean place
+# in the old serpentine, flops of a leaf in their old order. Ends, lockup
+# latches and the place of negative-edge flops stay.
+
+# The chain element that drives a pin, through buffers: a flop, a latch, a
+# block pin or a port, as {inst} or {port NAME}
+proc scan_driver {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0 && [lsearch -exact [lmap term [$net getBTerms] {$term getIoType}] INPUT] >= 0} {
+      return [list port [$net getName]]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc scan_reorder {chains scan_out avoid_last} {
+  set block [ord::get_db_block]
+
+  # segment ends: lockup latch inputs, and the first buffer behind the last
+  # flop of each chain, on the way to its scan output port
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend sinks [$inst findITerm D]
+    }
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set pin ""
+    set net [[$block findBTerm [format $scan_out $chain]] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set pin [$driver findITerm A]
+      set net [$pin getNet]
+    }
+    if {$pin eq "" || $driver eq "" || ![is_scan_flop $driver]} {
+      error "scan: chain $chain does not end on a flop behind a buffer"
+    }
+    lappend sinks $pin
+  }
+
+  # segments: runs of scan flops, each ending on a latch or output buffer
+  set links 0
+  set same_before 0
+  set same_after 0
+  set segments 0
+  set old_nets {}
+  foreach sink $sinks {
+    set flops {}
+    set driver [scan_driver $sink]
+    while {$driver ne "" && [llength $driver] == 1 && [is_scan_flop $driver]} {
+      set flops [linsert $flops 0 $driver]
+      set driver [scan_driver [$driver findITerm SI]]
+    }
+    if {[llength $flops] < 2} {
+      continue
+    }
+    incr segments
+    set source_net [[[lindex $flops 0] findITerm SI] getNet]
+
+    # leaves in the order of their flops' mean position, the lockup
+    # latch's own leaf last
+    set latch_leaf ""
+    if {[string match scan_lockup_* [[$sink getInst] getName]]} {
+      set latch_leaf [[[[$sink getInst] findITerm CLK] getNet] getName]
+    }
+    set leaves [dict create]
+    set index 0
+    foreach flop $flops {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      set falling [string match SDFL* [[$flop getMaster] getName]]
+      dict lappend leaves [list $falling $leaf] [list $index $flop]
+      incr index
+    }
+    set keyed {}
+    dict for {key members} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+      if {[lindex $key 1] eq $latch_leaf} {
+        set mean 1e9
+      }
+      lappend keyed [list [expr {1 - [lindex $key 0]}] $mean [lmap member $members {lindex $member 1}]]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend ordered {*}[lindex $item 2]
+    }
+    set ordered [keep_off_end $ordered $avoid_last]
+
+    set same_before [expr {$same_before + [same_leaf_links $flops]}]
+    set same_after [expr {$same_after + [same_leaf_links $ordered]}]
+    incr links [expr {[llength $flops] - 1}]
+
+    # new links; the segment keeps its source and sink
+    foreach flop [lrange $flops 1 end] {
+      lappend old_nets [[$flop findITerm SI] getNet]
+    }
+    lappend old_nets [$sink getNet]
+    [[lindex $ordered 0] findITerm SI] connect $source_net
+    link_flops $ordered
+    $sink connect [[[lindex $ordered end] findITerm QN] getNet]
+  }
+  if {$segments == 0} {
+    error "scan: no chain segment found to order"
+  }
+  puts "scan: $segments segments ordered along the clock tree, $same_before of $links links within one leaf net before, $same_after after"
+  remove_unloaded_buffers $old_nets
+}
+
+proc same_leaf_links {flops} {
+  set count 0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf eq $previous} {
+      incr count
+    }
+    set previous $leaf
+  }
+  return $count
+}
+
+# Buffers that drove only scan inputs before the new order
+proc remove_unloaded_buffers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net [lsort -unique $nets] {
+      if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      lappend next [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set nets $next
+  }
+  puts "scan: $removed buffers left without loads removed"
+}

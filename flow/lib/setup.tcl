@@ -90,8 +90,9 @@ proc read_constraints {{sdc ""}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 }
 
-# Functional sessions free scan_en after the SDC, so that the flops' scan
-# inputs are timed and repaired on the functional clocks too.
+# Functional sessions keep the SDC's scan_en of 0, as sign-off times them. The
+# scan flops' SI hold checks stand with scan_en at 0 too, so both modes repair
+# them. The metal-only ECO of release 1.2.1 still frees scan_en.
 proc free_scan_enable {} {
   global scan_enable_port
   unset_case_analysis [get_ports $scan_enable_port]
@@ -102,6 +103,10 @@ proc load_stage {stage corners {sdc ""}} {
   read_libraries $corners
   read_db $out_dir/$stage.odb
   read_constraints $sdc
+  hook_repairs_for_limits
+  if {[info procs hold_allowances] ne ""} {
+    hold_allowances
+  }
 }
 
 proc save_stage {stage} {

@@ -1,5 +1,4 @@
 # Lane ECO settings
 
-# Hold inside a lane reads 4 to 6 ps worse in flat timing than alone, so the
-# ECO keeps the lane's functional hold margin in the shift mode too.
-set eco_hold_margin 8
+# 5 ps bar, 0.9 ps to sign-off, 0.3 ps to flat timing
+set eco_hold_margin 7

@@ -43,14 +43,16 @@ set spare_reach 12.0
 # timing repair
 # The lane is built at the fast grade's 907 ps. Repair aims 25 ps above zero
 # there, because flat timing reads a lane's worst paths about 7 ps below the
-# lane alone, and sign-off a little below the flow. Hold inside a lane reads a
-# few ps worse in flat timing than alone, so the lane keeps more hold margin
-# than the top. With the spares in place 8 ps gave 7.4 ps at sign-off, and
-# 10 ps gave 7.5 ps on the layout built at 907 ps, below release 1.1's 7.9 ps,
-# so the margin is 13 ps.
+# lane alone, and sign-off a little below the flow.
 set setup_margin 25
-set hold_margin 13
-set shift_hold_margin 5
+
+# Hold margins (specification, Hold margins). Sign-off reads the lane 0.9 ps
+# below the flow's extraction and flat timing within 0.3 ps of the lane alone,
+# so the ECO aims at 7 ps for the 5 ps bar. At 9 ps the placement and
+# global-route sessions leave the ECO nothing to repair. Scan inputs are
+# repaired in the shift sessions, to the same margin.
+set hold_margin 9
+set shift_hold_margin 9
 set shift_output_hold_margin 5
 set shift_input_hold_margin 5
 set shift_margin_inputs {}
