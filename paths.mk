@@ -9,12 +9,17 @@ REPORT_DIR ?= build/postcheck
 REPORT_THREADS ?= 2
 REPORT_CPUS ?= 0-1
 
-.PHONY: power-breakdown worst-paths register-enables
+.PHONY: power-breakdown worst-paths register-enables cell-origins
 
 # They read what make signoff left and rebuild nothing.
 power-breakdown:
 	BUILD_DIR=$(REPORT_BUILD) ACTIVITY_DIR=$(REPORT_ACTIVITY) PNR=$(PNR) THREADS=$(REPORT_THREADS) \
 	taskset -c $(REPORT_CPUS) scripts/power_breakdown $(REPORT_DIR)/power_breakdown
+
+# layout cells by purpose and by the stage that added them
+cell-origins:
+	BUILD_DIR=$(REPORT_BUILD) ACTIVITY_DIR=$(REPORT_ACTIVITY) PNR=$(PNR) THREADS=$(REPORT_THREADS) \
+	taskset -c $(REPORT_CPUS) scripts/cell_origins $(REPORT_DIR)/cell_origins
 
 worst-paths:
 	BUILD_DIR=$(REPORT_BUILD) PNR=$(PNR) THREADS=$(REPORT_THREADS) \

@@ -7,7 +7,7 @@ POSTCHECK_ENV = LAYOUT_STAGE=$(LAYOUT_STAGE) THREADS=4
 SPEF_TOOL = $(if $(filter place,$(LAYOUT_STAGE)),$(OPENROAD),$(PNR))
 
 .PHONY: signoff signoff-lane signoff-top signoff-lane-fastgrade signoff-top-fastgrade postcheck spef flat-timing clock-tree gray-bus slvt-share scan-shift \
-	shift-false-paths gds-boundary spare-cells pins
+	shift-false-paths gds-boundary spare-cells pins hold-correlation
 
 # A release of metal changes sets its own steps (eco.mk).
 RELEASE_SIGNOFF ?= signoff-lane signoff-top signoff-lane-fastgrade signoff-top-fastgrade \
@@ -36,6 +36,9 @@ spef: gds
 	$(POSTCHECK_ENV) PNR=$(SPEF_TOOL) scripts/extract_parasitics
 flat-timing: spef
 	$(POSTCHECK_ENV) PNR=$(PNR) scripts/flat_timing
+# hold of each level alone against the flat design, by path class
+hold-correlation: spef
+	$(POSTCHECK_ENV) PNR=$(PNR) scripts/hold_correlation
 clock-tree: spef
 	$(POSTCHECK_ENV) PNR=$(PNR) scripts/clock_tree_report
 gray-bus: spef
@@ -54,7 +57,7 @@ spare-cells: gds
 	scripts/spare_cells build/$(LANE)/final/$(LANE).def
 	scripts/spare_cells build/$(TOP)/final/$(TOP).def --pairs \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_$(TOP)),--lef $(lef))
-postcheck: flat-timing clock-tree gray-bus slvt-share scan-shift shift-false-paths gds-boundary spare-cells
+postcheck: flat-timing hold-correlation clock-tree gray-bus slvt-share scan-shift shift-false-paths gds-boundary spare-cells
 
 # pin order for integration, from the final top
 pins: gds

@@ -6,6 +6,8 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 998}]
 set report_dir $root/build/postcheck/flat_timing
+# release 1.4's hold bar, in ps
+set hold_bar [expr {[info exists ::env(HOLD_BAR_PS)] ? $::env(HOLD_BAR_PS) : 5.0}]
 
 # Worst slack of each path group, and with sum 1 the total of the negative
 # slacks, from a report of endpoints
@@ -71,10 +73,10 @@ if {[catch {
   foreach group $groups {
     set row {}
     set result pass
-    foreach {slacks kind} [list $setup worst $total sum $hold worst] {
+    foreach {slacks kind bar} [list $setup worst 0.0 $total sum 0.0 $hold worst $hold_bar] {
       if {[dict exists $slacks $group]} {
         set value [dict get $slacks $group]
-        if {$kind eq "worst" && $value < 0} {
+        if {$kind eq "worst" && $value < $bar} {
           set result FAIL
         }
         lappend row [ps $value]
@@ -91,7 +93,7 @@ if {[catch {
   }
   puts "worst setup slack [ps [tcl::mathfunc::min {*}[dict values $setup]]] ps, worst hold slack [ps [tcl::mathfunc::min {*}[dict values $hold]]] ps"
   if {$failed > 0} {
-    fail "$failed path groups with negative slack in $mode mode at $period ps, $corner corner"
+    fail "$failed path groups with negative setup slack or hold slack under $hold_bar ps in $mode mode at $period ps, $corner corner"
   }
 } message]} {
   fail "flat timing, $mode mode at $period ps, $corner corner: $message"

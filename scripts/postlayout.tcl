@@ -57,7 +57,7 @@ proc spef_file {block corner} {
 # Standard cells of every flavour and the template SRAM at one corner
 proc read_cell_libraries {corner} {
   global lib_dir
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach file [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA}_${vt}_${tag}_nldm_2*.lib.gz] {
       read_liberty $file
