@@ -95,3 +95,9 @@ reason = "each reset reaches the other domain only through a tpg_reset_sync of t
 scheme = "qualified"
 from = ["u_buffer.storage"]
 reason = "buffer words are read only once the synchronized write pointer covers them, and are not written again before the synchronized read pointer has passed them"
+
+# Release 1.4's hold bar, at every level and in both modes: at least 5 ps at
+# FF. It replaces the figures that earlier releases kept from release 1.1.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
