@@ -77,13 +77,14 @@ set setup_margin 40
 set hold_margin 12
 set shift_hold_margin 12
 # The shift outputs count from the scan clock's mean arrival, which over the
-# flat design (lane registers included) is 85.3 ps later than over the top's
-# own registers, so they are held to 95 ps. The APB inputs get their shift
-# hold cells in the ECO alone, on routed parasitics, where placement
-# estimates asked twice their need.
+# flat design (lane registers included) is later than over the top's own
+# registers: flat timing reads them up to 42.3 ps below the top alone on
+# these trees (85.3 ps on release 1.3's), so they are held to 50 ps. The APB
+# inputs get their shift hold cells in the ECO alone, on routed parasitics,
+# where placement estimates asked twice their need.
 # bc_zero has no shift hold check: it reaches only its register's D input,
 # which scan_en deselects (constraints/coupar_tpg.shift.sdc).
-set shift_output_hold_margin 95
+set shift_output_hold_margin 50
 set shift_input_hold_margin 9
 set shift_margin_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
 set shift_wide_inputs {}
