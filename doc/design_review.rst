@@ -18,7 +18,8 @@ come from the review of the fast speed grade of release 1.3, held on its plan,
 on the 1.2.1 layouts timed at 907 ps and on the first two layouts built at
 907 ps; a figure is from the layout of commit ``061af07`` unless the row says
 otherwise, and each row says whether its case was shown by a timing run or
-reasoned.
+reasoned. R41 to R44 come from the review of release 1.4's scan order and
+hold margins, held on the change and the first layouts built with it.
 Every fix is
 now part of the Coupar-TPG specification, and each row names the bench run
 (``test=NAME``) or flow check that covers it. Rows marked open stand as
@@ -426,6 +427,53 @@ listed in the README.
      - Open, with the typical-only SRAM view. Every SRAM figure is an
        estimate, and the template port's capture path is the tightest one.
      - ``scripts/flat_timing`` at 907 ps; listed in the README
+   * - R41
+     - Ordering the chains along the tree after the tree is built moves the
+       last flop of a segment, while the lockup latch behind it keeps the
+       leaf of the flop that ended the segment at stitching. A latch on
+       another leaf than the flop that feeds it opens on a clock skewed
+       against its data (reasoned).
+     - medium
+     - A segment that feeds a lockup latch ends on the latch's own leaf.
+       Negative-edge flops still lead their segment, and no segment ends on
+       a synchronizer's first stage.
+     - ``scripts/scan_shift`` on the final netlists of both levels;
+       ``crossings`` in sign-off
+   * - R42
+     - The first version of the new order found the chain ends only at
+       lockup latches and at the stitching's scan output buffers, which
+       placement removes behind the port buffers, so two of a lane's four
+       segments and 16 of the top's 17 kept the old order (shown: "1
+       segments ordered" at the top).
+     - low
+     - Each chain's end is found from its scan output port back through the
+       buffers to the last flop, and a run that finds no segment stops.
+     - ``scan:`` lines of the tree stage's log (4 segments in a lane, 17 at
+       the top)
+   * - R43
+     - The shift outputs' port budget counts from the scan clock's mean
+       arrival, which the lanes' registers move 85.3 ps later in the flat
+       design, and ``apb_prdata`` is driven from the early APB branch. About
+       600 hold cells at the top serve only these outputs in the shift mode
+       (shown).
+     - low
+     - Open. A budget taken from the driving registers' arrival, or the read
+       data registers clocked from the core branch in the shift mode, would
+       save most of them, but changes the scan clock structure and the
+       hand-off's shift constraints. Release 1.4 keeps the structure and
+       repairs the outputs to 95 ps.
+     - ``scripts/flat_timing`` (shift, FF); specification, Hold margins
+   * - R44
+     - With one hold margin for every top path, sign-off read hold into
+       template 0's ``wd_in`` 3.3 ps below the flow and left +3.1 ps, under
+       the 5 ps bar, while the ECO's global-route estimates saw nothing to
+       repair (shown, first 1.4 layouts).
+     - medium
+     - The SRAM clock pins take 4 ps of hold uncertainty beyond the SDC's in
+       every layout session, so the sessions before routing leave these
+       paths enough for the ECO's blind spot and sign-off's lower reading.
+     - ``coupar_tpg`` and ``coupar_tpg_fastgrade`` (hold at FF), the hold
+       goal of 5 ps
 
 Mutants that the sign-off draws leave alive
 -------------------------------------------

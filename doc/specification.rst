@@ -591,6 +591,17 @@ registers first and its core registers after a lockup latch. The APB registers
 sit on one top segment behind a lockup latch of their own. No chain ends on a
 synchronizer's first stage, and the reset synchronizers are off the chains.
 
+Chains are stitched by location after global placement and ordered again
+once the clock trees stand. Within each segment between lockup latches, the
+flops of one leaf clock net follow each other, the leaves taken in the order
+of their flops' mean place along the stitched path. A segment keeps its
+source, its sink and its flops, negative-edge flops still lead, and a
+segment that feeds a lockup latch ends on the latch's own leaf. Stitching by
+location alone left 957 of a lane's 5,330 links on one leaf, and the skew
+between two leaves, taken late at capture and early at launch with 5% OCV,
+asked for hold cells on most of the others. In the new order 4,705 of the
+lane's links and 956 of the top's 1,052 (717 before) stay on one leaf.
+
 Hold cells of the shift mode go on the scan-in branch only. Where a register's
 output feeds both the next flop's SI and functional logic, and that SI misses
 the shift hold margin, the SI gets a buffer of its own before the repair, and
@@ -604,6 +615,60 @@ functional crossings' D inputs (Gray pointers, lock status, buffer words,
 APB handshake), whose launching and capturing registers sit on branches of
 the scan tree that the clock muxes skew apart. The scan shift simulation of
 every chain on the final netlists shows the shift itself intact.
+
+Hold margins
+------------
+
+Hold has one bar at every level, in both modes at FF: at least 5 ps at
+sign-off, and at least 5 ps in the own flat timing (``scripts/flat_timing``
+fails under it). Each margin that the layout flow repairs to is that bar plus
+the gaps measured for its path class: how much lower sign-off reads a path
+than the flow's own extraction, and how much lower the flat design reads it
+than the level alone. ``scripts/hold_correlation`` gives the second gap for
+every endpoint, and the first comes from the ECO's last report against
+sign-off. The gaps below were measured on the release 1.3 layouts and on the
+first layouts of release 1.4 (record 026).
+
+===========================  ============  ==========  ==================  ==================
+path class                   sign-off      flat        margin at the ECO   margin before it
+                             below flow    below level (extracted)         (estimates)
+===========================  ============  ==========  ==================  ==================
+lane registers, D and SI     0.9 ps        0.3 ps      7 ps                9 ps
+top registers, D and SI      2.4 ps        0.9 ps      9 ps                12 ps
+top into the template SRAMs  3.3 ps        0.7 ps      9 ps, and 4 ps of   16 ps
+                                                       clock uncertainty
+top outputs, shift mode      1.4 ps        42.3 ps     50 ps               50 ps
+===========================  ============  ==========  ==================  ==================
+
+A margin at the ECO is the bar plus both gaps, rounded up. The sessions
+before routing repair on placement and global-route estimates, and aim a
+few ps higher so that the ECO, which repairs on extracted parasitics, has
+little left to do. Flat timing reads hold inside a lane within 0.3 ps of the
+lane alone and the lane's timing view to within 1 ps, so earlier releases'
+allowance of 4 to 6 ps for the flat design is gone.
+
+The template SRAMs have a typical view only. Sign-off reads hold into them
+3.3 ps below the flow, because it gives the SRAM's long clock branch less
+reconvergence credit and a later arrival, and the ECO's global-route
+estimates read these paths about 5 ps better than extraction. A uniform
+9 ps left +3.1 ps at sign-off on ``wd_in`` of template 0, so every layout
+session holds the SRAM clock pins to 4 ps of hold uncertainty beyond the
+SDC's 10 ps (``hold_allowances`` in ``flow/coupar_tpg/setup.tcl``).
+
+The shift outputs are set by the mode's clock structure. Their port budget
+counts from the scan clock's mean arrival, which the lanes' registers move
+later in the flat design than at the top alone (up to 42.3 ps on the 1.4
+trees, 85.3 ps on those of release 1.3), and the APB registers that drive
+``apb_prdata`` hang on the early APB branch of the scan clock. Taking the
+budget from the arrival at the driving registers, or clocking the read data
+registers from the core branch in the shift mode, would save most of the
+hold cells on these outputs. That is a change of the scan clock structure
+and of the hand-off's shift constraints, and this release does not make it
+(design review R43).
+
+The hold repair stops at its margin. The router's hold repair otherwise also
+pads paths that meet the margin narrowly, which at the top's global route
+turned one path under 9 ps into 997 buffers.
 
 Floorplan
 =========
