@@ -6,8 +6,11 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 998}]
 set report_dir $root/build/postcheck/flat_timing
-# release 1.4's hold bar, in ps
+# release 1.4's hold bar at FF, in ps; hold at SS must not be negative
 set hold_bar [expr {[info exists ::env(HOLD_BAR_PS)] ? $::env(HOLD_BAR_PS) : 5.0}]
+if {$corner ne "fast"} {
+  set hold_bar 0.0
+}
 
 # Worst slack of each path group, and with sum 1 the total of the negative
 # slacks, from a report of endpoints
