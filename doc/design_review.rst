@@ -383,9 +383,10 @@ listed in the README.
        left +33.7 ps of hold at FF, more than release 1.1's 18.7 ps needs
        (shown).
      - low
-     - Open. The path meets 907 ps at sign-off and flat, and setup at 998 ps
-       (+141.7 ps) is above release 1.2.1's. The margin is kept for this
-       release, and the class is listed under its budget.
+     - Closed in release 1.4. ``bc_zero`` takes the top's hold margin of
+       12 ps and no margin of its own, and keeps +67.0 ps at 907 ps in flat
+       timing. In release 1.3 the path met 907 ps at sign-off and flat with
+       the 25 ps margin and was listed under its budget.
      - ``scripts/flat_timing`` at 907 ps, ``coupar_tpg_fastgrade``
    * - R38
      - The first 907 ps lane, repaired with a 10 ps hold margin, read +7.5 ps

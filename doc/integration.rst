@@ -280,6 +280,22 @@ in release 1.3). Release 1.2.1 met that requirement inside the block with
 about 190 ps of hold cells at SS, which the 550 ps functional budget of
 ``bc_zero`` cannot carry at 907 ps.
 
+Release 1.4
+-----------
+
+Release 1.4 carries the function of release 1.3 on new base layers, with
+fewer layout cells: hold and repair cells were taken out at their causes, and
+the block is signed off at 998 ps and 907 ps as before. The outline, the
+pins, their order, the port budgets and both grades' constraints are those of
+release 1.3, and REVISION still reads 1. Masks of earlier releases do not
+combine with release 1.4's.
+
+The scan chains keep their number, their ends, their lengths and their
+lockup latches, but the order of the flops within each chain follows the
+clock tree now, so test patterns must be generated again from the release
+1.4 netlists. Hold at every port and register has one bar of 5 ps at FF, at
+the block's sign-off and in flat timing of the block with its lanes.
+
 The PHY
 =======
 

@@ -1051,7 +1051,10 @@ lane and 40 ps at the top, which is 131 ps at 998 ps.
 The grade keeps the targets of release 1.2: spare groups within 15 um of
 every logic cell, the revision tie pairs, clock gates sized from their
 loads, the tree limits, Gray bus bounds, IR limits, the lane's traffic-window
-power goal of 6.01 mW at the functional clock, hold at FF not below release
-1.1's (lane +7.9 ps, top functional +18.7 ps, shift +26.8 ps), and setup at
-998 ps not below release 1.2.1's (lane +67.0 ps, top +105.0 ps, flat
-+59.8 ps).
+power goal of 6.01 mW at the functional clock, and setup at 998 ps not below
+release 1.2.1's (lane +67.0 ps, top +105.0 ps, flat +59.8 ps). Release 1.3
+also kept hold at FF at release 1.1's figures (lane +7.9 ps, top functional
++18.7 ps, shift +26.8 ps). Since release 1.4 hold has the one bar of 5 ps
+(Hold margins), and setup at SS at 998 and 907 ps may fall at most 5 ps
+below release 1.3's (lane +136.7 and +45.7 ps, top +142.2 and +51.2 ps, flat
++132.3 and +41.3 ps).
