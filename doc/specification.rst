@@ -33,33 +33,50 @@ Planned size
 
 The first estimate was 26,000 placed instances per lane and 14,000 at the
 top, 222,000 in all. The routed block places fewer. The counts below are
-placed instances of the final layouts (``scripts/cell_counts.py`` on the
-final DEFs), with filler cells left out. Logic includes the scan flops that
-replace the plain ones, and buffers are those added in layout for ports, hold
-and repair.
+placed instances of the final layouts by purpose (``make cell-origins``),
+with filler cells left out. Netlist logic is what synthesis put in, scan
+flops and clock gates included, as the repair left it. A hold cell counts as
+a scan-input one when its chain of hold cells ends on scan inputs alone, and
+as an output one when it ends on output ports.
 
-===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
-level            logic       buffers     clock tree   scan lockups  spares  taps    placed      estimate
-===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
-``tpg_lane``     11,053      2,314       457          2             527     1,166   15,519      26,000
-``coupar_tpg``   3,786       6,281       155          1             704     5,228   16,171      14,000
-                                                                                    and 16
-                                                                                    macros
-block            92,210      24,793      3,811        17            4,920   14,556  140,323     222,000
-                                                                                    and 16
-                                                                                    macros
-===============  ==========  ==========  ===========  ============  ======  ======  ==========  ==========
+================================  =========  =========  =========  =========
+purpose                           lane 1.3   lane 1.4   top 1.3    top 1.4
+================================  =========  =========  =========  =========
+netlist logic                     11,008     11,058     3,850      3,672
+port buffers                      212        212        738        738
+setup and long-wire repair        690        525        2,682      1,017
+hold cells, functional            114        94         972        533
+hold cells, outputs (shift)       0          0          671        277
+hold cells, scan inputs           2,506      53         534        30
+scan branch buffers               0          0          669        1
+clock tree                        410        524        177        157
+spare cells                       531        531        693        644
+taps and end caps                 1,166      1,166      5,228      5,228
+lockup latches and tie cells      13         13         4          6
+macros                            0          0          16         16
+placed                            16,650     14,176     16,234     12,319
+estimate                          26,000                14,000
+================================  =========  =========  =========  =========
+
+The block placed 149,434 instances in release 1.3 and places 125,727 in
+release 1.4 (eight lanes and the top), against the estimate of 222,000.
+Hold cells fell from 2,620 to 147 in a lane and from 2,177 to 840 at the top
+(Hold margins, and the chain order in Scan). The top's repair cells fell with
+the router's crosstalk cures, which no limit asks for: in release 1.3 they
+put 1,314 buffers on nets into and over the lanes at global route. The top's
+taps are mostly end caps, a pair on every row segment that the lanes and
+SRAMs cut, and cost 152 um2.
 
 Release 1.0.1 placed 22,601 instances per lane and 198,490 in all. The clock
 gates of release 1.1 replaced the enable multiplexers in front of 4,352 of a
-lane's flops, so the lane is now 40% under its estimate with every unit
+lane's flops, so the lane is now 45% under its estimate with every unit
 complete and the buffer at the largest accepted depth. The spare groups of
 release 1.2 are counted apart (see Spare cells and metal changes). The gap lies in the
 estimate and not in the function, and nothing is left to add without padding
 the design. Logic includes the 110 clock gates (99 in each lane and 11 at the
-top), which the RTL instantiates. The top is 16% over its estimate because
-of layout cells, not logic: hold cells, most of them for the scan shift mode,
-and taps in every row of the strips and channels around the lanes.
+top), which the RTL instantiates. The top was 16% over its estimate in
+release 1.3 because of layout cells, not logic, and is 12% under it in
+release 1.4.
 
 Each lane receives a link on its own recovered clock ``rx_clk[i]``
 (320.63 MHz), finds and checks frames, and writes them into a dual-clock

@@ -52,3 +52,5 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 024,top,"layout at 907 ps, sign-off at 998 / 907 ps",+142.2 / +51.2,0,+30.0,0,0,"1,267",024-fast-grade-layout
 025,lane,"release sign-off at 998 / 907 ps, PASS",+136.7 / +45.7,0,+11.3,0,0,"3,092",025-release-1.3
 025,top,"release sign-off at 998 / 907 ps, PASS",+142.2 / +51.2,0,+30.0,0,0,"1,267",025-release-1.3
+026,lane,"working build, sign-off at 998 / 907 ps, PASS",+143.8 / +52.8,0,+7.8,0,0,"2,920",026-hold-and-repair-cells
+026,top,"working build, sign-off at 998 / 907 ps, PASS",+176.7 / +85.7,0,+10.3,0,0,953,026-hold-and-repair-cells

@@ -1,61 +1,61 @@
 name,figure,value
 coupar_tpg,bench_channels_per_crossing,192
 coupar_tpg,bench_latency_cycles,15
-coupar_tpg,cell_area_um2,1267.18
+coupar_tpg,cell_area_um2,952.657
 coupar_tpg,core_area_um2,67269.1
 coupar_tpg,die_area_um2,67535.5
 coupar_tpg,excepted_endpoints,316
 coupar_tpg,exceptions,34
-coupar_tpg,hold_slack_ns,0.030003
+coupar_tpg,hold_slack_ns,0.010306
 coupar_tpg,max_delays_ns,16.112
 coupar_tpg,period_ns,0.998
-coupar_tpg,power_mw,75.1694
-coupar_tpg,setup_slack_ns,0.142158
+coupar_tpg,power_mw,73.691
+coupar_tpg,setup_slack_ns,0.176661
 coupar_tpg,synth_cells,3850
 coupar_tpg,timed_endpoints,7497
-coupar_tpg,wire_length_um,155281
+coupar_tpg,wire_length_um,149403
 coupar_tpg_fastgrade,bench_channels_per_crossing,192
 coupar_tpg_fastgrade,bench_latency_cycles,15
-coupar_tpg_fastgrade,cell_area_um2,1267.18
+coupar_tpg_fastgrade,cell_area_um2,952.657
 coupar_tpg_fastgrade,core_area_um2,67269.1
 coupar_tpg_fastgrade,die_area_um2,67535.5
 coupar_tpg_fastgrade,excepted_endpoints,316
 coupar_tpg_fastgrade,exceptions,34
-coupar_tpg_fastgrade,hold_slack_ns,0.030003
+coupar_tpg_fastgrade,hold_slack_ns,0.010306
 coupar_tpg_fastgrade,max_delays_ns,15.555
 coupar_tpg_fastgrade,period_ns,0.907
-coupar_tpg_fastgrade,power_mw,80.985
-coupar_tpg_fastgrade,setup_slack_ns,0.051158
+coupar_tpg_fastgrade,power_mw,79.3585
+coupar_tpg_fastgrade,setup_slack_ns,0.085661
 coupar_tpg_fastgrade,synth_cells,3850
 coupar_tpg_fastgrade,timed_endpoints,7497
-coupar_tpg_fastgrade,wire_length_um,155281
+coupar_tpg_fastgrade,wire_length_um,149403
 tpg_lane,bench_channels_per_crossing,192
 tpg_lane,bench_latency_cycles,15
-tpg_lane,cell_area_um2,3092.42
+tpg_lane,cell_area_um2,2919.83
 tpg_lane,core_area_um2,4620.11
 tpg_lane,die_area_um2,4639.94
 tpg_lane,excepted_endpoints,3044
 tpg_lane,exceptions,25
-tpg_lane,hold_slack_ns,0.011262
+tpg_lane,hold_slack_ns,0.007844
 tpg_lane,max_delays_ns,6.912
 tpg_lane,period_ns,0.998
-tpg_lane,power_mw,4.13602
-tpg_lane,setup_slack_ns,0.13666
+tpg_lane,power_mw,4.01106
+tpg_lane,setup_slack_ns,0.143765
 tpg_lane,synth_cells,11114
 tpg_lane,timed_endpoints,21678
-tpg_lane,wire_length_um,78163.1
+tpg_lane,wire_length_um,93876.6
 tpg_lane_fastgrade,bench_channels_per_crossing,192
 tpg_lane_fastgrade,bench_latency_cycles,15
-tpg_lane_fastgrade,cell_area_um2,3092.42
+tpg_lane_fastgrade,cell_area_um2,2919.83
 tpg_lane_fastgrade,core_area_um2,4620.11
 tpg_lane_fastgrade,die_area_um2,4639.94
 tpg_lane_fastgrade,excepted_endpoints,3044
 tpg_lane_fastgrade,exceptions,25
-tpg_lane_fastgrade,hold_slack_ns,0.011262
+tpg_lane_fastgrade,hold_slack_ns,0.007844
 tpg_lane_fastgrade,max_delays_ns,6.355
 tpg_lane_fastgrade,period_ns,0.907
-tpg_lane_fastgrade,power_mw,4.54918
-tpg_lane_fastgrade,setup_slack_ns,0.031942
+tpg_lane_fastgrade,power_mw,4.41161
+tpg_lane_fastgrade,setup_slack_ns,0.026213
 tpg_lane_fastgrade,synth_cells,11114
 tpg_lane_fastgrade,timed_endpoints,21678
-tpg_lane_fastgrade,wire_length_um,78163.1
+tpg_lane_fastgrade,wire_length_um,93876.6

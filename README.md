@@ -21,19 +21,22 @@ The design is described in [doc/specification.rst](doc/specification.rst)
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: release 1.3 on commit `b735d6e` (records
-[runs/024-fast-grade-layout.rst](runs/024-fast-grade-layout.rst) and
-[runs/025-release-1.3.rst](runs/025-release-1.3.rst)). From a clean checkout
-with an empty build folder, the sign-off command passes with its release bars
-in all four configurations on one layout per level: `SIGNOFF PASS tpg_lane`,
-`SIGNOFF PASS coupar_tpg`, `SIGNOFF PASS tpg_lane_fastgrade` and
-`SIGNOFF PASS coupar_tpg_fastgrade`. The first three ran in `make signoff` of
-`46b6c7f`, whose fourth run failed only its record check on the fast-grade
-top's power; `b735d6e` corrects that recorded figure, and the fourth sign-off,
-the own checks, the timed netlist runs and the hand-off then passed on the same
-build. `make ci` passed whole on both commits. Releases 1.2.1 (`8f1d730`) and
-1.2 (`0cc21df`) stay buildable from their commits. What is open is listed
-below.**
+**Status: release 1.4 is prepared on the mainline and not yet released.
+Its layouts cut the hold and repair cells at their causes (record
+[runs/026-hold-and-repair-cells.rst](runs/026-hold-and-repair-cells.rst)): a
+lane places 14,176 instances (16,650 in release 1.3) and the top 12,319
+(16,234, estimate 14,000), with hold cells down from 2,620 to 147 in a lane
+and from 2,177 to 840 at the top. On the working build of that flow the
+sign-off command passes in all four configurations, one whole run each in the
+release order: `SIGNOFF PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`,
+`SIGNOFF PASS tpg_lane_fastgrade` and `SIGNOFF PASS coupar_tpg_fastgrade`,
+and their figures are recorded in `runs/signoff.csv`. The own post-layout
+checks, the timed netlist runs at both periods and the hand-off check passed
+on the same build, and `make ci` passed on `600c6bb`. The release run, one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout, has not been run
+yet. Release 1.3 (`b735d6e`) is the released state, and releases 1.3, 1.2.1
+(`8f1d730`) and 1.2 (`0cc21df`) stay buildable from their commits. What is
+open is listed below.**
 
 ## Targets and results
 
@@ -42,23 +45,27 @@ layout and netlists: `signoff/tpg_lane.toml` and `signoff/coupar_tpg.toml` at
 998 ps, `signoff/tpg_lane_fastgrade.toml` and
 `signoff/coupar_tpg_fastgrade.toml` with the core clock at 907 ps and the
 links faster by the same share (2,834 ps). SRAM figures are estimates, because
-the SRAM has a typical timing view only. Figures are from the release build (record 025), which repeats the layouts of record 024 byte for byte.
+the SRAM has a typical timing view only. Figures are from the working build of
+record 026 (flow of `b99063a`).
 
 | target | requirement | 998 ps | 907 ps | run |
 |---|---|---|---|---|
-| setup at SS, func | positive; 998 ps not below release 1.2.1 (lane +67.0, top +105.0, flat +59.8 ps) | lane +136.7, top +142.2, flat +132.3 ps | lane +45.7, top +51.2, flat +41.3 ps | sign-off; `make flat-timing` |
-| hold at FF, func and shift | not below release 1.1 (lane +7.9, top +18.7 / +26.8 ps) | lane +11.3, top +30.0 / +30.0, flat +12.1 ps | the same | sign-off; `make flat-timing` |
-| core tree, insertion / skew through the hierarchy | 600 / 100 ps | 447.9 / 63.4 ps | the same tree | `make clock-tree` |
-| link trees, insertion / skew | 350 / 80 ps, 20 ps under 350 | 330.5 / 76.1 ps worst lane (19.5 ps under) | the same tree | `make clock-tree` |
-| Gray pointer buses | 800 ps, 150 ps skew | 122.6 ps, 49.0 ps skew | the same | `make gray-bus` |
-| lane power in the traffic window, TT | 6.01 mW at 998 ps | 4.136 mW | 4.549 mW | sign-off power |
-| static IR drop, worst rail | lane 1%, top 2% | lane 0.36%, top 1.48% | lane 0.40%, top 1.57% | sign-off ir |
+| setup at SS, func | at most 5 ps below release 1.3 (lane +136.7 / +45.7, top +142.2 / +51.2, flat +132.3 / +41.3 ps) | lane +143.8, top +176.7, flat +137.9 ps | lane +52.8, top +85.7, flat +46.9 ps | sign-off; `make flat-timing` |
+| hold at FF, func and shift | 5 ps at sign-off and in flat timing | lane +7.8, top +10.3, flat +7.9 ps | the same | sign-off; `make flat-timing` |
+| hold cells, both modes | half of release 1.3's or fewer (lane 2,620, top 2,177) | lane 147, top 840 | the same | `make cell-origins` |
+| top placed instances | 14,000 or fewer | 12,319 | the same | `make cell-origins` |
+| power in the traffic window, TT | lane 6.01 mW at 998 ps; lane and block below release 1.3 (4.136, 75.17 mW) | lane 4.011 mW, block 73.69 mW | lane 4.412 mW, block 79.36 mW | sign-off power |
+| core tree, insertion / skew through the hierarchy | 600 / 100 ps | 442.4 / 65.2 ps | the same tree | `make clock-tree` |
+| link trees, insertion / skew | 350 / 80 ps, 20 ps under 350 | 319.1 / 65.1 ps worst lane (30.9 ps under) | the same tree | `make clock-tree` |
+| Gray pointer buses | 800 ps, 150 ps skew | 129.7 ps, 24.9 ps skew | the same | `make gray-bus` |
+| static IR drop, worst rail | lane 1%, top 2% | lane 0.34%, top 1.48% | lane 0.37%, top 1.56% | sign-off ir |
 | mutant draws | 26 of 30, 14 of 20 | lane 28/30, 18/20; top 30/30, 20/20 | the same RTL | sign-off mutants |
-| SLVT share | 25% or less | lane 2.5%, top 6.7% | the same cells | `make slvt-share` |
-| spare groups | every logic cell within 15 um, about 2% of the logic area | lane 10.52 um, top 11.79 um | the same | `make spare-cells` |
+| SLVT share | 25% or less | lane 3.3%, top 5.7% | the same cells | `make slvt-share` |
+| spare groups | every logic cell within 15 um, about 2% of the logic area | lane 10.76 um, top 11.94 um | the same | `make spare-cells` |
+| `bc_zero` path, flat | +50 ps at 907 ps (design review R37) | | +67.0 ps | flat timing |
+| REVISION | 1, the function of 1.2.1 | reads 1 from the layout | the same | `make spare-cells` |
 | latency, slot issue to `tp_data` | 16 cycles at most | 15 cycles | 15 cycles | bench, `test=workload` |
 | lane outline, utilization at the start of placement | 58%, spares counted | 36.720 x 126.360 um, 58.1% | the same | floorplan |
-| REVISION | 1, the function of 1.2.1 | reads 1 from the layout | the same | `make spare-cells` |
 
 ## Releases
 
@@ -91,10 +98,10 @@ each step. The test command is `make ci`, which `.ci/run` runs.
 | `make ci` | the landing test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant, surviving-mutant, clock gate mutant and output-reset checks, the own tests of the spare and mask checks and of the bench model, the mutants of the window condition, the workload at its second seed, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels |
 | `make synth` | synthesis of both levels, to the fast grade's 907 ps |
 | `make gds` | every level through floorplan, placement, clock trees, routing, ECO and the final stage to GDS, built at 907 ps, with the lane's views (written at 998 ps) and pictures |
-| `make signoff` | `make gds`, the sign-off command on the lane, the top, the fast-grade lane and the fast-grade top, one at a time, then the own post-layout checks (flat timing at 998 and 907 ps, clock trees, Gray buses, SLVT share, scan shift, shift-mode false paths, shapes inside the die, spare groups), the timed netlist runs, the own RTL checks and the pin order |
+| `make signoff` | `make gds`, the sign-off command on the lane, the top, the fast-grade lane and the fast-grade top, one at a time, then the own post-layout checks (flat timing at 998 and 907 ps with the 5 ps hold bar, hold of each level against the flat design, clock trees, Gray buses, SLVT share, scan shift, shift-mode false paths, shapes inside the die, spare groups), the timed netlist runs, the own RTL checks and the pin order |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest, and the check that reads it as the chip would (abstract, pin access, both modes' and the grade's constraints, one PHY link, the scan chains through the shift views) |
 | `make gatesim-sdf`, `make gatesim-sdf-fastgrade` | `test=relock`, `test=skew8` and `test=no_edge` on the final netlists with SDF delays at SS and FF, at 998 ps and at 907 ps |
-| `make power-breakdown`, `make worst-paths`, `make register-enables` | power in the traffic window at TT by part, unit, kind and clock tree; the worst setup, hold and clock-gating check of each level and mode; each register bank's share of loading edges on the RTL bench. From the build in `REPORT_BUILD` (default `build`) into `build/postcheck/` |
+| `make power-breakdown`, `make worst-paths`, `make register-enables`, `make cell-origins` | power in the traffic window at TT by part, unit, kind and clock tree; the worst setup, hold and clock-gating check of each level and mode; each register bank's share of loading edges on the RTL bench; the layout cells of each level by purpose and by the stage that added them, with area and power. From the build in `REPORT_BUILD` (default `build`) into `build/postcheck/` |
 
 Make `build/` a link to a folder outside the checkout before a long run, and
 keep `THREADS` at its default of 8, because the stage keys hold it and another
@@ -111,38 +118,53 @@ layout on this release's base layers.
 
 ## What is closed and what is open
 
-Closed in release 1.3 (records 024 and 025):
+Closed on the working build of release 1.4 (record 026), to be repeated by
+the release run:
 
-* The mainline carries the 1.2.1 function: `rtl/`, `tb/` (equal to its
-  locked copy), `model/`, `tests/` and the bench lists hold what 1.2.1 shipped
-  as patches, and the patch set is history, rebuilt from `8f1d730`. The RTL
-  equals the 1.2.1 patched RTL but for one comment, so no equivalence beyond
-  sign-off's own (`equiv`, RTL against each netlist) is needed.
-* One SDC per mode with the core period as a variable (`CORE_PERIOD`, and
-  `LINK_PERIOD` for the grade's links), and four sign-off configurations on one
-  layout per level.
-* The layout built at 907 ps: no RTL change, synthesis and repair at 907 ps,
-  the lane's 1.2 outline kept, `bc_zero`'s shift checks cut with a proof. Every
-  path class of the specification's table meets 907 ps at sign-off and flat.
-* The review of the grade's plan (design review R36 to R40).
+* Hold has one bar of 5 ps at FF at every level and in flat timing (a goal
+  in every sign-off configuration, and `scripts/flat_timing`), and each
+  repair margin is derived in the specification (Hold margins) from gaps
+  measured by `scripts/hold_correlation`.
+* The scan chains are ordered along the clock tree once it is built, the
+  hold repair stops at its margin, and the router's crosstalk cures are off
+  (design review R41 to R44). Hold cells and the top's instance count meet
+  their targets, and lane and block power fall (4.136 to 4.011 mW,
+  75.17 to 73.69 mW at 998 ps).
+* The link trees are 30.9 ps under their 350 ps limit again, and `bc_zero`
+  keeps +67.0 ps flat at 907 ps (R37 closed).
+
+Closed in release 1.3 (records 024 and 025): the 1.2.1 function on the
+mainline, one SDC per mode with the core period as a variable, the layout
+built at 907 ps with four sign-off configurations on one layout per level,
+and the review of the grade's plan (R36 to R40).
 
 Open:
 
+* Release 1.4 has not been run as a release: one uninterrupted
+  `make signoff SIGNOFF_ARGS=--release` and `make handoff` from a clean
+  checkout of its commit, and `make ci` on that commit, are still to come.
+* About 280 hold cells at the top serve only the shift outputs, because their
+  budget counts from the scan clock's mean arrival and `apb_prdata` comes
+  from the early APB branch (R43). Changing that is a change of the scan
+  clock structure and of the hand-off's shift constraints, not made here.
+  At SS the flat design reads these outputs at +4.9 ps (the bar is at FF).
+* The template SRAM paths take 4 ps of extra hold uncertainty in the flow,
+  because the ECO's global-route estimates read them about 5 ps better than
+  extraction (R44); the ECO repairs on estimates, not on extraction.
+* The fast grade's worst setup at FF is the link input capture at the
+  falling edge (+26.2 ps, +31.9 ps in release 1.3), since the lane's link
+  tree is 12.4 ps shorter; the targets count setup at SS, where the lane
+  gains 7.1 ps.
 * `bc_zero`'s capture cycle is not timed in the block after the shift cut;
   the chip must hold `bc_zero` static through capture or meet the shift
   view's hold at the pin (design review R36, integration notes).
-* `bc_zero` keeps +43.7 ps flat at 907 ps, under the plan's own budget of
-  +50 ps (R37).
-* The link trees are 19.5 ps under their 350 ps limit, 0.5 ps short of the
-  20 ps margin that release 1.2 kept (330.5 ps in lane 5 against 315.6 ps in
-  1.2.1): the lane's own link tree is 14.6 ps deeper on the 907 ps layout.
 * The SRAM is the kit's typical-only `fakeram7_256x32` without layout, derated
   10% on cell delays only, so every SRAM figure is an estimate (R40); one RC
   corner.
 * At the top the spares take more than the plan's 2% of the logic area,
   because the reach rule needs small groups along the strips and channels
-  where the logic is thin (4.6% in release 1.2; 13 full and 118 reach groups
-  now).
+  where the logic is thin (4.6% in release 1.2; 12 full and 110 reach groups
+  in release 1.4).
 * `test=no_edge` takes the twelfth place in sign-off's bench list, and
   `test=workload +seed=2` runs in `make ci` instead. Mutant 1 of the 1.0 draw
   is killed only by `test=saturation`, outside the list. Of the lane's draw,
