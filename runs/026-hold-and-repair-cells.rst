@@ -208,6 +208,9 @@ What failed or was not checked
   extra 4 ps instead (R44). Repair on extracted parasitics is not tried.
 * The release run has not been made. These figures are the working build's,
   and the release must repeat them.
+* The message of commit ``5d6cd89`` gives 256 lane and 812 top hold cells
+  for its layouts. Those were not counted from them: the layouts of that
+  commit (run 6) hold 147 and 1,100.
 * The lane's wire length grew from 78,163 to 93,877 um (sign-off's figure).
   The new chain order is the likely cause, but the wire was not split by
   net class; power still fell.
