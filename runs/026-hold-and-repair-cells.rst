@@ -49,6 +49,17 @@ top, taps and end caps          5,228  32.2%   An end cap pair on each of 2,054 
 lane, taps and end caps         1,166  7.0%    466 rows and 234 taps.
 ==============================  =====  ======  ======================================================
 
+The top's setup and long-wire class follows the floorplan: the SRAMs and the
+APB registers sit in the north strip and the lanes along the south edge, and
+template data runs far: template 0's ``rd_out`` (x about 30 um) reaches its
+port register's ``access_rdata`` (x about 124 um) through five repeaters, with
+431.5 ps of setup slack left. Moving the template port registers into the
+strip above each lane column, or the SRAMs nearer the lanes, would shorten
+those nets; the strip's height and the channel rules fix where the SRAMs
+stand, and no path missed its target, so the floorplan stays. Without the
+crosstalk cures the class falls from 2,682 to 1,017 cells at the top (8.3% of
+its instances) and from 690 to 525 in a lane.
+
 Below 5%: the top's output hold cells (671, 556 of them on ``apb_prdata``,
 driven from the early APB branch of the scan clock while the shift budget
 counts from its mean arrival) and scan branch buffers (669, from the 30 ps
