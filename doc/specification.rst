@@ -664,13 +664,13 @@ little left to do. Flat timing reads hold inside a lane within 0.3 ps of the
 lane alone and the lane's timing view to within 1 ps, so earlier releases'
 allowance of 4 to 6 ps for the flat design is gone.
 
-The template SRAMs have a typical view only. Sign-off reads hold into them
-3.3 ps below the flow, because it gives the SRAM's long clock branch less
-reconvergence credit and a later arrival, and the ECO's global-route
-estimates read these paths about 5 ps better than extraction. A uniform
-9 ps left +3.1 ps at sign-off on ``wd_in`` of template 0, so every layout
-session holds the SRAM clock pins to 4 ps of hold uncertainty beyond the
-SDC's 10 ps (``hold_allowances`` in ``flow/coupar_tpg/setup.tcl``).
+The template SRAMs have a typical view only. Sign-off reads hold into them 3.3
+ps below the flow, because it gives the SRAM's long clock branch less
+reconvergence credit and a later arrival, and the ECO's global-route estimates
+read these paths about 5 ps better than extraction. With 10 ps before routing
+and 9 ps at the ECO, sign-off read +3.1 ps on ``wd_in`` of template 0, so
+every layout session holds the SRAM clock pins to 4 ps of hold uncertainty
+beyond the SDC's 10 ps (``hold_allowances`` in ``flow/coupar_tpg/setup.tcl``).
 
 The shift outputs are set by the mode's clock structure. Their port budget
 counts from the scan clock's mean arrival, which the lanes' registers move
