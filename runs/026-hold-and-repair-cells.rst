@@ -207,8 +207,9 @@ the bar is specified at FF, and hold at SS must not be negative.
 ``scripts/hold_correlation`` and ``scripts/cell_origins`` fail on a missing
 input (a missing SPEF, a missing stage database, a missing sign-off report).
 
-``make ci`` passed whole on ``600c6bb`` (42 min 41 s, ``ci: every step
-passed``), from a clean clone with an empty ``HOME``.
+``make ci`` passed whole on ``600c6bb`` (42 min 41 s) and on ``8cb88aa``
+(39 min 46 s), each from a clean clone with an empty ``HOME`` (``ci: every
+step passed``).
 
 What failed or was not checked
 ------------------------------

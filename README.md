@@ -21,22 +21,22 @@ The design is described in [doc/specification.rst](doc/specification.rst)
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: release 1.4 is prepared on the mainline and not yet released.
-Its layouts cut the hold and repair cells at their causes (record
-[runs/026-hold-and-repair-cells.rst](runs/026-hold-and-repair-cells.rst)): a
-lane places 14,176 instances (16,650 in release 1.3) and the top 12,319
-(16,234, estimate 14,000), with hold cells down from 2,620 to 147 in a lane
-and from 2,177 to 840 at the top. On the working build of that flow the
-sign-off command passes in all four configurations, one whole run each in the
-release order: `SIGNOFF PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`,
-`SIGNOFF PASS tpg_lane_fastgrade` and `SIGNOFF PASS coupar_tpg_fastgrade`,
-and their figures are recorded in `runs/signoff.csv`. The own post-layout
-checks, the timed netlist runs at both periods and the hand-off check passed
-on the same build, and `make ci` passed on `600c6bb`. The release run, one
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout, has not been run
-yet. Release 1.3 (`b735d6e`) is the released state, and releases 1.3, 1.2.1
-(`8f1d730`) and 1.2 (`0cc21df`) stay buildable from their commits. What is
-open is listed below.**
+**Status: release 1.4 is prepared on the mainline and not yet released. Its
+layouts cut the hold and repair cells at their causes (record [runs/026-hold-
+and-repair-cells.rst](runs/026-hold-and-repair-cells.rst)): a lane places
+14,176 instances (16,650 in release 1.3) and the top 12,319 (16,234, estimate
+14,000), with hold cells down from 2,620 to 147 in a lane and from 2,177 to
+840 at the top. On the working build of that flow the sign-off command passes
+in all four configurations, one whole run each in the release order: `SIGNOFF
+PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`, `SIGNOFF PASS tpg_lane_fastgrade`
+and `SIGNOFF PASS coupar_tpg_fastgrade`, and their figures are recorded in
+`runs/signoff.csv`. The own post-layout checks, the timed netlist runs at both
+periods and the hand-off check passed on the same build, and `make ci` passed
+on `600c6bb` and `8cb88aa`. The release run, one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout, has not been run yet. Release
+1.3 (`b735d6e`) is the released state, and releases 1.3, 1.2.1 (`8f1d730`) and
+1.2 (`0cc21df`) stay buildable from their commits. What is open is listed
+below.**
 
 ## Targets and results
 
