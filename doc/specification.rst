@@ -646,16 +646,16 @@ every endpoint, and the first comes from the ECO's last report against
 sign-off. The gaps below were measured on the release 1.3 layouts and on the
 first layouts of release 1.4 (record 026).
 
-===========================  ============  ==========  ==================  ==================
-path class                   sign-off      flat        margin at the ECO   margin before it
-                             below flow    below level (extracted)         (estimates)
-===========================  ============  ==========  ==================  ==================
-lane registers, D and SI     0.9 ps        0.3 ps      7 ps                9 ps
-top registers, D and SI      2.4 ps        0.9 ps      9 ps                12 ps
-top into the template SRAMs  3.3 ps        0.7 ps      9 ps, and 4 ps of   16 ps
-                                                       clock uncertainty
-top outputs, shift mode      1.4 ps        42.3 ps     50 ps               50 ps
-===========================  ============  ==========  ==================  ==================
+===========================  ============  ============  ==================  ==================
+path class                   sign-off      flat below    margin at the ECO   margin before it
+                             below flow    level alone   (extracted)         (estimates)
+===========================  ============  ============  ==================  ==================
+lane registers, D and SI     0.9 ps        0.3 ps        7 ps                9 ps
+top registers, D and SI      2.4 ps        0.9 ps        9 ps                12 ps
+top into the template SRAMs  3.3 ps        0.7 ps        9 ps, and 4 ps of   16 ps
+                                                         clock uncertainty
+top outputs, shift mode      1.4 ps        42.3 ps       50 ps               50 ps
+===========================  ============  ============  ==================  ==================
 
 A margin at the ECO is the bar plus both gaps, rounded up. The sessions
 before routing repair on placement and global-route estimates, and aim a

@@ -31,8 +31,8 @@ inputs                                         Stitching by location left 957 of
                                                clock 17.8 ps later.
 top, setup and long-wire        2,682  16.5%   Not setup: sampled paths keep 200 to 430 ps at SS.
 repair                                         1,314 ``load_slew`` buffers from the router's
-                                               crosstalk cures at global route ("1274 net(s) into or
-                                               over blocks that need sharper edges"), 983 from
+                                               crosstalk cures at global route, on 1,274 nets into
+                                               or over the lanes, 983 from
                                                timed placement and 321 for long wires. 1,588 sit on
                                                nets to or from a lane, an SRAM or a template
                                                register, between the north strip and the lanes.
@@ -40,9 +40,9 @@ top, functional hold cells      972    6.0%    APB hold registers from the APB i
                                                margin), tower registers fed by the lanes, SRAM
                                                inputs (50 ps library hold). 903 of them would keep
                                                over 30 ps without themselves: the hold repair pads
-                                               paths that meet its margin narrowly ("Found 2
-                                               endpoints with hold violations", "Inserted 641 hold
-                                               buffers" at the top's global route).
+                                               paths that meet its margin narrowly: at the top's
+                                               global route it found two endpoints under the margin
+                                               and inserted 641 hold buffers.
 top, taps and end caps          5,228  32.2%   An end cap pair on each of 2,054 row segments that
                                                the lanes and SRAMs cut, and 1,120 taps. 152 um2, no
                                                path.
@@ -133,22 +133,22 @@ Cells by class, before and after
 Placed instances, area and workload power at TT, 998 ps, of each level's own
 cells (``make cell-origins``; the top without its lanes and SRAMs):
 
-===============================  ==============  ==============  =================  =================
-class                            lane 1.3        lane 1.4        top 1.3            top 1.4
-===============================  ==============  ==============  =================  =================
-netlist logic                    11,008, 2911 uW 11,058, 2977 uW 3,850, 1391 uW     3,672, 1544 uW
-port buffers                     212, 31 uW      212, 31 uW      738, 75 uW         738, 86 uW
-setup and long-wire repair       690, 127 uW     525, 93 uW      2,682, 489 uW      1,017, 177 uW
-hold cells, functional           114, 21 uW      94, 20 uW       972, 133 uW        533, 4 uW
-hold cells, outputs (shift)      0               0               671, 12 uW         277, 0 uW
-hold cells, scan inputs          2,506, 28 uW    53, 2 uW        534, 38 uW         30, 3 uW
-scan branch buffers              0               0               669, 57 uW         1, 0 uW
-clock tree                       410, 1054 uW    524, 927 uW     177, 1023 uW       157, 874 uW
-spares, taps, lockups, ties      1,710           1,710           5,925              5,878
-placed                           16,650          14,176          16,234             12,319
-cell area, macros left out       3,126 um2       2,954 um2       1,420 um2          1,105 um2
-power of own cells               4.172 mW        4.050 mW        3.218 mW           2.687 mW
-===============================  ==============  ==============  =================  =================
+===============================  =================  =================  =================  =================
+class                            lane 1.3           lane 1.4           top 1.3            top 1.4
+===============================  =================  =================  =================  =================
+netlist logic                    11,008, 2911 uW    11,058, 2977 uW    3,850, 1391 uW     3,672, 1544 uW
+port buffers                     212, 31 uW         212, 31 uW         738, 75 uW         738, 86 uW
+setup and long-wire repair       690, 127 uW        525, 93 uW         2,682, 489 uW      1,017, 177 uW
+hold cells, functional           114, 21 uW         94, 20 uW          972, 133 uW        533, 4 uW
+hold cells, outputs (shift)      0                  0                  671, 12 uW         277, 0 uW
+hold cells, scan inputs          2,506, 28 uW       53, 2 uW           534, 38 uW         30, 3 uW
+scan branch buffers              0                  0                  669, 57 uW         1, 0 uW
+clock tree                       410, 1054 uW       524, 927 uW        177, 1023 uW       157, 874 uW
+spares, taps, lockups, ties      1,710              1,710              5,925              5,878
+placed                           16,650             14,176             16,234             12,319
+cell area, macros left out       3,126 um2          2,954 um2          1,420 um2          1,105 um2
+power of own cells               4.172 mW           4.050 mW           3.218 mW           2.687 mW
+===============================  =================  =================  =================  =================
 
 Sign-off's figures (working build)
 ----------------------------------
