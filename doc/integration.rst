@@ -312,11 +312,11 @@ Setting up
 After reset, software writes the calibration words, the windows and the
 templates, then sets the release delay RD in CONTROL. RD is the smallest value
 for which the release of crossing 0 comes at least 15 core cycles after word 7
-of the latest lane's frame 0 reaches its pins (the specification derives the
-rule). The chip then sends ``bc_zero`` one cycle wide at crossing 0. Tower
-words start RD + 20 cycles after ``bc_zero`` is sampled, six per crossing,
-with ``tp_valid``. STATUS shows the lanes' lock and error bits and the aligned
-bit.
+of the latest lane's frame 0 is valid at its pins, 1,250 ps after its
+``rx_clk`` edge (the specification derives the rule). The chip then sends
+``bc_zero`` one cycle wide at crossing 0. Tower words start RD + 20 cycles
+after ``bc_zero`` is sampled, six per crossing, with ``tp_valid``. STATUS
+shows the lanes' lock and error bits and the aligned bit.
 
 Power
 =====

@@ -79,14 +79,17 @@ Transfers follow APB with wait states. Every access takes several
 ``apb_clk`` cycles for the handshake into the core domain (typically 8 to 12).
 ``apb_pslverr`` is given, with ``apb_prdata`` 0, for a transfer that meets a
 core reset before the core has done it, and at once for a transfer that starts
-while the core is in reset. Unmapped addresses read as 0, ignore writes and
-answer without error.
+while the core is in reset as the APB side sees it, which lasts until the
+fourth ``apb_clk`` edge after ``core_rst_n`` rises (the fifth when the release
+meets an edge). Unmapped addresses read as 0, ignore writes and answer without
+error.
 
 Register map
 ============
 
 Byte addresses on ``apb_paddr``. All registers are 32 bits and live in the
-core domain.
+core domain. Bits that a table does not name read 0, and writes to them are
+ignored.
 
 Top registers
 -------------
@@ -96,8 +99,11 @@ address   name         access  reset       fields
 ========  ===========  ======  ==========  ===============================================
 0x0000    ID           RO      0x54504731  block identifier
 0x0004    CONTROL      RW      0           [11:0] release delay RD in core cycles
-0x0008    STATUS       RO      0           [7:0] lane lock, [15:8] lane error, [16] aligned
-0x000C    REVISION     RO      1           [3:0] metal revision: 0 in release 1.2, 1 in 1.2.1; other bits read 0
+0x0008    STATUS       RO      0           [7:0] lane lock, [15:8] lane error,
+                                           [16] aligned: set by the first release after
+                                           a core reset, cleared by a core reset
+0x000C    REVISION     RO      1           [3:0] metal revision: 0 in release 1.2,
+                                           1 in 1.2.1
 ========  ===========  ======  ==========  ===============================================
 
 Lane registers
@@ -109,16 +115,20 @@ on its configuration bus (0 to 127).
 =======  ==============  ======  ========  ================================================
 a        name            access  reset     fields
 =======  ==============  ======  ========  ================================================
-0..23    CALIB[c]        RW      0         [7:0] pedestal, [19:8] gain, [21:20] depth class,
-                                           [31] enable; other bits read 0
+0..23    CALIB[c]        RW      0         [7:0] pedestal, [19:8] gain,
+                                           [21:20] depth class, [31] enable
 32       WINDOW          RW      0x3100    [5:0] window_lo, [13:8] window_hi
 33       STATUS          RO/W1C  0         [0] lock, [1] error (write 1 to clear),
-                                           [2] link in reset (not cleared by a core
-                                           reset)
+                                           [2] link in reset: 1 from the fall of
+                                           ``rx_rst_n[i]`` until the second ``core_clk``
+                                           edge after it rises (the third when the rise
+                                           meets an edge), whether or not ``rx_clk[i]``
+                                           runs (not cleared by a core reset)
 34       CRC_ERRORS      RO/WC   0         [15:0] frames discarded for CRC, saturating
 35       PARTIAL_FRAMES  RO/WC   0         [15:0] truncated frames discarded, saturating
 36       MISSING_FRAMES  RO/WC   0         [15:0] zero-energy crossings, saturating
-37       STALE_FRAMES    RO/WC   0         [15:0] frames discarded as older or equal, saturating
+37       STALE_FRAMES    RO/WC   0         [15:0] frames discarded as older or equal,
+                                           saturating
 =======  ==============  ======  ========  ================================================
 
 A write of any value to a counter clears it. The lane error bit is set by
@@ -164,6 +174,7 @@ Lane partition ports
 
 Every port is registered inside the lane. ``cfg_ready`` comes exactly two
 core cycles after ``cfg_valid``, and a new request is accepted every cycle.
+Requests are done in order, so a read sees every write sampled before it.
 ``cfg_rdata`` is 0 for a write. ``energy_*`` and ``tpl_addr`` hold their last
 value while their valid bit is low.
 

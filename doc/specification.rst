@@ -423,7 +423,9 @@ Bunch-count alignment and release
 
 ``tpg_bx_align`` keeps the crossing phase (0 to 24) and the crossing tag
 (8 bits). Call B the core edge at which the ``bc_zero`` input register
-captures a 1 and RD the release delay register (12 bits, in core cycles). Then:
+captures a 1 and RD the release delay register (12 bits, in core cycles). RD is
+read at edge B + 1, so a write to CONTROL acts from the next ``bc_zero``. The
+count and its releases then follow these rules:
 
 * the crossing with tag 0 is released to all lanes at edge B + RD + 2, the
   tag then counts up by one every 25 cycles, modulo 256;
@@ -439,8 +441,9 @@ captures a 1 and RD the release delay register (12 bits, in core cycles). Then:
 
 ``bc_zero`` marks crossing 0, the crossing that the front end tags 0. RD must
 be set so that the slowest lane has loaded the frame before its release. Let A
-be the first core edge after word 7 of the latest lane's frame 0 is at the
-``rx_data`` pins. RD is the smallest value with B + RD + 2 >= A + 15 (capture
+be the first core edge more than 1,250 ps after the ``rx_clk`` edge that
+launches word 7 of the latest lane's frame 0. RD is the smallest value
+with B + RD + 2 >= A + 15 (capture
 and staging, one word of pointer synchronization and the load take at least 11
 cycles, so 15 leaves 4 cycles of margin). The release may come up to about 75
 cycles later than that at ``BUFFER_DEPTH`` 30 with no lane skew, and about
