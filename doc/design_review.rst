@@ -19,7 +19,9 @@ on the 1.2.1 layouts timed at 907 ps and on the first two layouts built at
 907 ps; a figure is from the layout of commit ``061af07`` unless the row says
 otherwise, and each row says whether its case was shown by a timing run or
 reasoned. R41 to R44 come from the review of release 1.4's scan order and
-hold margins, held on the change and the first layouts built with it.
+hold margins, held on the change and the first layouts built with it. R45 to
+R47 were found in simulation of the release 1.4 RTL at the ports of the block
+and of a lane, at depths 16 and 30.
 Every fix is
 now part of the Coupar-TPG specification, and each row names the bench run
 (``test=NAME``) or flow check that covers it. Rows marked open stand as
@@ -475,6 +477,44 @@ listed in the README.
        paths enough for the ECO's blind spot and sign-off's lower reading.
      - ``coupar_tpg`` and ``coupar_tpg_fastgrade`` (hold at FF), the hold
        goal of 5 ps
+   * - R45
+     - A realigning ``bc_zero`` sampled 0 to 22 - RD cycles after a running
+       release, with RD of 22 or less, released tag 0 fewer than 25 cycles
+       after it. Towers 2 to 5 of the running crossing were lost on every
+       lane, and with the two releases 3 cycles apart every lane read
+       channels 0 to 2 of its state file again before their write-back.
+     - high
+     - Where a running release went out fewer than 25 cycles before
+       B + RD + 2, the realigning release is withheld and the realigned count
+       begins with tag 1 at B + RD + 27.
+     - ``test=short_delay`` and the state file's read-distance assertion
+   * - R46
+     - A link or core reset while the link clock stood let the core side
+       leave reset with its read pointer cleared and the write pointer from
+       before the stop, so the reader took old words as new. After a stand of
+       129 crossings a lane at depth 16 kept an old frame whose tag looked
+       newer than the release and gave zero energy for 126 crossings, and
+       shorter stands counted STALE_FRAMES for frames that never arrived.
+     - high
+     - After either reset the read side waits until it sees the write pointer
+       at its first code, and a word's clock gate stays shut while the link
+       side is held in reset.
+     - ``test=relock`` (relocks with the clock standing through the reset,
+       up to 255 crossings), ``test=core_reset_stand``, and the lane link
+       test's ``relock_short``, ``relock_long`` and ``core_stand`` at depths
+       16, 24, 25 and 30 (``scripts/buffer_depths``)
+   * - R47
+     - Before the first release the reader dropped its idle frame at
+       ``BUFFER_DEPTH`` - 1 words, too late for the write side to see the
+       freed words. Healthy links cut about one frame in eight at depth 30,
+       which set PARTIAL_FRAMES and the lane error bits during set-up, and
+       dropped about every second frame whole at depth 16.
+     - medium
+     - Nearly full begins at ``BUFFER_DEPTH`` - 3 words. The earliest lane at
+       the largest skew holds less at a correct first release, and the three
+       words that arrive before the write side sees a freed word still fit.
+     - ``test=first_release``, ``test=skewmax`` and the lane link test's
+       ``first_release_late`` (``scripts/buffer_depths``)
 
 Mutants that the sign-off draws leave alive
 -------------------------------------------

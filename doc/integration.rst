@@ -283,9 +283,14 @@ about 190 ps of hold cells at SS, which the 550 ps functional budget of
 Release 1.4
 -----------
 
-Release 1.4 carries the function of release 1.3 on new base layers, with
-fewer layout cells: hold and repair cells were taken out at their causes, and
-the block is signed off at 998 ps and 907 ps as before. The outline, the
+Release 1.4 carries the function of release 1.3 with three corrections, on
+new base layers with fewer layout cells, and the block is signed off at 998 ps
+and 907 ps as before. A realigning ``bc_zero`` with RD of 22 or less keeps
+releases 25 cycles apart (the specification's Bunch-count alignment and
+release gives the rule). A lane whose ``rx_clk`` stands through a link or core
+reset starts with its buffer empty. Healthy links no longer cut frames while
+the lanes wait for the first release, so PARTIAL_FRAMES and the lane error
+bits stay clear during set-up. The outline, the
 pins, their order, the port budgets and both grades' constraints are those of
 release 1.3, and REVISION still reads 1. Masks of earlier releases do not
 combine with release 1.4's.

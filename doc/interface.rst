@@ -70,7 +70,9 @@ Bunch count and release
 With ``bc_zero`` sampled high at edge B and the release delay RD, the
 crossing with tag 0 is released at edge B + RD + 2, its channel 0 is issued at
 edge B + RD + 5, and its tower 0 leaves at edge B + RD + 20. Tag n is
-released 25n cycles later.
+released 25n cycles later. A realigning ``bc_zero`` sampled 0 to 22 - RD cycles after
+a running release (RD of 22 or less) begins its count at tag 1, at edge
+B + RD + 27 (the specification gives the rule).
 
 APB transfers
 -------------
@@ -134,7 +136,9 @@ a        name            access  reset     fields
 A write of any value to a counter clears it. The lane error bit is set by
 each CRC error, partial frame or missing frame while the lane is locked, even
 when its counter is saturated, and is also the lane's ``status_error``
-output.
+output. While ``rx_clk[i]`` stands after a link reset, the lane's buffer stays
+empty until the link side has cleared its write pointer on its first
+``rx_clk[i]`` edges, although STATUS [2] has already fallen.
 
 Template SRAMs
 --------------

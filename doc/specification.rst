@@ -137,7 +137,8 @@ on the workload run at seed 1, in the traffic window from 40,540 to 51,670 ns.
 bank                         clock    enable                                          flops       gates  share of
                                                                                                          edges
 ===========================  =======  ==============================================  ==========  =====  ==========
-buffer word                  rx       ``write_valid`` and ``write_address`` = word    66 x 30     30     1 in 30
+buffer word                  rx       ``write_valid``, ``write_address`` = word and   66 x 30     30     1 in 30
+                                      link side not held in reset
 frame register word          core     store into the idle bank at that position       64 x 14,    16     1 in 50
                                                                                       56, 48
 state file entry             core     write of that channel, or core reset            32 x 24     24     1 in 25
@@ -266,6 +267,14 @@ pointer crosses in Gray code through a two-stage ``tpg_sync`` and is turned
 back to binary on the far side. The Gray buses are bounded at 800 ps of
 datapath delay with at most 150 ps of bit-to-bit skew at both corners.
 
+The link side clears the write pointer only on ``rx_clk`` edges. After a link
+reset or a core reset the core side holds its read pointer at the first code
+(binary 32 - D) and reads nothing until it sees the write pointer at its first
+code too. A link clock that stands through a reset (a recovered clock that
+stops while its PHY relocks, for example) therefore leaves the buffer empty,
+and no word written before the reset is read. A word's clock gate also stays
+shut while the link side is held in reset.
+
 Occupancy and skew
 ------------------
 
@@ -333,11 +342,18 @@ Before the first release after a core reset there is no last released tag,
 and the first release may come up to 256 crossings later, at the next
 ``bc_zero``. A frame held that long would look newer than the released tag
 modulo 256. The reader therefore discards the idle frame, counted as stale,
-whenever the buffer is nearly full (``BUFFER_DEPTH`` - 1 words or more as the
+whenever the buffer is nearly full (``BUFFER_DEPTH`` - 3 words or more as the
 read side sees it) before the first release, and loads the next one. The idle
-bank then holds one of the newest frames when the first release comes. At
-power-up with a correct release delay the buffer never fills before the first
-release, so nothing is discarded. After a core reset the first release is
+bank then holds one of the newest frames when the first release comes. The
+threshold lies between two bounds. Up to three more words arrive before the
+link side sees a word that the reader frees, so a higher threshold lets the
+write side find the buffer full and cut a frame. The earliest lane at the
+largest skew holds about ``BUFFER_DEPTH`` - 4 words at a correct first release
+as the read side sees it (see Occupancy and skew), so a lower one discards the
+frame that the release needs. While a lane waits for its first release no
+frame is cut or dropped, and PARTIAL_FRAMES stays 0 on a healthy link. The
+frames that the reader discards are counted in STALE_FRAMES.
+After a core reset the first release is
 followed by two to five zero-energy crossings (more for a larger release
 delay), after which every crossing is issued.
 
@@ -427,16 +443,20 @@ captures a 1 and RD the release delay register (12 bits, in core cycles). RD is
 read at edge B + 1, so a write to CONTROL acts from the next ``bc_zero``. The
 count and its releases then follow these rules:
 
-* the crossing with tag 0 is released to all lanes at edge B + RD + 2, the
-  tag then counts up by one every 25 cycles, modulo 256;
-* a later ``bc_zero`` realigns the count in the same way; one that agrees with
-  the running count changes nothing; a running release that would come fewer
-  than 25 cycles before the realigning release is withheld, so releases are
-  always at least 25 cycles apart and no lane issues a channel twice within a
-  crossing;
-* a ``bc_zero`` that arrives while an earlier one is still counting down
-  restarts the countdown, so the latest one wins;
-* before the first ``bc_zero`` after a core reset nothing is released and
+* The crossing with tag 0 is released to all lanes at edge B + RD + 2, except
+  in the one realignment case below, and the tag then counts up by one every
+  25 cycles, modulo 256.
+* A later ``bc_zero`` realigns the count in the same way, and one that agrees
+  with the running count changes nothing. A running release that would come
+  fewer than 25 cycles before the realigning release is withheld. Where a
+  running release has already gone out fewer than 25 cycles before edge
+  B + RD + 2, which is possible only for RD of 22 or less, the realigning
+  release is withheld instead, and the realigned count begins with tag 1 at
+  edge B + RD + 27. Releases are therefore always at least 25 cycles apart,
+  and no lane issues a channel twice within a crossing.
+* A ``bc_zero`` that arrives while an earlier one is still counting down
+  restarts the countdown, so the latest one wins.
+* Before the first ``bc_zero`` after a core reset nothing is released and
   ``tp_valid`` stays low.
 
 ``bc_zero`` marks crossing 0, the crossing that the front end tags 0. RD must
@@ -445,13 +465,13 @@ be the first core edge more than 1,250 ps after the ``rx_clk`` edge that
 launches word 7 of the latest lane's frame 0. RD is the smallest value
 with B + RD + 2 >= A + 15 (capture
 and staging, one word of pointer synchronization and the load take at least 11
-cycles, so 15 leaves 4 cycles of margin). The release may come up to about 75
-cycles later than that at ``BUFFER_DEPTH`` 30 with no lane skew, and about
-three cycles less for each word of skew, before the earliest lane's buffer
-overflows. The integration notes use this rule. The testbench takes A two link
-words later, at the first core edge after word 7 has been staged for the
-buffer, and allows a whole link word for the lane's clock phase, so its release
-delay is 6 to 10 cycles above the smallest value. The rule spans link
+cycles, so 15 leaves 4 cycles of margin). The release may come up to 75 - 3S
+cycles later than that at ``BUFFER_DEPTH`` 30, where S is the lane skew in
+words (9 cycles at 22 words), before the earliest lane loses a frame. The
+integration notes use this rule. The testbench takes A at the first core edge
+after the ``rx_clk`` edge that launches word 9, when word 7 has been staged for
+the buffer, and allows a whole link word for the lane's clock phase, so its
+release delay is 5 to 9 cycles above the smallest value. The rule spans link
 latencies (A - B) up to 4,082 cycles.
 
 Pipeline and latency
@@ -561,8 +581,9 @@ Core reset alone
 The core domain clears its pipelines, frame banks' valid bits, counters,
 state file (to 0), calibration words (to 0), window (to 0 and 49), release
 delay (to 0) and alignment. The link side of each lane sees the core reset through its own
-``tpg_reset_sync`` and holds its write pointer at zero, so the buffer starts
-empty on both sides. It resumes writing at the next good header after the
+``tpg_reset_sync`` and holds its write pointer at its first code, so the
+buffer starts empty on both sides, also when the link clock stands through the
+reset (see Elastic buffer). It resumes writing at the next good header after the
 core side is out of reset. Nothing is released until the next ``bc_zero``.
 
 An APB transfer pending when the core reset arrives ends with ``apb_pslverr``,
@@ -591,8 +612,9 @@ Link reset alone
 
 ``rx_rst_n[i]`` clears lane i's link domain: capture, lock (back to hunt) and
 write pointer. The core side of the lane sees it through its own
-``tpg_reset_sync``, holds its read pointer at zero, discards a load in
-progress and reports no frames while the link side is in reset. A frame whose
+``tpg_reset_sync``, holds its read pointer at its first code, discards a load
+in progress and reports no frames while the link side is in reset, and after
+it until it sees the cleared write pointer (see Elastic buffer). A frame whose
 load overlapped the link reset is discarded. Frames already whole in the idle
 bank are kept. After the link relocks, the lane returns to the same latency,
 because releases come from the core's crossing count and frames are matched by

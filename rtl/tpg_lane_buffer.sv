@@ -31,8 +31,11 @@ module tpg_lane_buffer #(
   localparam logic [ADDRESS_BITS-1:0] ADDRESS_LAST = ADDRESS_BITS'(BUFFER_DEPTH - 1);
   localparam logic [6:0] LAP_AHEAD = 7'(BUFFER_DEPTH);
   localparam logic [6:0] LAP_BEHIND = 7'(128 - BUFFER_DEPTH);
-  localparam logic [6:0] NEAR_AHEAD = 7'(BUFFER_DEPTH - 1);
-  localparam logic [6:0] NEAR_BEHIND = 7'(127 - BUFFER_DEPTH);
+  // Up to three more words arrive before the link side sees a word that the reader frees on
+  // nearly full, and a lane at the largest skew holds BUFFER_DEPTH - 4 words at its first
+  // release, so nearly full begins at BUFFER_DEPTH - 3.
+  localparam logic [6:0] NEAR_AHEAD = 7'(BUFFER_DEPTH - 3);
+  localparam logic [6:0] NEAR_BEHIND = 7'(125 - BUFFER_DEPTH);
 
   if (BUFFER_DEPTH < 16 || BUFFER_DEPTH > 30) begin : depth_check
     $error("BUFFER_DEPTH must lie in 16 to 30");
@@ -64,6 +67,8 @@ module tpg_lane_buffer #(
   logic [6:0]              write_distance;
 
   logic                    read_hold;
+  logic                    read_wait;
+  logic                    read_stop;
   logic                    read_fire;
   logic [5:0]              read_pointer;
   logic [5:0]              read_pointer_next;
@@ -95,7 +100,7 @@ module tpg_lane_buffer #(
   for (genvar word = 0; word < BUFFER_DEPTH; word++) begin : g_word
     tpg_clock_gate u_word_gate (
       .clk         (rx_clk),
-      .enable      (write_valid && write_address == ADDRESS_BITS'(word)),
+      .enable      (write_valid && !write_hold && write_address == ADDRESS_BITS'(word)),
       .test_enable (test_mode),
       .gated_clk   (word_clk[word])
     );
@@ -118,7 +123,20 @@ module tpg_lane_buffer #(
   assign write_full = write_hold | (write_distance == LAP_AHEAD) | (write_distance == LAP_BEHIND);
 
   // read side
+  // The link side clears its pointer only on rx_clk edges, so after either reset the read
+  // side waits until it sees the write pointer at the first code. Until then a stopped link
+  // clock leaves the pointer from before the reset, and the words behind it are old.
   assign read_hold = !core_rst_n | !core_link_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    if (read_hold) begin
+      read_wait <= 1'b1;
+    end else if (write_gray_seen == to_gray(POINTER_FIRST)) begin
+      read_wait <= 1'b0;
+    end
+  end
+
+  assign read_stop = read_hold | read_wait;
   assign read_pointer_next = (read_pointer == POINTER_LAST) ? POINTER_FIRST : read_pointer + 6'd1;
 
   tpg_sync #(
@@ -130,17 +148,17 @@ module tpg_lane_buffer #(
   );
 
   assign write_pointer_seen = from_gray(write_gray_seen);
-  assign read_valid = !read_hold & (read_pointer != write_pointer_seen);
+  assign read_valid = !read_stop & (read_pointer != write_pointer_seen);
   assign read_fire = read_enable & read_valid;
 
   // nearly full, as the read side sees it
   assign read_distance = {1'b0, write_pointer_seen} - {1'b0, read_pointer};
 
   always_ff @(posedge core_clk) begin
-    if (read_hold) begin
+    if (read_stop) begin
       read_nearly_full <= 1'b0;
     end else begin
-      read_nearly_full <= (read_distance == NEAR_AHEAD) | (read_distance == LAP_AHEAD) | (read_distance == NEAR_BEHIND) | (read_distance == LAP_BEHIND);
+      read_nearly_full <= (read_distance >= NEAR_AHEAD && read_distance <= LAP_AHEAD) | (read_distance >= NEAR_BEHIND && read_distance <= LAP_BEHIND);
     end
   end
 
