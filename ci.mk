@@ -31,6 +31,7 @@ ci-own:
 	tests/mask_diff/run
 	bash tests/no_edge_mutants/run
 	bash tests/workload_seed2/run
+	bash tests/bench_runs/run
 
 # the placed lane netlist against the RTL
 ci-equiv: place-$(LANE)

@@ -175,6 +175,8 @@ module coupar_tpg_tb;
   longint excursion_step[LANES];
   longint shift_half[LANES];
   longint shift_total[LANES];
+  longint jump_half[LANES];
+  longint jump_crossings[LANES];
 
   function automatic longint link_edge_time(int lane, longint half);
     return link_origin[lane] + floor_div(half * crossing_ps, 16);
@@ -199,6 +201,13 @@ module coupar_tpg_tb;
       if (half % 2 != 0)
         half++;
       while (half % 2 != 0 || link_run[lane]) begin
+        // The front end's count jumps ahead at a frame boundary, and the link
+        // timing goes on unchanged.
+        if (half == jump_half[lane]) begin
+          link_origin[lane] -= jump_crossings[lane] * crossing_ps;
+          half += 16 * jump_crossings[lane];
+          jump_half[lane] = -100;
+        end
         // phase excursion: slower for one frame, then faster for the next
         if (half >= excursion_half[lane] && half < excursion_half[lane] + 16)
           link_origin[lane] += excursion_step[lane];
@@ -236,16 +245,22 @@ module coupar_tpg_tb;
       excursion_step[lane] = 0;
       shift_half[lane] = -100;
       shift_total[lane] = 0;
+      jump_half[lane] = -100;
+      jump_crossings[lane] = 0;
       wait (crossing_ps > 0);
       link_process(lane);
     end
   end
 
   // Release schedule: release index n (crossing align_first + n) at edge
-  // align_base + 25 n, with align_base = B + RD + 2.
+  // align_base + 25 n, with align_base = B + RD + 2. After a realignment the
+  // running schedule's releases up to edge prior_last still go out.
   bit aligned;
   longint align_base;
   longint align_first;
+  longint prior_base;
+  longint prior_first;
+  longint prior_last;
   longint bc_zero_edge;
   int release_delay;
   longint tp_ignore_until;
@@ -255,10 +270,10 @@ module coupar_tpg_tb;
   bit [11:0] observed[LANES][TOWERS];
   longint observed_release;
   int observed_count;
+  longint checked_crossings;
   longint first_valid_edge;
   longint steady_from[LANES];
   frame_expect_t expect_override[longint];
-  longint evaluated_release;
 
   // tallies per lane: release edges of zero-energy crossings
   longint missing_edges[LANES][$];
@@ -338,17 +353,13 @@ module coupar_tpg_tb;
     end
   endfunction
 
-  function automatic void evaluate_crossing(longint index);
+  function automatic void evaluate_crossing(longint crossing, longint release_edge);
     bit [19:0] fields[CHANNELS];
     bit [11:0] words[TOWERS];
-    longint crossing;
-    longint release_edge;
     int outcome;
     string why;
     int used;
 
-    crossing = align_first + index;
-    release_edge = align_base + 25 * index;
     used = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       stream[lane].fields(crossing, fields);
@@ -376,8 +387,8 @@ module coupar_tpg_tb;
       delivered_channels += used * CHANNELS;
       delivered_crossings++;
     end
-    evaluated_release = index;
-    if (index % 64 == 0)
+    checked_crossings++;
+    if (checked_crossings % 64 == 0)
       model.prune(cycle - 2000);
   endfunction
 
@@ -389,6 +400,8 @@ module coupar_tpg_tb;
   always @(posedge core_clk) begin
     longint offset;
     longint index;
+    longint base;
+    longint first;
     int position;
     bit expected;
 
@@ -396,8 +409,17 @@ module coupar_tpg_tb;
     expected = 1'b0;
     index = -1;
     position = 0;
+    base = -1;
+    first = 0;
     if (aligned && cycle >= align_base + 18) begin
-      offset = cycle - align_base - 18;
+      base = align_base;
+      first = align_first;
+    end else if (aligned && prior_last >= 0 && cycle >= prior_base + 18 && cycle <= prior_last + 38) begin
+      base = prior_base;
+      first = prior_first;
+    end
+    if (base >= 0) begin
+      offset = cycle - base - 18;
       index = offset / 25;
       position = int'(offset % 25);
       expected = position % 4 == 0 && position <= 20;
@@ -421,15 +443,15 @@ module coupar_tpg_tb;
         if (first_valid_edge < 0)
           first_valid_edge = cycle;
         if (position == 0) begin
-          observed_release = index;
+          observed_release = base + 25 * index;
           observed_count = 0;
         end
-        if (observed_release == index && observed_count == position / 4) begin
+        if (observed_release == base + 25 * index && observed_count == position / 4) begin
           for (int lane = 0; lane < LANES; lane++)
             observed[lane][position / 4] = tp_data[12 * lane +: 12];
           observed_count++;
           if (observed_count == TOWERS)
-            evaluate_crossing(index);
+            evaluate_crossing(first + index, base + 25 * index);
         end
       end
     end
@@ -670,8 +692,10 @@ module coupar_tpg_tb;
   // Starts all links from crossing -2, so that the third header (crossing 0)
   // is the first frame written, and marks crossing 0 with bc_zero. A nonzero
   // target_delay stretches the link latency until the rule gives that delay.
+  // Without mark, bc_zero_edge is where crossing 0 would be marked, and the
+  // first bc_zero is left to the test.
   task automatic start_traffic(longint skew_words[LANES], longint phase[LANES], longint latest_words,
-                               int target_delay = 0);
+                               int target_delay = 0, bit mark = 1'b1);
     longint bc_time;
     longint link_latency;
     longint latest_origin;
@@ -695,6 +719,11 @@ module coupar_tpg_tb;
       stream[lane].set_quiet(-2, 1);
       steady_from[lane] = 0;
       link_run[lane] = 1'b1;
+    end
+    if (!mark) begin
+      $display("traffic: no bc_zero yet, release delay %0d, crossing 0 at edge %0d", release_delay,
+               bc_zero_edge);
+      return;
     end
     drive_bc_zero(bc_zero_edge);
     align_first = 0;
@@ -722,13 +751,42 @@ module coupar_tpg_tb;
     return edge_number;
   endfunction
 
-  task automatic realign(longint edge_number, int delay);
+  // bc_zero at edge B with release delay RD. Tag 0 is released at B + RD + 2
+  // unless a running release has gone out fewer than 25 cycles before that edge
+  // (RD of 22 or less). Then tag 1 comes first, at B + RD + 27. Running releases
+  // after B and fewer than 25 cycles before the new one are withheld. By default
+  // tag 0 is the front end's crossing that bc_zero_edge predicts.
+  task automatic realign(longint edge_number, int delay, longint zero_crossing = -1);
+    longint zero_edge;
+    longint last_kept;
+
     drive_bc_zero(edge_number);
+    if (zero_crossing < 0)
+      zero_crossing = 256 * ((edge_number - bc_zero_edge) / (256 * 25));
+    zero_edge = edge_number + delay + 2;
     // a bc_zero that agrees with the running count leaves the schedule alone
-    if (aligned && delay == release_delay)
+    if (aligned && zero_edge >= align_base && (zero_edge - align_base) % 25 == 0
+        && align_first + (zero_edge - align_base) / 25 == zero_crossing) begin
+      release_delay = delay;
       return;
-    align_first = 256 * ((edge_number - bc_zero_edge) / (256 * 25));
-    align_base = edge_number + delay + 2;
+    end
+
+    prior_last = -1;
+    if (aligned) begin
+      last_kept = zero_edge - 25 > edge_number ? zero_edge - 25 : edge_number;
+      if (last_kept >= align_base) begin
+        prior_base = align_base;
+        prior_first = align_first;
+        prior_last = align_base + 25 * floor_div(last_kept - align_base, 25);
+      end
+    end
+    if (prior_last >= 0 && zero_edge - prior_last < 25) begin
+      align_base = zero_edge + 25;
+      align_first = zero_crossing + 1;
+    end else begin
+      align_base = zero_edge;
+      align_first = zero_crossing;
+    end
     aligned = 1'b1;
     release_delay = delay;
   endtask
@@ -783,6 +841,42 @@ module coupar_tpg_tb;
              ($time - link_origin[lane] - restart_crossing * crossing_ps) * 8 / crossing_ps);
   endtask
 
+  // Relock in the order that a CDR gives when it loses lock: the link clock
+  // stops low and stands, rx_rst_n falls for 16 to 30 ns and rises while the
+  // clock still stands, and the clock starts again 0 to 9 ns later with a new
+  // phase. The crossings from the stop on are zero-energy until the third
+  // header after the restart, and every later one must carry its frame.
+  task automatic stand_relock(int lane, longint stand);
+    longint stop_crossing;
+    longint restart_crossing;
+    longint reset_length;
+    longint start_delay;
+    longint bc_time;
+
+    reset_length = longint'(random_range(int'(LINK_RESET_MIN), 30000));
+    // The first edge comes up to 3.3 ns after link_run rises.
+    start_delay = longint'(random_range(0, 5700));
+    link_run[lane] = 1'b0;
+    wait (!link_running[lane]);
+    stop_crossing = link_crossing_at(lane, $time);
+    bc_time = link_origin[lane] - floor_div(link_skew_words[lane] * crossing_ps, 8) - link_phase[lane];
+    link_phase[lane] = longint'(random32() % 32'(crossing_ps / 8));
+    link_origin[lane] = bc_time + floor_div(link_skew_words[lane] * crossing_ps, 8) + link_phase[lane];
+    restart_crossing = link_crossing_at(lane, $time + stand + reset_length + start_delay);
+    set_expect(lane, stop_crossing - 1, stop_crossing, EXPECT_EITHER);
+    set_expect(lane, stop_crossing + 1, restart_crossing + 2, EXPECT_MISSING);
+    set_expect(lane, restart_crossing + 3, restart_crossing + 3, EXPECT_EITHER);
+
+    #(stand);
+    rx_rst_n[lane] = 1'b0;
+    #(reset_length);
+    rx_rst_n[lane] = 1'b1;
+    #(start_delay);
+    link_run[lane] = 1'b1;
+    $display("lane %0d: clock stopped in crossing %0d, link reset of %0d ps after %0d ps, clock started %0d ps later in crossing %0d",
+             lane, stop_crossing, reset_length, stand, start_delay, restart_crossing);
+  endtask
+
   // link reset alone with the link clock running, asserted at a given word
   // of the frame plus a random part of that word
   task automatic link_reset(int lane, int word, longint length);
@@ -830,6 +924,7 @@ module coupar_tpg_tb;
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
     aligned = 1'b0;
+    prior_last = -1;
     tp_ignore_until = cycle + 2;
     model.core_reset();
     for (int lane = 0; lane < LANES; lane++)
@@ -1114,6 +1209,8 @@ module coupar_tpg_tb;
     int lane;
     int leading;
     bit [31:0] data;
+    int long_lanes[2];
+    int short_lanes[$];
     setup_lanes(1'b1);
     for (int i = 0; i < LANES; i++)
       skew[i] = random_range(4, 8);
@@ -1141,6 +1238,44 @@ module coupar_tpg_tb;
     wait_crossings(4);
     for (int i = 0; i < LANES; i++)
       check_missing(i);
+
+    // Link resets while the link clock stands. Two lanes stand for 128 to 255
+    // crossings, and meanwhile each other lane stands for 2 to 250 ns. None may
+    // count a stale or partial frame.
+    long_lanes[0] = random_range(0, LANES - 1);
+    long_lanes[1] = (long_lanes[0] + random_range(1, LANES - 1)) % LANES;
+    short_lanes.delete();
+    for (int i = 0; i < LANES; i++)
+      if (i != long_lanes[0] && i != long_lanes[1])
+        short_lanes.push_back(i);
+    short_lanes.shuffle();
+    fork
+      stand_relock(long_lanes[0], longint'(random_range(128, 255)) * crossing_ps + longint'(random32() % 32'(crossing_ps)));
+      stand_relock(long_lanes[1], longint'(random_range(128, 255)) * crossing_ps + longint'(random32() % 32'(crossing_ps)));
+      begin
+        for (int i = 0; i < LANES; i++) begin
+          apb_write(lane_address(i, REG_PARTIAL), 32'h0);
+          apb_write(lane_address(i, REG_STALE), 32'h0);
+        end
+        foreach (short_lanes[k]) begin
+          stand_relock(short_lanes[k], longint'(random_range(2000, 250000)));
+          wait_crossings(random_range(1, 3));
+        end
+        wait_crossings(6);
+        foreach (short_lanes[k])
+          check_stand_counters(short_lanes[k]);
+      end
+    join
+    wait_crossings(6);
+    check_stand_counters(long_lanes[0]);
+    check_stand_counters(long_lanes[1]);
+    check_status(8'hFF, 8'hFF, 1'b1);
+  endtask
+
+  task automatic check_stand_counters(int lane);
+    apb_expect(lane_address(lane, REG_STALE), 0, $sformatf("lane %0d STALE_FRAMES after standing", lane));
+    apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES after standing", lane));
+    check_missing(lane);
   endtask
 
   task automatic test_resets();
@@ -1891,6 +2026,60 @@ module coupar_tpg_tb;
       fail("STATUS aligned bit low after realignment");
   endtask
 
+  // Realignment with release delays below 23. Each bc_zero comes offset cycles
+  // after a running release R, and the front end's count jumps to 0 at the frame
+  // after R's, so the realigned count finds its frames. Where R is fewer than 25
+  // cycles before B + RD + 2 the realigning release is withheld and tag 1 comes
+  // first, so every lane's releases stay 25 cycles apart or more and crossing R
+  // gives all six towers. Offsets past 22 - RD, and RD of 23, release tag 0 at
+  // R + 25 or later. A withheld case moves the releases 23 - RD - offset
+  // cycles earlier against the frames, so the links start with 12 words of
+  // margin and one case with a late tag 0 (RD 22, offset 24) gives 23 back.
+  task automatic test_short_delay();
+    longint skew[LANES];
+    longint phase[LANES];
+    int delays[9];
+    int offsets[9];
+    longint crossing;
+    longint zero_crossing;
+
+    delays = '{1, 22, 1, 12, 0, 12, 1, 23, 22};
+    offsets = '{7, 24, 0, 0, 22, 10, 22, 0, 0};
+    setup_lanes(1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = 0;
+    random_phases(phase);
+    start_traffic(skew, phase, 12);
+    wait_crossings(4);
+
+    foreach (delays[i]) begin
+      apb_write(16'h0004, 32'(delays[i]));
+      crossing = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (link_crossing_at(lane, $time) + 2 > crossing)
+          crossing = link_crossing_at(lane, $time) + 2;
+      zero_crossing = 256 * (crossing / 256 + 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        jump_crossings[lane] = zero_crossing - crossing - 1;
+        jump_half[lane] = 16 * (crossing + 1);
+        // frames before the new count's first release may be dropped as older
+        set_expect(lane, zero_crossing, zero_crossing + 4, EXPECT_EITHER);
+      end
+      if (release_edge_of(crossing) + offsets[i] < cycle + 2)
+        fail($sformatf("short_delay: the release of crossing %0d has passed", crossing));
+      realign(release_edge_of(crossing) + offsets[i], delays[i], zero_crossing);
+      $display("release delay %0d, bc_zero %0d cycles after the release of crossing %0d: tag %0d released first, at edge %0d",
+               delays[i], offsets[i], crossing, align_first - zero_crossing, align_base);
+      while (cycle < align_base + 25 * 8)
+        @(negedge core_clk);
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+      check_missing(lane);
+    end
+  endtask
+
   // Buffer full. A frame with a later crossing's tag holds the reader, so the
   // buffer of every lane fills from a frame boundary while the releases go on.
   // All lanes run on the same link timing and get the same frames.
@@ -2148,6 +2337,175 @@ module coupar_tpg_tb;
     end
   endtask
 
+  // The first crossings released after power-up or a core reset, from first on:
+  // a run of zero-energy crossings in each lane, which only issued ones may
+  // follow. A crossing that fits both outcomes ends no run.
+  function automatic void check_zero_run(longint first, int count, output int runs[LANES]);
+    longint edge_number;
+    bit issued;
+    for (int lane = 0; lane < LANES; lane++) begin
+      runs[lane] = 0;
+      issued = 1'b0;
+      for (int n = 0; n < count; n++) begin
+        edge_number = release_edge_of(first + n);
+        if (count_edges(missing_edges[lane], edge_number, edge_number) != 0) begin
+          if (issued)
+            fail($sformatf("lane %0d: crossing %0d zero-energy after an issued one", lane, first + n));
+          else
+            runs[lane]++;
+        end else if (count_edges(ambiguous_edges[lane], edge_number, edge_number) == 0) begin
+          issued = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // Power-up with every link locked and sending good frames for 256 crossings
+  // before the first bc_zero. The readers drop their idle frame whenever the
+  // buffer is nearly full, and no frame may be cut, so no lane counts a partial
+  // frame or sets its error bit. The power-up reset clears the state file, so
+  // the model knows every entry from the first release on.
+  task automatic test_first_release();
+    longint skew[LANES];
+    longint phase[LANES];
+    longint mark_edge;
+    longint written_low;
+    longint written_high;
+    bit [31:0] stale;
+    bit [7:0] lane_error;
+    int runs[LANES];
+
+    setup_lanes(1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = random_range(0, 4);
+    random_phases(phase);
+    start_traffic(skew, phase, 4, 0, 1'b0);
+    model.cleared_states();
+    mark_edge = bc_zero_edge + 256 * 25;
+
+    // before the first release
+    while (cycle < mark_edge - 25 * 110)
+      @(negedge core_clk);
+    check_status(8'hFF, 8'h00, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_address(lane, REG_STATUS), 32'h1, $sformatf("lane %0d STATUS before the first release", lane));
+      // Frames 0 on are written, and the idle bank, the buffer and the frame
+      // on its way hold six of them at most, so the rest have been dropped.
+      written_low = link_crossing_at(lane, $time) - 1;
+      apb_read(lane_address(lane, REG_STALE), stale);
+      written_high = link_crossing_at(lane, $time);
+      $display("lane %0d: STALE_FRAMES %0d before the first release, %0d to %0d frames written", lane, stale,
+               written_low, written_high);
+      if (longint'(stale) < written_low - 6 || longint'(stale) > written_high)
+        fail($sformatf("lane %0d STALE_FRAMES %0d before the first release, %0d to %0d expected", lane, stale,
+                       written_low - 6, written_high));
+    end
+    if (cycle > mark_edge - 30)
+      fail("first_release: the reads ran into the first bc_zero");
+
+    // first release, crossing 256
+    for (int lane = 0; lane < LANES; lane++)
+      steady_from[lane] = 256 + 8;
+    realign(mark_edge, release_delay);
+    while (current_release() < 12)
+      @(negedge core_clk);
+    check_zero_run(256, 8, runs);
+    lane_error = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d zero-energy crossings after the first release", lane, runs[lane]);
+      lane_error[lane] = missing_edges[lane].size() != 0;
+      apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+      apb_expect(lane_address(lane, REG_CRC_ERRORS), 0, $sformatf("lane %0d CRC_ERRORS", lane));
+      check_missing(lane);
+    end
+    check_status(8'hFF, lane_error, 1'b1);
+  endtask
+
+  // Core reset at its minimum length while one link clock stands for 50 to
+  // 200 ns. The clock starts again within three link cycles after the reset
+  // ends, and the link sends idle words until the header of the first crossing
+  // released after the reset. The lane's buffer must start empty. An old frame
+  // read from it would carry a tag newer than 0 and hold the reader until the
+  // count came round to it, so the first crossing is chosen to leave a whole
+  // frame or more between the write pointer and its first code. The lane
+  // locks at the third header and must then issue every crossing, with no stale
+  // frame counted.
+  task automatic test_core_reset_stand();
+    longint skew[LANES];
+    longint phase[LANES];
+    bit [31:0] calib_values[LANES][CHANNELS];
+    bit [31:0] windows[LANES];
+    int lane;
+    int partner;
+    int runs[LANES];
+    longint first;
+    longint stop_time;
+    longint restart;
+    longint reset_end;
+    longint edge_number;
+    longint zero_crossing;
+
+    setup_lanes(1'b0);
+    for (int i = 0; i < LANES; i++)
+      skew[i] = random_range(0, 4);
+    random_phases(phase);
+    start_traffic(skew, phase, 4);
+    wait_crossings(4);
+    save_config(calib_values, windows);
+    edge_number = next_agreeing_edge(cycle + 40);
+    zero_crossing = 256 * ((edge_number - bc_zero_edge) / (256 * 25));
+
+    // stand and core reset
+    lane = random_range(0, LANES - 1);
+    partner = (lane + random_range(1, LANES - 1)) % LANES;
+    first = link_crossing_at(lane, $time) + 2;
+    while ((8 * first) % (2 * BUFFER_DEPTH) < 8 || (8 * first) % (2 * BUFFER_DEPTH) > 2 * BUFFER_DEPTH - 16)
+      first++;
+    stop_time = link_edge_time(lane, 16 * first + 2 * random_range(3, 7)) + 1;
+    restart = stop_time + longint'(random_range(50000, 200000));
+    // The first edge comes up to one link cycle after link_run rises.
+    reset_end = restart - longint'(random_range(0, int'(2 * link_word_ps)));
+    set_expect(lane, first, first + 10, EXPECT_MISSING);
+    #(stop_time - $time);
+    link_run[lane] = 1'b0;
+    stream_first[lane] = zero_crossing;
+    #(reset_end - CORE_RESET_MIN - $time);
+    core_reset_pulse(CORE_RESET_MIN);
+    model.cleared_states();
+    #(restart - $time);
+    link_run[lane] = 1'b1;
+    $display("lane %0d: clock stopped in crossing %0d for %0d ps, core reset ended %0d ps before the restart",
+             lane, first, restart - stop_time, restart - reset_end);
+
+    // first release after the reset, with two lanes calibrated again
+    repeat (10) @(posedge apb_clk);
+    apb_write(16'h0004, 32'(release_delay));
+    if (next_agreeing_edge(cycle + 40) != edge_number)
+      fail("core_reset_stand: the first bc_zero after the reset is late");
+    for (int i = 0; i < LANES; i++)
+      steady_from[i] = zero_crossing + 8;
+    steady_from[lane] = zero_crossing + 2;
+    set_expect(lane, zero_crossing, zero_crossing + 1, EXPECT_MISSING);
+    fork
+      realign(edge_number, release_delay);
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_calib(lane, c, calib_values[lane][c]);
+        write_calib(partner, c, calib_values[partner][c]);
+      end
+    join
+    while (current_release() < 12)
+      @(negedge core_clk);
+    check_zero_run(zero_crossing, 8, runs);
+    $display("lane %0d: %0d zero-energy crossings after the first release, lane %0d (standing): %0d", partner,
+             runs[partner], lane, runs[lane]);
+
+    apb_expect(lane_address(lane, REG_STALE), 0, $sformatf("lane %0d STALE_FRAMES", lane));
+    apb_expect(lane_address(lane, REG_PARTIAL), 0, $sformatf("lane %0d PARTIAL_FRAMES", lane));
+    apb_expect(lane_address(lane, REG_CRC_ERRORS), 0, $sformatf("lane %0d CRC_ERRORS", lane));
+    check_missing(lane);
+    check_missing(partner);
+  endtask
+
   // CRC_ERRORS past its range. Every link sends frames that fail the CRC and
   // no bc_zero comes, so the readers load and drop frames without releases.
   // The run is far longer than the sign-off list allows (65,539 crossings,
@@ -2234,7 +2592,8 @@ module coupar_tpg_tb;
     first_valid_edge = -1;
     observed_count = 0;
     observed_release = -1;
-    evaluated_release = -1;
+    checked_crossings = 0;
+    prior_last = -1;
     last_tp_data = '0;
     count_delivery = 1'b0;
     no_edge_tally_on = 1'b0;
@@ -2305,10 +2664,13 @@ module coupar_tpg_tb;
       "core_reset": test_core_reset();
       "saturation": test_saturation();
       "no_edge": test_no_edge();
+      "short_delay": test_short_delay();
+      "first_release": test_first_release();
+      "core_reset_stand": test_core_reset_stand();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%0d crossings checked, %0d errors", evaluated_release + 1, errors);
+    $display("%0d crossings checked, %0d errors", checked_crossings, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -374,6 +374,20 @@ package tpg_bench_pkg;
       unknown_states();
     endfunction
 
+    // A core reset with the core clock running clears every state entry to 0. Only
+    // the runs that need known entries at their first release rely on this.
+    function void cleared_states();
+      channel_state_t cleared;
+      cleared = '0;
+      cleared.s1_known = 1'b1;
+      cleared.s2_known = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int c = 0; c < CHANNELS; c++) begin
+          states[lane][c].delete();
+          states[lane][c] = {states[lane][c], cleared};
+        end
+    endfunction
+
     function void prune(longint at_edge);
       for (int lane = 0; lane < LANES; lane++) begin
         for (int c = 0; c < CHANNELS; c++)
