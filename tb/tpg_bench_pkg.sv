@@ -363,8 +363,8 @@ package tpg_bench_pkg;
         end
     endfunction
 
-    // The state file is not among what a core reset is specified to clear,
-    // so its entries are taken as unknown until two no-hit crossings pass.
+    // Most runs do not rely on the core reset's clear of the state file, and
+    // take its entries as unknown until two no-hit crossings pass.
     function void core_reset();
       for (int lane = 0; lane < LANES; lane++) begin
         for (int c = 0; c < CHANNELS; c++)
