@@ -67,9 +67,11 @@ proc eco_report {tag} {
     puts $file $line
   }
   if {$mode eq "func"} {
-    set electrical [list slew [sta::max_slew_violation_count] \
-      capacitance [sta::max_capacitance_violation_count] \
-      fanout [sta::max_fanout_violation_count]]
+    with_scan_enable_free {
+      set electrical [list slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    }
     foreach {limit count} $electrical {
       incr misses $count
     }
@@ -102,7 +104,9 @@ if {$misses > 0} {
   estimate_parasitics -global_routing
   if {$mode eq "func"} {
     set kept [keep_hold_buffers]
-    repair_design
+    with_scan_enable_free {
+      repair_design
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp
     release_hold_buffers $kept
   }

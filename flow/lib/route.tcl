@@ -21,7 +21,9 @@ report_clock_slack 5_1_global_route
 # changes no clock tree either, which aiming at the top's 95 ps it did, moving
 # a tower register's clock 150 ps past the skew budget.
 set kept [keep_hold_buffers]
-repair_design
+with_scan_enable_free {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 release_hold_buffers $kept
 func_input_margins $hold_margin

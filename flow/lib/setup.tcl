@@ -98,6 +98,19 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports $scan_enable_port]
 }
 
+# Sign-off holds slew and load on the scan_en tree too, which the SDC's case
+# value leaves untimed, so slew and load repair and their counts run with it
+# freed.
+proc with_scan_enable_free {body} {
+  global scan_enable_port
+  set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $scan_enable_port]]]
+  free_scan_enable
+  uplevel 1 $body
+  if {$value in {0 1}} {
+    set_case_analysis $value [get_ports $scan_enable_port]
+  }
+}
+
 proc load_stage {stage corners {sdc ""}} {
   global out_dir
   read_libraries $corners
