@@ -352,10 +352,10 @@ largest skew holds about ``BUFFER_DEPTH`` - 4 words at a correct first release
 as the read side sees it (see Occupancy and skew), so a lower one discards the
 frame that the release needs. While a lane waits for its first release no
 frame is cut or dropped, and PARTIAL_FRAMES stays 0 on a healthy link. The
-frames that the reader discards are counted in STALE_FRAMES.
-After a core reset the first release is
-followed by two to five zero-energy crossings (more for a larger release
-delay), after which every crossing is issued.
+frames that the reader discards are counted in STALE_FRAMES. When the links
+have run before it, the first one or two crossings released after power-up or
+a core reset give zero energy (two at depth 30 near the smallest release
+delay, fewer for a larger one), and every later crossing is issued.
 
 Slots
 -----
