@@ -54,3 +54,6 @@ run,level,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),record
 025,top,"release sign-off at 998 / 907 ps, PASS",+142.2 / +51.2,0,+30.0,0,0,"1,267",025-release-1.3
 026,lane,"working build, sign-off at 998 / 907 ps, PASS",+143.8 / +52.8,0,+7.8,0,0,"2,920",026-hold-and-repair-cells
 026,top,"working build, sign-off at 998 / 907 ps, PASS",+176.7 / +85.7,0,+10.3,0,0,953,026-hold-and-repair-cells
+027,top,"first layout after the fault mends, sign-off at 998 ps, FAIL (slew 342 ps on the scan_en tree)",+170.2,0,+8.4,0,0,961,027-realignment-and-reset-faults
+027,lane,"working build, sign-off at 998 / 907 ps, PASS",+138.7 / +47.7,0,+9.2,0,0,"2,892",027-realignment-and-reset-faults
+027,top,"working build, sign-off at 998 / 907 ps, PASS",+169.2 / +78.2,0,+8.4,0,0,961,027-realignment-and-reset-faults

@@ -21,18 +21,21 @@ The design is described in [doc/specification.rst](doc/specification.rst)
 
 ![Routed top level: eight lane columns on the south edge, SRAMs in the north strip](runs/coupar_tpg.png)
 
-**Status: release 1.4 is prepared on the mainline and not yet released. Its
-layouts cut the hold and repair cells at their causes (record [runs/026-hold-
-and-repair-cells.rst](runs/026-hold-and-repair-cells.rst)): a lane places
-14,176 instances (16,650 in release 1.3) and the top 12,319 (16,234, estimate
-14,000), with hold cells down from 2,620 to 147 in a lane and from 2,177 to
-840 at the top. On the working build of that flow the sign-off command passes
-in all four configurations, one whole run each in the release order: `SIGNOFF
-PASS tpg_lane`, `SIGNOFF PASS coupar_tpg`, `SIGNOFF PASS tpg_lane_fastgrade`
-and `SIGNOFF PASS coupar_tpg_fastgrade`, and their figures are recorded in
-`runs/signoff.csv`. The own post-layout checks, the timed netlist runs at both
-periods and the hand-off check passed on the same build, and `make ci` passed
-on `600c6bb` and `8cb88aa`. The release run, one `make signoff
+**Status: release 1.4 is prepared on the mainline and not yet released.
+Besides the layout cells cut at their causes (record
+[runs/026-hold-and-repair-cells.rst](runs/026-hold-and-repair-cells.rst)),
+it corrects three functional faults: a realigning `bc_zero` with a short
+release delay, resets while a link clock stands, and frames cut before the
+first release (design review R45 to R47, record
+[runs/027-realignment-and-reset-faults.rst](runs/027-realignment-and-reset-faults.rst)).
+Both levels were laid out again with the mended RTL, and on the working
+build of commit `108fe6e` the sign-off command passes in all four
+configurations, one whole run each in the release order: `SIGNOFF PASS
+tpg_lane`, `SIGNOFF PASS coupar_tpg`, `SIGNOFF PASS tpg_lane_fastgrade` and
+`SIGNOFF PASS coupar_tpg_fastgrade`, with their figures recorded in
+`runs/signoff.csv`. The own post-layout checks, the timed
+netlist runs at 998 ps and 907 ps and the hand-off check passed on the same
+build, and `make ci` passed on `49224be` and `108fe6e`. The release run, one `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout, has not been run yet. Release
 1.3 (`b735d6e`) is the released state, and releases 1.3, 1.2.1 (`8f1d730`) and
 1.2 (`0cc21df`) stay buildable from their commits. What is open is listed
@@ -46,23 +49,23 @@ layout and netlists: `signoff/tpg_lane.toml` and `signoff/coupar_tpg.toml` at
 `signoff/coupar_tpg_fastgrade.toml` with the core clock at 907 ps and the
 links faster by the same share (2,834 ps). SRAM figures are estimates, because
 the SRAM has a typical timing view only. Figures are from the working build of
-record 026 (flow of `b99063a`).
+record 027 (commit `108fe6e`).
 
 | target | requirement | 998 ps | 907 ps | run |
 |---|---|---|---|---|
-| setup at SS, func | at most 5 ps below release 1.3 (lane +136.7 / +45.7, top +142.2 / +51.2, flat +132.3 / +41.3 ps) | lane +143.8, top +176.7, flat +137.9 ps | lane +52.8, top +85.7, flat +46.9 ps | sign-off; `make flat-timing` |
-| hold at FF, func and shift | 5 ps at sign-off and in flat timing | lane +7.8, top +10.3, flat +7.9 ps | the same | sign-off; `make flat-timing` |
-| hold cells, both modes | half of release 1.3's or fewer (lane 2,620, top 2,177) | lane 147, top 840 | the same | `make cell-origins` |
-| top placed instances | 14,000 or fewer | 12,319 | the same | `make cell-origins` |
-| power in the traffic window, TT | lane 6.01 mW at 998 ps; lane and block below release 1.3 (4.136, 75.17 mW) | lane 4.011 mW, block 73.69 mW | lane 4.412 mW, block 79.36 mW | sign-off power |
-| core tree, insertion / skew through the hierarchy | 600 / 100 ps | 442.4 / 65.2 ps | the same tree | `make clock-tree` |
-| link trees, insertion / skew | 350 / 80 ps, 20 ps under 350 | 319.1 / 65.1 ps worst lane (30.9 ps under) | the same tree | `make clock-tree` |
-| Gray pointer buses | 800 ps, 150 ps skew | 129.7 ps, 24.9 ps skew | the same | `make gray-bus` |
-| static IR drop, worst rail | lane 1%, top 2% | lane 0.34%, top 1.48% | lane 0.37%, top 1.56% | sign-off ir |
+| setup at SS, func | at most 5 ps below release 1.3 (lane +136.7 / +45.7, top +142.2 / +51.2, flat +132.3 / +41.3 ps) | lane +138.7, top +169.2, flat +134.1 ps | lane +47.7, top +78.2, flat +43.1 ps | sign-off; `make flat-timing` |
+| hold at FF, func and shift | 5 ps at sign-off and in flat timing | lane +9.2, top +8.4, flat +9.7 ps | the same | sign-off; `make flat-timing` |
+| hold cells, both modes | half of release 1.3's or fewer (lane 2,620, top 2,177) | lane 118, top 816 | the same | `make cell-origins` |
+| top placed instances | 14,000 or fewer | 12,298 | the same | `make cell-origins` |
+| power in the traffic window, TT | lane 6.01 mW at 998 ps; lane and block below release 1.3 (4.136, 75.17 mW) | lane 3.981 mW, block 73.51 mW | lane 4.379 mW, block 79.16 mW | sign-off power |
+| core tree, insertion / skew through the hierarchy | 600 / 100 ps | 472.1 / 68.9 ps | the same tree | `make clock-tree` |
+| link trees, insertion / skew | 350 / 80 ps, 20 ps under 350 | 296.6 / 61.8 ps worst lane (53.4 ps under) | the same tree | `make clock-tree` |
+| Gray pointer buses | 800 ps, 150 ps skew | 144.7 ps, 26.4 ps skew | the same | `make gray-bus` |
+| static IR drop, worst rail | lane 1%, top 2% | lane 0.26%, top 1.48% | lane 0.28%, top 1.56% | sign-off ir |
 | mutant draws | 26 of 30, 14 of 20 | lane 28/30, 18/20; top 30/30, 20/20 | the same RTL | sign-off mutants |
-| SLVT share | 25% or less | lane 3.3%, top 5.7% | the same cells | `make slvt-share` |
-| spare groups | every logic cell within 15 um, about 2% of the logic area | lane 10.76 um, top 11.94 um | the same | `make spare-cells` |
-| `bc_zero` path, flat | +50 ps at 907 ps (design review R37) | | +67.0 ps | flat timing |
+| SLVT share | 25% or less | lane 2.4%, top 4.7% | the same cells | `make slvt-share` |
+| spare groups | every logic cell within 15 um, about 2% of the logic area | lane 11.94 um, top 11.98 um | the same | `make spare-cells` |
+| `bc_zero` path, flat | +50 ps at 907 ps (design review R37) | | +94.5 ps | flat timing |
 | REVISION | 1, the function of 1.2.1 | reads 1 from the layout | the same | `make spare-cells` |
 | latency, slot issue to `tp_data` | 16 cycles at most | 15 cycles | 15 cycles | bench, `test=workload` |
 | lane outline, utilization at the start of placement | 58%, spares counted | 36.720 x 126.360 um, 58.1% | the same | floorplan |
@@ -95,7 +98,7 @@ each step. The test command is `make ci`, which `.ci/run` runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep, the reset X check, the buffer-full mutant, surviving-mutant, clock gate mutant and output-reset checks, the own tests of the spare and mask checks and of the bench model, the mutants of the window condition, the workload at its second seed, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels |
+| `make ci` | the landing test: model tests, sign-off's lock, design, bench, coverage and mutant checks, the buffer depth sweep with its standing-clock and late-release cases, the reset X check, the buffer-full mutant, surviving-mutant, clock gate mutant and output-reset checks, the own tests of the spare and mask checks and of the bench model, the mutants of the window condition, the workload at its second seed, the short-delay realignment, first-release and standing-clock bench runs, the lane flow through placement with its checks, a repeated GDS stream, the proof of the lane's shift-mode false paths, equivalence of the placed lane, and early sign-off of both placed levels |
 | `make synth` | synthesis of both levels, to the fast grade's 907 ps |
 | `make gds` | every level through floorplan, placement, clock trees, routing, ECO and the final stage to GDS, built at 907 ps, with the lane's views (written at 998 ps) and pictures |
 | `make signoff` | `make gds`, the sign-off command on the lane, the top, the fast-grade lane and the fast-grade top, one at a time, then the own post-layout checks (flat timing at 998 and 907 ps with the 5 ps hold bar, hold of each level against the flat design, clock trees, Gray buses, SLVT share, scan shift, shift-mode false paths, shapes inside the die, spare groups), the timed netlist runs, the own RTL checks and the pin order |
@@ -118,8 +121,23 @@ layout on this release's base layers.
 
 ## What is closed and what is open
 
-Closed on the working build of release 1.4 (record 026), to be repeated by
-the release run:
+Closed on the working build of release 1.4 (records 026 and 027), to be
+repeated by the release run:
+
+* A realigning `bc_zero` keeps releases at least 25 cycles apart for every
+  release delay, a lane whose link clock stands through a link or core reset
+  reads no word from before it, and healthy links cut no frame while the
+  lanes wait for the first release (design review R45 to R47). Each fault
+  has a test that fails on the RTL of `7c249bc`: `test=relock` (in the
+  sign-off list and the timed netlist runs), `test=short_delay`,
+  `test=first_release` and `test=core_reset_stand` (`tests/bench_runs/run`),
+  and four cases of the lane link test at depths 16 to 30
+  (`scripts/buffer_depths`).
+* The specification and the interface state the behaviour at the ports that
+  they had left open: the edge from which the release delay rule counts, when
+  RD is read, the aligned bit, the APB side's view of a core reset, the bits
+  that tables do not name, the order of configuration requests and when lane
+  STATUS [2] falls.
 
 * Hold has one bar of 5 ps at FF at every level and in flat timing (a goal
   in every sign-off configuration, and `scripts/flat_timing`), and each
@@ -143,18 +161,35 @@ Open:
 * Release 1.4 has not been run as a release: one uninterrupted
   `make signoff SIGNOFF_ARGS=--release` and `make handoff` from a clean
   checkout of its commit, and `make ci` on that commit, are still to come.
-* About 280 hold cells at the top serve only the shift outputs, because their
+* The nearly-full threshold before the first release (`BUFFER_DEPTH` - 3)
+  has less than one link word of margin on each side in simulation: one word
+  higher cut frames, one word lower lost frame 0 at the largest skew. A
+  pointer synchronizer that resolves a cycle late during a discard could
+  still cut a frame while the lanes wait for the first release; this is
+  reasoned, not simulated, and depth 30 leaves no room to widen both bounds.
+* The tests of R45 to R47 have known gaps: the lane link test gives
+  `rel_valid` one edge earlier under Verilator than under the simulator, its
+  long stands miss the fault when the write pointer stands at its first code
+  (a seed that does so exists; the script's seeds do not), and it covers
+  neither stops right after a header word, skewed lanes nor STATUS [2]. The
+  top's `test=core_reset_stand` sends idle words until the first release on
+  its standing lane, `test=first_release` checks STALE_FRAMES against a range
+  of six, and `test=short_delay` accepts either outcome for the first five
+  crossings of each new count.
+* The twelve runs of the sign-off list take 46 to 55 s together on a loaded
+  machine (sign-off's own figure), more than the 40 s it asks for; they took
+  68 s before the new relocks on the same kind of load.
+* 277 hold cells at the top serve only the shift outputs, because their
   budget counts from the scan clock's mean arrival and `apb_prdata` comes
   from the early APB branch (R43). Changing that is a change of the scan
   clock structure and of the hand-off's shift constraints, not made here.
-  At SS the flat design reads these outputs at +4.9 ps (the bar is at FF).
 * The template SRAM paths take 4 ps of extra hold uncertainty in the flow,
   because the ECO's global-route estimates read them about 5 ps better than
   extraction (R44); the ECO repairs on estimates, not on extraction.
 * The fast grade's worst setup at FF is the link input capture at the
-  falling edge (+26.2 ps, +31.9 ps in release 1.3), since the lane's link
-  tree is 12.4 ps shorter; the targets count setup at SS, where the lane
-  gains 7.1 ps.
+  falling edge (+23.0 ps, +31.9 ps in release 1.3), since the lane's link
+  tree is shorter; the targets count setup at SS, where the lane keeps
+  +47.7 ps (+45.7 ps in release 1.3).
 * `bc_zero`'s capture cycle is not timed in the block after the shift cut;
   the chip must hold `bc_zero` static through capture or meet the shift
   view's hold at the pin (design review R36, integration notes).
@@ -163,17 +198,17 @@ Open:
   corner.
 * At the top the spares take more than the plan's 2% of the logic area,
   because the reach rule needs small groups along the strips and channels
-  where the logic is thin (4.6% in release 1.2; 12 full and 110 reach groups
+  where the logic is thin (4.6% in release 1.2; 12 full and 99 reach groups
   in release 1.4).
 * `test=no_edge` takes the twelfth place in sign-off's bench list, and
   `test=workload +seed=2` runs in `make ci` instead. Mutant 1 of the 1.0 draw
   is killed only by `test=saturation`, outside the list. Of the lane's draw,
   the inverted clock of a frame register gate is explained by reasoning only,
   and mutant 28 by hand-made copies and reasoning. The bench is locked for
-  this release, so its known weaknesses stay listed: the buffer-full test
-  runs without lane skew, the core reset test asserts at two phases only, no
-  test runs at the smallest release delay, and APB data is read as 2-state
-  values.
+  this release apart from the tests of R45 to R47, so its known weaknesses
+  stay listed: the buffer-full test runs without lane skew, the core reset
+  test asserts at two phases only, no test runs at the smallest release
+  delay, and APB data is read as 2-state values.
 * The command gate's proof assumes that no APB setup phase arrives while the
   core side is busy. After an APB reset this holds by about 10 core cycles,
   not by proof.
