@@ -196,7 +196,8 @@ and spare groups with REVISION reading 1. The timed netlist runs
 ``make handoff`` passed its check (``scan_out`` hold at FF 256.1 ps; the
 pin order view is unchanged). ``make ci`` passed
 whole from a clean clone with an empty ``HOME`` on ``49224be`` (33 min 54 s)
-and on ``108fe6e`` (33 min 6 s).
+on ``108fe6e`` (33 min 6 s) and on ``fa159fa``, the commit that adds this
+record (35 min 18 s).
 
 The lane's survivors are those of record 026: the inverted clock of a frame
 register gate (7), mutant 29 (the constant of ``u_linear.valid``'s write

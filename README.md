@@ -35,7 +35,7 @@ tpg_lane`, `SIGNOFF PASS coupar_tpg`, `SIGNOFF PASS tpg_lane_fastgrade` and
 `SIGNOFF PASS coupar_tpg_fastgrade`, with their figures recorded in
 `runs/signoff.csv`. The own post-layout checks, the timed
 netlist runs at 998 ps and 907 ps and the hand-off check passed on the same
-build, and `make ci` passed on `49224be` and `108fe6e`. The release run, one `make signoff
+build, and `make ci` passed on `49224be`, `108fe6e` and `fa159fa`. The release run, one `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout, has not been run yet. Release
 1.3 (`b735d6e`) is the released state, and releases 1.3, 1.2.1 (`8f1d730`) and
 1.2 (`0cc21df`) stay buildable from their commits. What is open is listed
